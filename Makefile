@@ -4,7 +4,7 @@ SHELL := /bin/bash
 CONFIG := signoff/bogor_mds.toml
 OUT := build/signoff
 
-.PHONY: test views function model place check early signoff clean
+.PHONY: test views function model place check early signoff targets clean
 
 # Run the CI checks
 test: function place early check
@@ -33,8 +33,37 @@ early: place
 check: check_place
 
 include flow/flow.mk
+-include scripts/sim/sim.mk
+include scripts/handoff/handoff.mk
 
 synth: views
+
+# Measure the targets that sign-off does not: SLVT share, hold buffers,
+# utilization, insertion delay and skew at each corner, and IR drop at 1.25
+# times the workload's power from the whole sign-off run
+TARGETS_ODB ?= build/flow/bogor_mds/final.odb
+TARGETS_REPORT ?= $(OUT)/bogor_mds/report.json
+targets: views
+	@mkdir -p build/targets
+	@for corner in SS TT FF; do \
+	    echo "targets: clock latency at $$corner"; \
+	    LATENCY_ODB=$(TARGETS_ODB) LATENCY_CORNER=$$corner LATENCY_OUT=build/targets/latency_$$corner.txt \
+	        FLOW_HOME=$(FLOW_HOME) openroad -threads 4 -no_init -exit scripts/clock_latency.tcl \
+	        > build/targets/latency_$$corner.log 2>&1 || { tail -n 5 build/targets/latency_$$corner.log; exit 1; }; \
+	    grep '^latency:' build/targets/latency_$$corner.log; \
+	done
+	TARGETS_ODB=$(TARGETS_ODB) TARGETS_REPORT=$(TARGETS_REPORT) TARGETS_OUT=build/targets/targets.txt \
+	    FLOW_HOME=$(FLOW_HOME) openroad -threads 4 -no_init -exit scripts/check_targets.tcl
+
+# Rebuild every result from a clean checkout through GDS, run the whole
+# sign-off and the project's own checks. It takes hours and runs outside CI.
+# RECORD=--record writes runs/signoff.csv.
+signoff: views route
+	@status=0; \
+	signoff run $(CONFIG) $(RECORD) --out $(OUT)/bogor_mds || status=1; \
+	$(MAKE) -k handoff scan_shift_sim bist_netlist_sim reset_sim targets || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: some checks failed, see above"; fi; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -262,11 +262,18 @@ merged first and the port's last, so the port wins. A copy's bank is written in
 a cycle when that copy's lookup uses the other bank or none. A training that
 has waited ``train_wait`` cycles (configuration register) takes both banks: the
 block holds ``dispatch_ready`` low for one cycle and writes in the cycle after.
-A lookup reads the table as written before it; a queued training is not seen.
+A request that replaces the oldest queued training keeps that training's wait,
+so it takes its banks within ``train_wait`` cycles however often it is
+replaced, and once more right after a replacement that follows its forced
+cycle. A lookup reads the table as written before it; a queued training is not
+seen.
 
 ``train_ready`` is low during the core reset and the sweep, while BIST runs or
-has run, and when the queue has no free entry. A retraining that finds the
-queue full is dropped and counted.
+has run, and when the queue has no free entry. While ``train_ready`` is high,
+the last free entry is kept for a training that the port may deliver in the
+same cycle. A retraining from a verify lane that finds no entry it may take
+(the queue is full, or only the kept entry is free) is dropped and counted.
+Two retrainings dropped in one cycle count two.
 
 Register ring
 -------------
@@ -304,7 +311,7 @@ Node    Register                    Contents
 3       Cancels                     count of cancelled grants, both banks
 4       Store holds                 count of stores that waited in the hold register
 5       Trainings written           count of trainings written into both copies
-6       Retrainings dropped         count of verify retrainings lost to a full queue
+6       Retrainings dropped         count of verify-lane retrainings dropped
 ======  ==========================  ================================================
 
 The counters run on ``clk``, wrap at 2^32 and are cleared by the core reset.

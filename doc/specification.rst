@@ -77,8 +77,12 @@ S6       East edge          ``replay_*`` out; retraining request
 The wake-up and select loop is the critical loop of the block. In one cycle
 each bank compares two 8-bit broadcast tags with every slot's tag, forms the
 eligible vector and picks the oldest eligible slot from a dense age matrix.
-The broadcast registers are duplicated, one copy beside each bank, so that the
-loop's wires stay inside the bank.
+Each bank has a wake-up copy of the broadcast registers of its own, which
+drives only that bank's tag compares, so the placer keeps it beside the bank
+and the loop's wires stay inside the bank. A second copy for each bank drives
+the write ports of that bank's store macros and the ready vector. With one
+copy for both jobs, the register stood about 70 um from bank 1 and the loop
+missed setup by 51 ps at global route (run 12 in runs/runs.rst).
 
 A granted slot stays allocated through the cancel window. The grant register
 is loaded at the end of S1 (cycle N), the cancel for it arrives at the east

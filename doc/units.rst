@@ -75,7 +75,7 @@ Signal                            Dir    Meaning
 ``predict_enable``                in     Configuration
 ``train_wait``                    in     [3:0] configuration
 ``force_hold``, ``sweep_busy``    out    To dispatch
-``trained``, ``retrain_dropped``  out    One-cycle pulses for the counters
+``trained``, ``retrain_dropped``  out    Counter pulses; ``retrain_dropped`` [1:0] is a count
 BIST bus                          in     See mbist; ``bist_error[3:0]`` out
 ================================  =====  ==============================================================
 
@@ -90,7 +90,7 @@ Signal                            Dir    Meaning
 ================================  =====  ==============================================================
 ``insert_*``                      in     From dispatch, for this bank
 ``free_slots``                    out    [5:0] registered
-``broadcast_even_*``, ``_odd_*``  in     This bank's copy of the S1 broadcast
+``broadcast_even_*``, ``_odd_*``  in     This bank's wake-up copy of the S1 broadcast (``wake_q_*``)
 ``grant_valid``                   out    S2: the grant register
 ``grant_lq_index``                out    S2: [6:0] muxed from the granted slot
 ``grant_sq_tag``                  out    S2: [7:0] muxed from the granted slot
@@ -111,6 +111,8 @@ Signal                            Dir    Meaning
 ``store_*``                       port   The store pipes
 ``broadcast_q_even_*``            out    S1: valid, tag [7:0]; one register copy for each queue bank q
 ``broadcast_q_odd_*``             out    S1: likewise; the copies carry a keep attribute
+``wake_q_even_*``, ``_odd_*``     out    S1: the same broadcast, one more copy for each queue bank q that
+                                         feeds only that bank's wake-up compares
 ``read_q_valid``, ``read_q_tag``  in     S2: queue copy q reads the word of tag [7:0]
                                          (the queue bank's ``grant_valid`` and ``grant_sq_tag``)
 ``read_q_data``                   out    S3: [63:0]
@@ -209,8 +211,7 @@ back, with both levels crossing through a ``synchronizer``. The ``clk`` side
 holds its acknowledge low while the core is in reset, so a request waits for
 the core. The counters count ``forward_k_valid``, ``replay_k_valid``, the
 lanes' ``cancelled`` pulses, ``store_held``, ``trained`` and
-``retrain_dropped`` (one count in a cycle in which one or both verify lanes
-lost a retraining).
+``retrain_dropped`` (0, 1 or 2 retrainings dropped in the cycle).
 
 tap and mbist
 -------------

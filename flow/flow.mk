@@ -12,6 +12,7 @@ WORKLOAD_MW   ?= 40
 
 # Pin the thread count, since runs repeat exactly only at a fixed count
 FLOW_THREADS := 4
+ROUTE_THREADS := 8
 
 # The platform sets its own list, so this one goes on make's command line
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -22,7 +23,7 @@ FLOW_COMMON   := $(FLOW_SCRIPTS)/common.tcl $(FLOW_SDC) $(FLOW_VIEWS)
 FLOW_SETTINGS := QUEUE_ENTRIES=$(QUEUE_ENTRIES) THREADS=$(FLOW_THREADS) WORKLOAD_MW=$(WORKLOAD_MW) DONT_USE=$(FLOW_DONT_USE)
 
 FLOW_ENV := FLOW_RUN_DIR=$(FLOW_RUN_DIR) FLOW_SDC=$(FLOW_SDC) VIEWS_DIR=$(VIEWS_DIR) \
-            FLOW_HOME=$(FLOW_HOME) WORKLOAD_MW=$(WORKLOAD_MW)
+            FLOW_HOME=$(FLOW_HOME) WORKLOAD_MW=$(WORKLOAD_MW) ROUTE_THREADS=$(ROUTE_THREADS)
 
 ORFS_MAKE := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
              DESIGN_CONFIG=$(FLOW_SCRIPTS)/config.mk WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=base \
@@ -30,13 +31,13 @@ ORFS_MAKE := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
              NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 # Run a stage only when the content of its inputs has changed
-# $(1) stage name, $(2) input files, $(3) output file, $(4) command. The hash
-# covers the previous stage's stamp, so a change upstream reruns every stage
-# below it. Dates are never compared.
+# $(1) stage name, $(2) input files, $(3) output file, $(4) command, $(5) extra
+# settings. The hash covers the previous stage's stamp, so a change upstream
+# reruns every stage below it. Dates are never compared.
 define flow_stage
 	@mkdir -p $(FLOW_RUN_DIR)/logs
 	@stamp=$(FLOW_RUN_DIR)/$(1).sha; \
-	hash=$$( { cat $(2); echo "$(FLOW_SETTINGS)"; } | sha256sum | cut -d' ' -f1 ); \
+	hash=$$( { cat $(2); echo "$(FLOW_SETTINGS)$(5)"; } | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $$stamp ] && [ -f $(3) ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
 	    echo "flow: $(1) is up to date"; \
 	else \
@@ -55,7 +56,8 @@ endef
 flow_openroad = cd $(FLOW_PROJECT) && $(FLOW_ENV) $(2) openroad -threads $(FLOW_THREADS) -no_init -exit $(FLOW_SCRIPTS)/$(1).tcl
 
 .PHONY: synth floorplan pdn ir_floorplan scan_swap global_place scan_stitch \
-        detail_place repair place check_place global_route layout_image
+        detail_place repair place check_place cts cts_repair global_route detail_route \
+        extract eco final gds route layout_image routed_image
 
 # Synthesize
 # ORFS compares dates, so its synthesis results are cleared before a rerun.
@@ -103,12 +105,51 @@ check_place: place
 	cd $(FLOW_RUN_DIR) && $(FLOW_ENV) openroad -threads $(FLOW_THREADS) -no_init -exit \
 	  $(FLOW_PROJECT)/scripts/check_floorplan.tcl
 
-global_route: repair
-	$(call flow_stage,global_route,$(FLOW_RUN_DIR)/repair.sha $(FLOW_COMMON) $(FLOW_SCRIPTS)/global_route.tcl,$(FLOW_RUN_DIR)/5_global_route.odb,\
+cts: repair
+	$(call flow_stage,cts,$(FLOW_RUN_DIR)/repair.sha $(FLOW_COMMON) $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/cts.tcl,$(FLOW_RUN_DIR)/4_cts_tree.odb,\
+	  $(call flow_openroad,cts))
+
+cts_repair: cts
+	$(call flow_stage,cts_repair,$(FLOW_RUN_DIR)/cts.sha $(FLOW_COMMON) $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/cts_repair.tcl,$(FLOW_RUN_DIR)/4_cts.odb,\
+	  $(call flow_openroad,cts_repair))
+
+global_route: cts_repair
+	$(call flow_stage,global_route,$(FLOW_RUN_DIR)/cts_repair.sha $(FLOW_COMMON) $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/global_route.tcl,$(FLOW_RUN_DIR)/5_global_route.odb,\
 	  $(call flow_openroad,global_route))
+
+# Detailed routing runs on its own pinned thread count
+detail_route: global_route
+	$(call flow_stage,detail_route,$(FLOW_RUN_DIR)/global_route.sha $(FLOW_COMMON) $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/detail_route.tcl,$(FLOW_RUN_DIR)/5_route.odb,\
+	  $(call flow_openroad,detail_route), ROUTE_THREADS=$(ROUTE_THREADS))
+
+# Extract the routed nets for the ECO, in a session that writes no database
+extract: detail_route
+	$(call flow_stage,extract,$(FLOW_RUN_DIR)/detail_route.sha $(FLOW_COMMON) $(FLOW_SCRIPTS)/extract.tcl,$(FLOW_RUN_DIR)/5_route.spef,\
+	  $(call flow_openroad,extract,FLOW_EXTRACT_SOURCE=5_route))
+
+# Repair the last violations on the routed database
+eco: extract
+	$(call flow_stage,eco,$(FLOW_RUN_DIR)/extract.sha $(FLOW_COMMON) $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/eco.tcl,$(FLOW_RUN_DIR)/5_eco.odb,\
+	  $(call flow_openroad,eco), ROUTE_THREADS=$(ROUTE_THREADS))
+
+final: eco
+	$(call flow_stage,final,$(FLOW_RUN_DIR)/eco.sha $(FLOW_COMMON) $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/final.tcl,$(FLOW_RUN_DIR)/final.odb,\
+	  $(call flow_openroad,final,FLOW_FINAL_SOURCE=5_eco))
+
+gds: final
+	$(call flow_stage,gds,$(FLOW_RUN_DIR)/final.sha $(FLOW_SCRIPTS)/gds.sh $(FLOW_VIEWS),$(FLOW_RUN_DIR)/final.gds,\
+	  cd $(FLOW_PROJECT) && $(FLOW_ENV) bash $(FLOW_SCRIPTS)/gds.sh)
+
+route: gds
 
 # Picture of the placed block for runs/, with any gcells that overflow in red
 layout_image: global_route
 	$(call flow_openroad,layout_image,FLOW_IMAGE_STAGE=5_global_route) > $(FLOW_RUN_DIR)/logs/layout_image.log 2>&1
 	klayout -b -r $(FLOW_SCRIPTS)/layout_image.py -rd shapes=$(FLOW_RUN_DIR)/5_global_route.shapes \
 	  -rd png=$(FLOW_PROJECT)/runs/placed.png -rd width=640 -rd height=420
+
+# Picture of the routed block for runs/ and the README
+routed_image: gds
+	klayout -zz -r $(FLOW_SCRIPTS)/gds_image.py -rd gds=$(FLOW_RUN_DIR)/final.gds \
+	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd png=$(FLOW_PROJECT)/runs/routed.png \
+	  -rd width=640 -rd height=420

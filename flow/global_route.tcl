@@ -1,40 +1,68 @@
-# Bogor-MDS global route for congestion
+# Bogor-MDS global route and repair
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corners.tcl]
 
-load_stage 4_placed
+load_stage_corners 4_cts
+set ::clock_tree_built 1
 read_constraints
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
 # Route
-# Congestion is allowed so that the run ends with its overflow reported. The
-# core clock is still one net of about 5,700 pins before its tree is built,
-# so nets that large are left out of the count.
+# Congestion is allowed so that the run ends with its overflow reported.
 set_global_routing_layer_adjustment M2-M7 0.25
 file delete -force $run_dir/reports/congestion.rpt
 global_route -congestion_report_file $run_dir/reports/congestion.rpt -allow_congestion \
-    -skip_large_fanout_nets 1000 -congestion_iterations 30 -verbose
-grt::write_segments $run_dir/5_global_route.segments
+    -congestion_iterations 30 -verbose
 
 # Count overflowing gcells
-set overflow 0
-if {[file exists $run_dir/reports/congestion.rpt]} {
-    set channel [open $run_dir/reports/congestion.rpt]
-    while {[gets $channel line] >= 0} {
-        if {[string match *congestion* $line]} {
-            incr overflow
+proc count_overflow {report} {
+    set overflow 0
+    if {[file exists $report]} {
+        set channel [open $report]
+        while {[gets $channel line] >= 0} {
+            if {[string match *congestion* $line]} {
+                incr overflow
+            }
         }
+        close $channel
     }
-    close $channel
+    return $overflow
 }
-puts "flow: global route overflow in $overflow gcells"
+puts "flow: global route overflow in [count_overflow $run_dir/reports/congestion.rpt] gcells"
 
 # Time the routes
 estimate_parasitics -global_routing
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+report_corner_slack "global route, before repair,"
+
+# Repair on the routed parasitics
+# Moved and new cells are routed again incrementally.
+global_route -start_incremental
+repair_design -verbose
+repair_timing -setup -repair_tns 100 -max_passes 10 -verbose
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -verbose
+set_dont_use $dont_use_cells
+detailed_placement
+check_placement -verbose
+global_connect
+file delete -force $run_dir/reports/congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $run_dir/reports/congestion_repair.rpt
+set overflow [count_overflow $run_dir/reports/congestion_repair.rpt]
+puts "flow: global route overflow after repair in $overflow gcells"
+grt::write_segments $run_dir/5_global_route.segments
+
+# Report
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
     -fields {slew cap input_pins fanout} -digits 1 > $run_dir/reports/global_route_timing.rpt
-puts [format "flow: global route worst slack %.1f ps, total negative slack %.1f ps (flow constraints)" \
-    [sta::worst_slack -max] [sta::total_negative_slack -max]]
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap input_pins fanout} -digits 1 >> $run_dir/reports/global_route_timing.rpt
+report_corner_slack "global route"
+report_hold_buffers global_route
+report_cell_counts global_route
 
 # Time the functional mode on the same routes
 # Holding scan_enable and test_mode low as the functional constraints do
@@ -43,7 +71,8 @@ set_case_analysis 0 [get_ports scan_enable]
 set_case_analysis 0 [get_ports test_mode]
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
     -fields {slew cap input_pins fanout} -digits 1 > $run_dir/reports/global_route_func_timing.rpt
-puts [format "flow: global route worst slack %.1f ps, total negative slack %.1f ps (functional mode)" \
-    [sta::worst_slack -max] [sta::total_negative_slack -max]]
+report_corner_slack "global route, functional mode,"
+unset_case_analysis [get_ports scan_enable]
+unset_case_analysis [get_ports test_mode]
 
 save_stage 5_global_route

@@ -297,6 +297,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     set start [pin_location "scan_in\[$chain\]"]
     set order [nearest_order $core_flops $start]
+
+    # Keep a synchronizer's first stage off the lockup latch that follows the
+    # core flops, as off the chain's end below
+    set last [expr {[llength $order] - 1}]
+    if {$ring_flops ne {} && $last > 0 && [string match *first_stage* [[lindex $order $last] getName]]} {
+        set order [lreplace $order [expr {$last - 1}] $last [lindex $order $last] [lindex $order [expr {$last - 1}]]]
+    }
     if {$ring_flops ne {}} {
         set ring_start [expr {$order eq {} ? $start : [location [lindex $order end]]}]
         lappend order {*}[nearest_order $ring_flops $ring_start]
@@ -353,9 +360,22 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
 
     # Take the output port off its tie cell and onto the last flop
+    # The tie cell and its net go too, since a netlist written later would
+    # give the orphan net the port's name and so a second driver.
     set out_port [$block findBTerm "scan_out\[$chain\]"]
+    set tie_net [$out_port getNet]
     $out_port disconnect
     $out_port connect $previous_net
+    if {$tie_net ne "NULL" && $tie_net ne $previous_net && [llength [$tie_net getBTerms]] == 0} {
+        foreach iterm [$tie_net getITerms] {
+            set tie [$iterm getInst]
+            if {![string match TIE* [[$tie getMaster] getName]]} {
+                error "scan_out\[$chain\] was driven by [$tie getName], not a tie cell"
+            }
+            odb::dbInst_destroy $tie
+        }
+        odb::dbNet_destroy $tie_net
+    }
     puts [format "Chain %2d: %4d flops (%d ring), scan_in at x %.1f um" $chain [llength $order] \
         [llength $ring_flops] [ord::dbu_to_microns [lindex $start 0]]]
 }

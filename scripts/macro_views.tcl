@@ -67,7 +67,10 @@ foreach macro $macros {
     puts "  lib: removed $groups internal_power groups and $leakage leakage figure"
 
     # Copy the LEF unchanged, so that the flow and sign-off read one set
+    # The copy is dated now, because it keeps the kit's date and make would
+    # otherwise write the views again on every run.
     file copy -force $source_lef [file join $out_dir $macro.lef]
+    file mtime [file join $out_dir $macro.lef] [clock seconds]
     puts "  lef: copied"
 }
 
