@@ -33,7 +33,7 @@ early: place
 check: check_place
 
 include flow/flow.mk
--include scripts/sim/sim.mk
+include scripts/sim/sim.mk
 include scripts/handoff/handoff.mk
 
 synth: views

@@ -291,6 +291,52 @@ the M9 straps under its 25 um pad. Static drop is linear in current, so the
 requirement of 3% at 1.25 times the workload's power is checked as 2.4% at
 the workload's power, with 1.5 mW for each macro.
 
+Clock trees and routing
+-----------------------
+
+Each of the three clocks gets its own tree of LVT buffers (``BUFx4``,
+``BUFx8`` and ``BUFx12``), built after placement with sink clustering. Clock
+wires are estimated on M5, which carries the upper levels of the trees. The
+macros' clock pins are taken off ``clk`` while its tree is built and then
+hung on the nearest leaf net of the register tree, so a macro is clocked with
+the registers around it and not by a tree of its own, whose arrival would
+differ from the registers' by more than the macros' hold margin. The clock
+gates are sinks of the register tree, and each drives a subtree of its own.
+
+Once the trees are built, the flow reads its SDC again with
+``clock_tree_built`` set, so every port budget counts from the mean arrival of
+its clock at the registers. Setup is then repaired at SS, and hold at SS and
+FF together, with ``scan_enable`` and ``test_mode`` free (design review R13).
+Hold repair may use the kit's ``HB1xp67`` to ``HB4xp67`` delay cells, which
+serve nothing else and are barred elsewhere. The hold margin is 15 ps after the
+trees, 10 ps at global route and 5 ps in the ECO on the routed database, so
+that each later stage only mends what the routes moved.
+
+Signals route on M2 to M7 and reach the cells' pins on M1, while M8 and M9
+carry only power. The flow repairs setup and hold again on the global routes, routes
+in detail, extracts the routed nets in a session of its own and repairs what
+is left in an ECO on the routed database, which legalizes only the new and
+resized cells and routes only their nets again. Only plain fillers go in after
+routing, because decap cells placed over routed wires can break M1 spacing.
+The GDS is streamed with the platform's KLayout technology. The fake macros
+have no layout, so their cells stay empty in it.
+
+Bogor-MDS is one level, so flat timing is sign-off timing. Sign-off times all
+four modes at SS, TT and FF on parasitics that it extracts itself.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views that chip integration reads, from the final
+database, into build/handoff: the GDS, an abstract LEF, a Liberty view for
+each of SS, TT and FF, the netlist, the SPEF and the functional SDC. Each
+Liberty view is written in a session that loads only its own corner, from the
+functional constraints without ``set_driving_cell``, because the timing model
+would otherwise count the clock port's driver into every arc. The views carry
+neither the 5% OCV derate nor the macro derate, and paths through the macros
+rest on the macros' typical views at every corner, so their figures are
+estimates.
+
 Decisions
 ---------
 

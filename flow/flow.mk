@@ -12,7 +12,7 @@ WORKLOAD_MW   ?= 40
 
 # Pin the thread count, since runs repeat exactly only at a fixed count
 FLOW_THREADS := 4
-ROUTE_THREADS := 8
+ROUTE_THREADS := 12
 
 # The platform sets its own list, so this one goes on make's command line
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*

@@ -359,22 +359,33 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         incr position
     }
 
-    # Take the output port off its tie cell and onto the last flop
-    # The tie cell and its net go too, since a netlist written later would
-    # give the orphan net the port's name and so a second driver.
+    # Take the output port off its constant and onto the last flop
+    # Synthesis drives each scan_out from a tie cell through a buffer of its
+    # own. Both go, with their nets, once nothing else reads them, since a
+    # netlist written later would give an orphan net the port's name and so a
+    # second driver.
     set out_port [$block findBTerm "scan_out\[$chain\]"]
-    set tie_net [$out_port getNet]
+    set old_net [$out_port getNet]
     $out_port disconnect
     $out_port connect $previous_net
-    if {$tie_net ne "NULL" && $tie_net ne $previous_net && [llength [$tie_net getBTerms]] == 0} {
-        foreach iterm [$tie_net getITerms] {
-            set tie [$iterm getInst]
-            if {![string match TIE* [[$tie getMaster] getName]]} {
-                error "scan_out\[$chain\] was driven by [$tie getName], not a tie cell"
-            }
-            odb::dbInst_destroy $tie
+    while {$old_net ne "NULL" && $old_net ne $previous_net
+           && [llength [$old_net getBTerms]] == 0 && [llength [$old_net getITerms]] == 1} {
+        set driver [[lindex [$old_net getITerms] 0] getInst]
+        set master [[$driver getMaster] getName]
+        if {[string match TIE* $master]} {
+            set next_net "NULL"
+        } elseif {[string match BUF* $master]} {
+            set next_net [[$driver findITerm A] getNet]
+        } else {
+            error "scan_out\[$chain\] was driven by [$driver getName] ($master), not a constant"
         }
-        odb::dbNet_destroy $tie_net
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $old_net
+        if {$next_net ne "NULL" && [llength [$next_net getITerms]] == 1} {
+            set old_net $next_net
+        } else {
+            set old_net "NULL"
+        }
     }
     puts [format "Chain %2d: %4d flops (%d ring), scan_in at x %.1f um" $chain [llength $order] \
         [llength $ring_flops] [ord::dbu_to_microns [lindex $start 0]]]
