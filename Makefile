@@ -17,9 +17,9 @@ $(VIEWS) &: scripts/macro_views.tcl
 
 views: $(VIEWS)
 
-# Check the lock, the design description, the bench and the mutants
+# Check the lock, the design description, the bench, the mutants and coverage
 function: views
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(OUT)/function
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(OUT)/function
 
 # Run the protocol models, outside CI
 model:

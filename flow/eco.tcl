@@ -25,8 +25,15 @@ foreach inst [$block getInsts] {
 }
 
 # Repair what the routes left
+# Setup is repaired with scan_enable low, as in the func, capture and mbist
+# modes. Shift runs clk at 10 ns, and the flow SDC's 1.111 ns bound from
+# scan_enable into the ring flops is a path that no mode times. Hold is
+# repaired with scan_enable free again, so that shift paths are covered.
 global_route -start_incremental
+set_case_analysis 0 [get_ports scan_enable]
+report_corner_slack "routed, scan_enable low,"
 repair_timing -setup -repair_tns 100 -max_passes 10 -verbose
+unset_case_analysis [get_ports scan_enable]
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 30 -verbose
 set_dont_use $dont_use_cells

@@ -7,8 +7,12 @@ load_stage_corners $::env(FLOW_FINAL_SOURCE)
 
 # Fill the empty sites
 # Only plain fillers go in after routing, because decap cells placed over
-# routed wires can break M1 spacing.
-set fill_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# routed wires can break M1 spacing. Each gap takes the filler of the
+# threshold voltage of its neighbours, so all three flavours are offered.
+set fill_masters {}
+foreach vt {L R SL} {
+    lappend fill_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 filler_placement $fill_masters
 check_placement -verbose
 global_connect

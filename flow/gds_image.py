@@ -10,10 +10,21 @@ view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
+view.set_config("cell-box-text-transform", "false")
+view.set_config("cell-box-color", "#ffffff")
 
-# Hide M8, M9 and their vias, which carry only power and would cover the routes
+# Show the routing layers M2 to M4 as solid fills
+# The upper layers carry the power straps, which would cover the rest. The
+# fake macros have no layout and nothing routes over them below M5, so they
+# show as white boxes.
+routing = {20: 0x1f4e79, 30: 0x70ad47, 40: 0xf4b183}
 for layer in view.each_layer():
-    if layer.source_layer in (75, 80, 85, 90):
+    if layer.source_datatype == 0 and layer.source_layer in routing:
+        layer.visible = True
+        layer.fill_color = routing[layer.source_layer]
+        layer.frame_color = routing[layer.source_layer]
+        layer.dither_pattern = 0
+    else:
         layer.visible = False
 
 view.zoom_fit()

@@ -54,6 +54,14 @@ set channel [open $out_file w]
 puts $channel [format "%-10s %-6s %8s %10s %10s %10s %10s" clock corner sinks min_ps mean_ps max_ps skew_ps]
 set failed 0
 foreach clock {clk ring_clk tck} {
+    # Require a built tree, whose root buffer is nearly the port's only load
+    set loads [llength [[[[ord::get_db_block] findBTerm $clock] getNet] getITerms]]
+    if {$loads > 16} {
+        puts "latency: $clock drives $loads pins from its port, so it has no clock tree"
+        set failed 1
+        continue
+    }
+
     set arrivals {}
     set half [expr {[get_property [get_clocks $clock] period] / 2.0}]
     foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_clock==1"] {
