@@ -244,7 +244,11 @@ mbist         0             0             1.111 ns      Collars, sequencer, TAP 
 
 The flow's own SDC leaves ``scan_enable`` and ``test_mode`` free, so that shift
 paths and the branches behind clock gates get hold repair. Only the sign-off
-mode SDCs set them.
+mode SDCs set them. In shift the tester holds ``rst_n`` high, and
+constraints/shift/exceptions.sdc says so by case analysis, because with
+``test_mode`` high the reset bypass would carry ``rst_n`` straight to the
+ready outputs. The same file takes the D inputs of the ring handshake's
+``clk`` flops out of hold in shift, since those flops load SI there.
 
 Memory BIST runs March C- on all 14 macros in parallel, one operation a cycle,
 with one address counter for 256 words. A 64-word macro ignores the addresses
@@ -313,10 +317,15 @@ trees, 10 ps at global route and 5 ps in the ECO on the routed database, so
 that each later stage only mends what the routes moved.
 
 Signals route on M2 to M7 and reach the cells' pins on M1, while M8 and M9
-carry only power. The flow repairs setup and hold again on the global routes, routes
-in detail, extracts the routed nets in a session of its own and repairs what
-is left in an ECO on the routed database, which legalizes only the new and
-resized cells and routes only their nets again. Only plain fillers go in after
+carry only power. The flow repairs setup and hold again on the global routes,
+routes in detail, extracts the routed nets in a session of its own and repairs
+what is left in an ECO on the routed database, which legalizes only the new
+and resized cells and routes only their nets again. The same ECO gives every
+tied input a tie cell of its own, puts two delay cells ahead of each
+``scan_out`` that a ring flop drives (in shift the ring tree is about 145 ps
+shorter than the core tree, which would break the port's output hold), and
+splits every clock leaf whose sinks read more than 65 ps of slew at SS between
+its buffer and a copy driven from the same net. Only plain fillers go in after
 routing, because decap cells placed over routed wires can break M1 spacing.
 The GDS is streamed with the platform's KLayout technology. The fake macros
 have no layout, so their cells stay empty in it.
@@ -336,6 +345,13 @@ would otherwise count the clock port's driver into every arc. The views carry
 neither the 5% OCV derate nor the macro derate, and paths through the macros
 rest on the macros' typical views at every corner, so their figures are
 estimates.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit b6c1cc7, the RTL of the first routed database. A
+later RTL change needs a reason from a report, a review or a failing test,
+and its commit message gives that reason.
 
 Decisions
 ---------

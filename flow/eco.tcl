@@ -24,12 +24,120 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# Give every tied input a tie cell of its own
+# One TIEHI drove about 800 pins (the TAP flops' unused set inputs and the
+# macros' write masks), and sign-off reads a 9.5 ns slew on that net.
+global_route -start_incremental
+repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+repair_tie_fanout TIELOx1_ASAP7_75t_L/L
+
+# Delay the scan outputs that ring flops drive
+# In shift clk and ring_clk run in phase from the tester, and the ring tree
+# is about 160 ps shorter than the core tree, so such a scan_out changes
+# before the core clock's mean arrival and misses its output hold by up to
+# 30 ps. The flow SDC leaves ring_clk to clk hold false, so hold repair can't
+# see it. Two delay cells stand in front of each such port.
+set hold_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
+set channel [open $run_dir/scan_chains.txt]
+set last_clock {}
+while {[gets $channel line] >= 0} {
+    if {[regexp {^chain (\d+) } $line -> chain]} {
+        continue
+    }
+    if {[regexp {^\s+\d+ \S+ (\S+)$} $line -> clock]} {
+        dict set last_clock $chain $clock
+    }
+}
+close $channel
+if {[dict size $last_clock] != $scan_chains} {
+    error "scan_chains.txt gave the last clock of [dict size $last_clock] chains, not $scan_chains"
+}
+dict for {chain clock} $last_clock {
+    if {$clock ne "ring_clk"} {
+        continue
+    }
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set net [$port getNet]
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    foreach stage {0 1} {
+        set cell [odb::dbInst_create $block $hold_master "scan_out_hold_${chain}_$stage"]
+        set next [odb::dbNet_create $block "scan_out_hold_${chain}_${stage}_net"]
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        $port disconnect
+        [$cell findITerm A] connect $net
+        [$cell findITerm Y] connect $next
+        $port connect $next
+        set net $next
+    }
+    puts "ECO: two delay cells ahead of scan_out\[$chain\], which [$driver getName] drives"
+}
+global_connect
+
+# Repair slew and capacitance
+repair_design -verbose
+
+# Split the clock leaves whose sinks see a slow edge
+# Sign-off holds clock pins to 60 ps of slew at TT, which is about 1.48
+# times less than at SS on these routes, so a leaf is split when any of its
+# sinks reads more than 65 ps at SS. A copy of the leaf buffer, driven from
+# the same net, takes the half of the sinks on one side, so both halves keep
+# the latency of the tree.
+set moved_nets {}
+set split_leaves 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst <= 65.0} {
+        continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            set box [[$iterm getInst] getBBox]
+            lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set half [lrange $sorted [expr {[llength $sorted] / 2}] end]
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split"]
+    set copy_net [odb::dbNet_create $block "[$net getName]_split"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    set x 0
+    set y 0
+    foreach sink $half {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $copy_net
+        incr x [lindex $sink 1]
+        incr y [lindex $sink 2]
+    }
+    $copy setLocation [expr {$x / [llength $half]}] [expr {$y / [llength $half]}]
+    $copy setPlacementStatus PLACED
+    dict set moved_nets [$net getName] $net
+    incr split_leaves
+    puts [format "ECO: split %s, %d of %d sinks to its copy, worst sink slew %.1f ps at SS" \
+        [$inst getName] [llength $half] [llength $sinks] $worst]
+}
+puts "ECO: split $split_leaves clock leaves"
+global_connect
+
 # Repair what the routes left
 # Setup is repaired with scan_enable low, as in the func, capture and mbist
 # modes. Shift runs clk at 10 ns, and the flow SDC's 1.111 ns bound from
 # scan_enable into the ring flops is a path that no mode times. Hold is
 # repaired with scan_enable free again, so that shift paths are covered.
-global_route -start_incremental
 set_case_analysis 0 [get_ports scan_enable]
 report_corner_slack "routed, scan_enable low,"
 repair_timing -setup -repair_tns 100 -max_passes 10 -verbose
@@ -60,8 +168,8 @@ if {[llength $changed] > 0} {
     check_placement -verbose
     global_connect
 
-    # Route the nets of the changed cells again
-    set nets {}
+    # Route the nets of the changed cells again, and the leaves that lost sinks
+    set nets $moved_nets
     foreach inst $changed {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]

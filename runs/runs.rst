@@ -61,10 +61,36 @@ The scan stitching runs, the IR check on the floorplan, and the synthesis
 sizes have their own records (``scan_chains.rst``, ``floorplan_ir.rst`` and
 ``synthesis_size.rst``).
 
+Runs with clock trees
+---------------------
+
+From run 13 on, the flow builds the clock trees, repairs hold at SS and FF
+and routes in detail, and from run 14 on sign-off judges the result whole.
+Slacks are in ps with propagated clocks: "GR" is the flow's global route
+with the flow SDC and ``scan_enable`` low, "signed" is the whole sign-off
+run's worst slack over ``func``, ``capture`` and ``mbist`` (setup at SS,
+hold at FF). DRC counts the router's markers. Area is standard-cell area
+with taps, utilization adds the macros.
+
+.. image:: routed.png
+   :alt: Routed block, M2 to M4. Macros are the white boxes.
+
+The picture is written by ``make routed_image`` (``flow/gds_image.py``) from
+the GDS and shows M2 (dark blue), M3 (green) and M4 (orange).
+
+===  ========================  ===============  ===============  ==============  ========  ========  ======  ========  ============
+Run  Change                    Stage reached    GR setup / hold  Signed setup /  Overflow  DRC       Cells   Util.     Record
+                                                (TNS)            hold
+===  ========================  ===============  ===============  ==============  ========  ========  ======  ========  ============
+13   Wake-up copies of the     detailed route,  +10.6 / +7.0     not run         0         17,871    38,604  not       routing.rst
+     broadcast, first trees    iteration 1      (0 / 0)                                    (iter 0)          measured
+14   RTL of b6c1cc7, scan_out  GDS, sign-off    -5.8 / -10.1     +3.7 / +5.3     0         0         38,587  60.5%     routing.rst,
+     ties removed              s1               (-11 / -59)                                                            signoff.rst
+===  ========================  ===============  ===============  ==============  ========  ========  ======  ========  ============
+
 Not run
 -------
 
-No clock tree, hold repair, detailed route or DRC is part of this flow, so
-the table has no hold or DRC figures. The area of the latest run is
-5,528 um2 of standard cells.
+Runs 1 to 12 built no clock tree and routed only globally, so the first
+table has no hold or DRC figures.
 

@@ -15,7 +15,7 @@ sdc = ["constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/shift.sdc", "constraints/shift/exceptions.sdc"]
 
 [[mode]]
 name = "capture"
