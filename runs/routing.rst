@@ -88,3 +88,17 @@ global route had estimated. The ECO resized six cells, which brought the
 estimate to +6.4 ps, and inserted 30 hold buffers for 34 endpoints that
 missed hold at FF by up to 12.5 ps. It then legalized the 36 new and resized
 cells with every other cell locked and routed their 84 nets again.
+
+Second ECO (run 15)
+-------------------
+
+Sign-off run s1 (``signoff.rst``) found a tie cell driving about 800 pins,
+clock leaves with slow edges, and ``scan_out`` ports that change too early in
+shift. The second ECO, on the routed database of run 14 with the scripts of
+commit 15c8c7e, gives every tied input a tie cell of its own (797 new cells),
+puts two ``HB4`` delay cells ahead of each of the five ``scan_out`` ports that
+a ring flop drives, splits the ten ``clk`` leaves whose sinks read more than
+65 ps of slew at SS, and then repairs setup with ``scan_enable`` low and hold
+with it free. It resized 12 cells (setup estimate +7.5 ps), added 56 hold
+buffers, and routed 1,010 nets of 896 new or changed cells again with no
+router violation left. Sign-off run s2 on its result is in ``signoff.rst``.

@@ -86,6 +86,9 @@ Run  Change                    Stage reached    GR setup / hold  Signed setup / 
      broadcast, first trees    iteration 1      (0 / 0)                                    (iter 0)          measured
 14   RTL of b6c1cc7, scan_out  GDS, sign-off    -5.8 / -10.1     +3.7 / +5.3     0         0         38,587  60.5%     routing.rst,
      ties removed              s1               (-11 / -59)                                                            signoff.rst
+15   Second ECO on run 14:     GDS, sign-off    -5.8 / -10.1     -17.9 / +6.8    0         0         39,444  60.8%     routing.rst,
+     ties, leaf splits,        s2               (-11 / -59)                                                            signoff.rst
+     scan_out delay cells
 ===  ========================  ===============  ===============  ==============  ========  ========  ======  ========  ============
 
 Not run

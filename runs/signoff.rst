@@ -76,3 +76,118 @@ Causes and fixes:
 * Electrical slew. One ``TIEHIx1`` drove about 800 pins; the ECO gives each a
   tie cell of its own (797 new cells) and runs ``repair_design`` for the
   remaining slews of 0.39 to 0.55 ns on buffered data nets.
+
+Run s2, after the second ECO
+----------------------------
+
+The second ECO (``routing.rst``) ran on the routed database of run 14 with
+the flow scripts of commit 15c8c7e, and the whole run was repeated on its
+result (run 15). It ended with ``SIGNOFF FAIL: 25 passed; failed: slack;
+open: clocks, electrical``. The slack check failed because its row was not
+yet in signoff/pending when the run started; the row is there now.
+
+======================  ========================================================
+Check                   Result
+======================  ========================================================
+slack                   setup at SS -17.9 ps in ``func``, ``capture`` and
+                        ``mbist`` on one endpoint; +158 ps at TT, +215 ps at
+                        FF; hold at FF +6.8 ps in every mode; ``shift`` setup
+                        +386 ps
+clocks                  138 of 7,211 clock pins over 60 ps of slew at TT
+                        (136.1 ps worst); port skew 45.9 ps, now within limit
+electrical              8 pins over the 320 ps slew limit at SS (0.55 ns worst)
+routing, drc, lvs       0 router violations, 0 DRC markers in judged rules
+                        (sampled windows), LVS clean
+power, ir               39.15 mW in the workload; 1.244% static drop (8.71 mV)
+gatesim, equiv, rtl,    pass (gatesim 24 of 24 runs)
+structure, crossings
+bench, coverage,        pass; 100% lines, 99.7% branches; mutants 30 of 30 and
+mutants                 19 of 20
+======================  ========================================================
+
+Worst paths by mode, in ns:
+
+=======  =====  ======  =================================================  =================================================
+Mode     Check  Slack   Start                                              End
+=======  =====  ======  =================================================  =================================================
+func     setup  -0.018  ``u_dispatch.lookup_1_pc[19]``                     ``u_predictor.u_bank_2.u_macro/addr_in[7]`` (SS)
+func     hold   +0.007  ``u_predictor.u_training_queue.entry_value[67]``   ``u_predictor.u_training_queue.entry_value[41]``
+                                                                           (FF)
+capture  setup  -0.018  as in ``func``
+capture  hold   +0.007  as in ``func``
+mbist    setup  -0.018  as in ``func``
+mbist    hold   +0.007  as in ``func``
+shift    setup  +0.386  ``trst_n``                                         ``u_mbist.first_address[34]`` (SS)
+=======  =====  ======  =================================================  =================================================
+
+Before and after the second ECO:
+
+=====================================  ===============  ===============
+Figure                                 s1               s2
+=====================================  ===============  ===============
+Setup, ``func`` at SS                  +3.7 ps          -17.9 ps
+Setup, ``shift`` at SS                 -4,243 ps        +386 ps
+Hold at FF, worst mode                 -105 ps          +6.8 ps
+Clock pins over 60 ps at TT            249 (187.7 ps)   138 (136.1 ps)
+Port register skew against limit       56.9 / 55.6 ps   45.9 / 55.6 ps
+Pins over the 320 ps slew limit        216 (9.5 ns)     8 (0.55 ns)
+Static IR drop at the workload         1.28%            1.244%
+Workload power (estimate)              39.13 mW         39.15 mW
+Cell area                              5,898.1 um2      5,939.9 um2
+=====================================  ===============  ===============
+
+Causes of the misses that remain:
+
+* Setup. Five ``HB4`` delay cells stand on the predictor bank's address
+  path, put there by hold repair because the bank's clock pin hangs on a
+  register leaf of about 110 fF and so sees a slow, late edge. Each macro
+  clock pin gets a leaf buffer of its own in the next run.
+* Clock slew. The pins over the limit are on the ``clk`` leaves that also
+  carry a macro clock pin, about 80 fF of wire and pin each. The same change
+  takes the macro pins off those leaves.
+* Electrical slew. Seven pins are the top of the ``scan_enable`` buffer tree,
+  which the repair on the global routes rebuilt with a 176 ps wire while it
+  timed ``scan_enable`` at the functional period (worst ``clone7569/A``,
+  0.55 ns). ``repair_design`` in the ECO did not mend it. The eighth is
+  ``scan_out_hold_4_1/Y`` (0.41 ns), a delay cell that the ECO put at the
+  driver and that then drove the long wire to ``scan_out[4]``. The next run
+  repairs setup with ``scan_enable`` low at every stage, and places the delay
+  cells beside the port.
+
+The project's own checks on the same database all passed (``make
+scan_shift_sim bist_netlist_sim reset_sim targets handoff``):
+
+=====================================  ========================================
+Check                                  Result
+=====================================  ========================================
+Scan shift, routed netlist             pass: 16 chains of 440 to 441 flops,
+                                       5 lockup latches, 7,054 elements
+BIST, routed netlist                   pass: 13,533 ``clk`` cycles, all 14
+                                       macros pass; a stuck bit in macro 9
+                                       fails with its address
+Four-state reset                       pass: 15 of 15 control outputs known
+SLVT share                             8.3% (3,274 of 39,444 cells)
+Hold buffers                           2,410 cells, 245.8 um2, 4.09% of cell
+                                       area
+Utilization                            60.8%
+Static IR at 1.25 times the workload   1.55%
+Hand-off views                         built; Liberty delays FF < TT < SS on
+                                       12 outputs
+=====================================  ========================================
+
+Clock insertion delay at the registers and macros, from
+``scripts/clock_latency.tcl`` on the extracted routes (late arrival), in ps:
+
+==========  ======  =====  =====  =====  =====
+Clock       Corner  Min    Mean   Max    Skew
+==========  ======  =====  =====  =====  =====
+clk         SS      164.8  289.0  381.7  217.0
+clk         TT      115.5  209.3  281.9  166.3
+clk         FF      88.3   164.6  227.8  139.5
+ring_clk    SS             135.3         11.2
+tck         SS             157.9         23.3
+==========  ======  =====  =====  =====  =====
+
+The ``clk`` skew counts the macro clock pins, whose arrivals stand apart
+from the registers'; sign-off's port skew, which counts only the port
+registers, passed.

@@ -39,8 +39,12 @@ read_liberty $views_dir/fakeregfile_64x64.lib
 read_db $odb_file
 
 # Extract the routed parasitics and read the functional constraints
+# The extracted parasitics reach the timer only through a SPEF
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef_file [file rootname $out_file].spef
+write_spef $spef_file
+read_spef $spef_file
 set ::clock_tree_built 1
 cd $project_dir
 read_sdc constraints/func.sdc

@@ -9,92 +9,109 @@ known. A verify lane checks the address afterwards and asks for a replay on a
 wrong guess. The block is one flat level, `bogor_mds`, in ASAP7 at 900 MHz,
 with 14 SRAM macros, full scan, and memory BIST behind an IEEE 1149.1 TAP.
 
-![Placed Bogor-MDS](runs/placed.png)
+![Routed Bogor-MDS, M2 to M4](runs/routed.png)
 
 The specification is in doc/: the user guide (doc/specification.rst), the
 ports and registers (doc/interface.rst), the unit boundaries (doc/units.rst),
 the protocol models (doc/models.rst) and the design review table
-(doc/design_review.rst). runs/ holds the table of runs and a record of each
-run that decided something.
+(doc/design_review.rst). runs/ holds the table of runs, a record of each run
+that decided something, and the figures of the last whole sign-off run
+(runs/signoff.csv).
+
+The RTL is frozen at commit b6c1cc7. A later RTL change needs a reason from a
+report, a review or a failing test, given in its commit message.
 
 ## Targets and results
 
-Every figure names the run in runs/runs.rst (or the sign-off run folder under
-build/signoff) and the commit that made it. Figures through the SRAM macros
-rest on their typical-only views and are estimates.
+Every figure names its run in runs/runs.rst or runs/signoff.rst and the
+commit of the scripts that made it. Sign-off run s2 is the whole `signoff
+run` on the routed database of run 15. Figures through the SRAM macros, the
+power and the IR drop rest on the macros' typical-only views and are
+estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Forwarded loads per cycle, sustained workload | 2.0 | 2.000 | bench fn2, 00c265e |
-| Setup slack in `func` at SS, placed, ideal clocks | no worse than -56 ps at placement | +94.5 ps | run 12, 9468890 |
-| Setup slack in `func` at SS, global route, ideal clocks | | -50.8 ps (TNS -633 ps) | run 12, 9468890 |
-| Standard cells as placed | about 48,000 | 35,387 at `QUEUE_ENTRIES` = 48, the largest legal value | run 12, 9468890 |
+| Forwarded loads per cycle, sustained workload | 2.0 | 2.000 | s2, 15c8c7e |
+| Setup slack at SS, `func`, `capture`, `mbist` | 0 or more | -17.9 ps, one endpoint | s2, 15c8c7e |
+| Setup slack at SS, `shift` | 0 or more | +386 ps | s2, 15c8c7e |
+| Hold slack at FF, every mode | 0 or more | +6.8 ps | s2, 15c8c7e |
+| Clock slew at TT | at most 60 ps | 136.1 ps on 138 of 7,211 clock pins | s2, 15c8c7e |
+| Data slew at SS | at most 320 ps | 0.55 ns on 8 pins | s2, 15c8c7e |
+| Standard cells as placed | about 48,000 | 39,444 at `QUEUE_ENTRIES` = 48, the largest legal value | s2, 15c8c7e |
 | Outline and starting utilization | 1.6 to 1, 54% | 165.888 x 103.680 um, 54.3% | run 12, 9468890 |
-| Placed utilization | | 58.2% | run 12, 9468890 |
-| SLVT share | at most 28% of cells | 8.3% | run 12, 9468890 |
-| Static IR drop at the workload's power | at most 2.4% (3% at 1.25 times) | 0.55% VDD, 0.58% VSS, floorplan model (estimate) | floorplan_ir.rst, 9468890 |
-| Global route overflow | none | 0 | run 12, 9468890 |
-| Scan chains | 16, within two flops, lockup latch at each clock change | 16 of 438 to 439 flops, 6 lockup latches | run 12, 9468890 |
-| BIST through the TAP | under 40,000 `clk` cycles | 13,533 (RTL) | bench fn2, 00c265e |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | CI function run, 9468890 |
-| Coverage | 90% of lines and branches | 99.5% lines, 95.0% branches | m2, 00c265e |
-| Hold at FF in every mode, hold buffers under 10% of area | | not run: no clock tree yet | |
-| Whole sign-off in four modes | SIGNOFF PASS | not run: no routed database yet | |
+| Final utilization | | 60.8% | s2, 15c8c7e |
+| SLVT share | at most 28% of cells | 8.3% | s2, 15c8c7e |
+| Hold buffers | under 10% of cell area | 4.09% (2,410 cells) | s2, 15c8c7e |
+| Static IR drop at the workload's power | at most 2.4% | 1.244% (8.71 mV, estimate) | s2, 15c8c7e |
+| Static IR drop at 1.25 times that power | under 3% | 1.55% (estimate) | s2, 15c8c7e |
+| Workload power | about 40 mW planned | 39.15 mW (estimate) | s2, 15c8c7e |
+| Global route overflow, router violations, DRC, LVS | none | 0, 0, 0 in judged rules, clean | s2, 15c8c7e |
+| Clock insertion delay and skew, `clk` at SS | | mean 289.0 ps, skew 217.0 ps with the macro pins; port skew 45.9 ps against 55.6 | s2, 15c8c7e |
+| Scan chains | 16, within two flops, lockup latch at each clock change | 16 of 440 to 441 flops, 5 lockup latches, shift simulation passes on the routed netlist | s2, 15c8c7e |
+| BIST through the TAP, routed netlist | under 40,000 `clk` cycles, every macro passing | 13,533 cycles, 14 of 14 pass, a faulty macro fails | s2, 15c8c7e |
+| Control outputs after reset, four-state | none unknown | 15 of 15 known | s2, 15c8c7e |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | s2, 15c8c7e |
+| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | s2, 15c8c7e |
+| Whole sign-off in four modes | SIGNOFF PASS | SIGNOFF FAIL: 25 passed; failed: slack; open: clocks, electrical | s2, 15c8c7e |
 
-The design is not signed off. A whole `signoff run` needs a routed database,
-which the flow does not build yet, and signoff/pending lists every open item.
-The RTL is not frozen.
+The design is not signed off. signoff/pending lists every open item with
+its figure and cause.
 
 ## Closed and open
 
 Closed: the specification, the interface, the design review table, both
-protocol models (`make model`, 2.3 M and 1.7 M states, under five minutes
-each), the whole RTL at `QUEUE_ENTRIES` = 48, the self-checking testbench with
-its reference model (12 runs, all passing), mutants in CI, the
-four mode constraints with the early sign-off checks passing, and the flow
-through placement with its floorplan and scan check.
+protocol models, the RTL (frozen), the self-checking testbench with its
+reference model, mutants and coverage in CI, the four mode constraints, the
+flow from synthesis through clock trees, routing, the ECO and GDS, the
+hand-off views, the whole sign-off run, and the project's own scan shift,
+netlist BIST, four-state reset and target checks.
 
-Open, each also in signoff/pending where sign-off owns the check:
+Open, each also in signoff/pending:
 
-* Clock trees, routing, GDS, the hand-off views and a whole sign-off run in
-  all four modes.
-* Setup at global route reads -50.8 ps with ideal clocks, in the wake-up and select loop of queue bank 1; a wake-up copy of the broadcast tags placed at each bank is the next fix.
-* The gate-level runs, the four-state reset simulation, the scan shift
-  simulation and the BIST simulation on the routed netlist.
-* ``trst_n`` is bounded to 1.111 ns to every flop, which covers recovery at
-  the TAP's flops, but removal against ``tck`` is not timed, because the
-  locked port budget would put a 20 ns input delay on the reset's path into
-  ``clk``. The interface asks for ``trst_n`` to be released away from ``tck``
-  edges.
-* Five mutants survive in the last run. Among them are a counter bit that only 2^28 events
-  reach, a BIST drain bit whose effect needs a fault the fault package can't
-  make (stuck-at-1 in the last March element), the count of dropped
-  retrainings, and the training wait restart, which the interface does not
-  specify closely enough to check.
-* Two retrainings dropped in one cycle count as one in the ring counter.
+* Setup at SS misses by 17.9 ps on one predictor address path, and 138 clock
+  pins exceed the clock slew limit. Both come from macro clock pins hung
+  directly on register leaves. The flow now gives each macro clock pin a leaf
+  buffer of its own, and the next whole run judges it.
+* Eight pins exceed the data slew limit: the top of the `scan_enable` tree,
+  which the repair at global route rebuilt while it timed `scan_enable` at the
+  functional period, and one delay cell ahead of `scan_out[4]`. The flow now
+  repairs setup with `scan_enable` low at every stage and places those delay
+  cells beside the port.
+* `trst_n` is bounded to 1.111 ns to every flop, which covers recovery at the
+  TAP's flops, but removal against `tck` is not timed, because the port
+  budget would put a 20 ns input delay on the reset's path into `clk`. The
+  interface asks for `trst_n` to be released away from `tck` edges.
+* One mutant in control survives: a BIST drain bit whose effect needs a fault
+  that is visible only on the last read of the March test.
+* DRC judges the rules that the kit's deck holds, in the windows that sign-off
+  samples; the macros are the kit's fake views without layout.
 
 ## Tools
 
 The project needs the machine's `signoff` command (the project's sign-off,
-which nobody in the project edits or wraps), Verilator 5, Icarus Verilog,
-Yosys with `read_slang`, OpenROAD, OpenROAD-flow-scripts in `$FLOW_HOME` with
-its ASAP7 platform, and Python 3. `make model` also uses the Debian package
-`rumur`, which model/run_models.sh installs when it is missing.
+which the project never edits or wraps), Verilator 5, Icarus Verilog, Yosys
+with `read_slang`, OpenROAD, OpenROAD-flow-scripts in `$FLOW_HOME` with its
+ASAP7 platform, KLayout, and Python 3. `make model` also uses the Debian
+package `rumur`, which model/run_models.sh installs when it is missing.
 
 ## Use
 
 The test command is `make test`. It runs the sign-off groups that need only
 the sources (`signoff run signoff/bogor_mds.toml --only
-lock,design,bench,mutants`), the flow through placement, `signoff run --early`
-on the placed database, and the floorplan and scan check. CI runs it through
-`.ci/run`.
+lock,design,bench,mutants,coverage`), the flow through placement, `signoff run
+--early` on the placed database, and the floorplan and scan check. CI runs it
+through `.ci/run`, in about 25 minutes.
 
 | Command | What it does |
 |---|---|
 | `make test` | The checks of CI |
 | `make model` | The two Murphi models, outside CI |
-| `make synth`, `make floorplan`, `make place` | The flow stages, each redone only when its inputs' content changes |
+| `make synth`, `make place`, `make route` | The flow stages, each redone only when its inputs' content changes; `route` ends with the GDS |
 | `make check` | Holds the placed design to the floorplan and scan targets |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC in build/handoff |
+| `make scan_shift_sim`, `make bist_netlist_sim`, `make reset_sim` | The scan shift and BIST simulations on the routed netlist, and the four-state reset simulation |
+| `make targets` | SLVT share, hold buffers, utilization, clock insertion delay and skew, and IR drop at 1.25 times the workload's power |
+| `make signoff` | Rebuilds everything from a clean checkout through GDS, runs the whole `signoff run` and every command above; takes about three hours, outside CI. `RECORD=--record` writes runs/signoff.csv |
 
 `build/` holds every generated file. Make it a link to a folder outside the
 checkout if you want results to outlive it.
