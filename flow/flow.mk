@@ -17,7 +17,9 @@ ROUTE_THREADS := 12
 # The platform sets its own list, so this one goes on make's command line
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-FLOW_VIEWS    := $(wildcard $(VIEWS_DIR)/*.lib $(VIEWS_DIR)/*.lef)
+# Name the macro views, since they may not exist yet when make reads this file
+FLOW_MACROS   := fakeram7_256x32 fakeregfile_64x64
+FLOW_VIEWS    := $(foreach ext,lib lef,$(foreach macro,$(FLOW_MACROS),$(VIEWS_DIR)/$(macro).$(ext)))
 FLOW_RTL      := $(sort $(wildcard $(FLOW_PROJECT)/rtl/*.sv))
 FLOW_COMMON   := $(FLOW_SCRIPTS)/common.tcl $(FLOW_SDC) $(FLOW_VIEWS)
 FLOW_SETTINGS := QUEUE_ENTRIES=$(QUEUE_ENTRIES) THREADS=$(FLOW_THREADS) WORKLOAD_MW=$(WORKLOAD_MW) DONT_USE=$(FLOW_DONT_USE)
