@@ -301,16 +301,22 @@ Clock trees and routing
 Each of the three clocks gets its own tree of LVT buffers (``BUFx4``,
 ``BUFx8`` and ``BUFx12``), built after placement with sink clustering. Clock
 wires are estimated on M5, which carries the upper levels of the trees. The
-macros' clock pins are taken off ``clk`` while its tree is built and then
-hung on the nearest leaf net of the register tree, so a macro is clocked with
-the registers around it and not by a tree of its own, whose arrival would
-differ from the registers' by more than the macros' hold margin. The clock
-gates are sinks of the register tree, and each drives a subtree of its own.
+macros' clock pins are taken off ``clk`` while its tree is built. Each is
+then driven by a copy of the nearest leaf buffer of the register tree, fed
+from that buffer's input net and placed beside the pin, so a macro is clocked
+at the depth of the registers around it and not by a tree of its own, whose
+arrival would differ from the registers' by more than the macros' hold
+margin. A macro pin hung directly on a register leaf adds about 80 fF of pin
+and wire to it, which breaks the clock slew limit. The clock gates are sinks
+of the register tree, and each drives a subtree of its own.
 
 Once the trees are built, the flow reads its SDC again with
 ``clock_tree_built`` set, so every port budget counts from the mean arrival of
-its clock at the registers. Setup is then repaired at SS, and hold at SS and
-FF together, with ``scan_enable`` and ``test_mode`` free (design review R13).
+its clock at the registers. Setup is then repaired at SS with ``scan_enable``
+low, and hold at SS and FF together with ``scan_enable`` and ``test_mode``
+free (design review R13). No mode times the ``scan_enable`` tree at the
+1.111 ns period, because shift runs ``clk`` at 10 ns and every other mode holds
+it low, so setup repair leaves that tree alone.
 Hold repair may use the kit's ``HB1xp67`` to ``HB4xp67`` delay cells, which
 serve nothing else and are barred elsewhere. The hold margin is 15 ps after the
 trees, 10 ps at global route and 5 ps in the ECO on the routed database, so
@@ -320,10 +326,12 @@ Signals route on M2 to M7 and reach the cells' pins on M1, while M8 and M9
 carry only power. The flow repairs setup and hold again on the global routes,
 routes in detail, extracts the routed nets in a session of its own and repairs
 what is left in an ECO on the routed database, which legalizes only the new
-and resized cells and routes only their nets again. The same ECO gives every
-tied input a tie cell of its own, puts two delay cells ahead of each
-``scan_out`` that a ring flop drives (in shift the ring tree is about 145 ps
-shorter than the core tree, which would break the port's output hold), and
+and resized cells and routes only their nets again. Setup is repaired twice
+on the global routes, because the hold buffers and legalization of the first
+round move wires. The ECO gives every tied input a tie cell of its own, puts
+two delay cells beside each ``scan_out`` that a ring flop drives (in shift the
+ring tree is about 145 ps shorter than the core tree, which would break the
+port's output hold), and
 splits every clock leaf whose sinks read more than 65 ps of slew at SS between
 its buffer and a copy driven from the same net. Only plain fillers go in after
 routing, because decap cells placed over routed wires can break M1 spacing.

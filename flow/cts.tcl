@@ -46,7 +46,8 @@ clock_tree_synthesis \
 
 # Find the leaf buffers of the core clock tree
 # A leaf buffer drives a register's clock pin and traces back through buffers
-# to the clk port.
+# to the clk port. The builder also hangs a few registers on upper-level
+# buffers, which are not leaves and would clock a macro early.
 proc root_port {net} {
     global root_of
     set name [$net getName]
@@ -87,7 +88,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set buffer [$driver getInst]
-    if {[string match BUF* [[$buffer getMaster] getName]] && [root_port [$clock_pin getNet]] eq "clk"} {
+    if {[string match clkbuf_leaf_* [$buffer getName]] && [root_port [$clock_pin getNet]] eq "clk"} {
         dict set leaf_buffers [$buffer getName] $buffer
     }
 }
@@ -96,7 +97,12 @@ if {[dict size $leaf_buffers] == 0} {
     error "no leaf buffers found on the clk tree"
 }
 
-# Hang each macro clock pin on the nearest leaf net
+# Give each macro clock pin a leaf buffer of its own
+# A macro clock pin hung directly on a register leaf added about 80 fF to
+# it, and sign-off read up to 136 ps of clock slew there at TT. A copy of the
+# nearest leaf buffer, driven from that buffer's input net, stands beside the
+# pin and drives it alone, so the macro keeps the registers' tree depth.
+set macro_buffers 0
 foreach iterm $macro_clock_pins {
     set box [$iterm getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -111,11 +117,20 @@ foreach iterm $macro_clock_pins {
             set best_distance $distance
         }
     }
-    set net [[$best findITerm Y] getNet]
-    $iterm connect $net
-    puts [format "Hung %s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-        [$net getName] [ord::dbu_to_microns $best_distance]]
+    set name "clkbuf_macro_$macro_buffers"
+    set copy [odb::dbInst_create $block [$best getMaster] $name]
+    set copy_net [odb::dbNet_create $block "${name}_net"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$best findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    $iterm connect $copy_net
+    $copy setLocation $pin_x $pin_y
+    $copy setPlacementStatus PLACED
+    incr macro_buffers
+    puts [format "Buffered %s/%s by %s, a copy of %s %.1f um away" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] $name [$best getName] [ord::dbu_to_microns $best_distance]]
 }
+puts "Added $macro_buffers macro clock buffers"
 
 # Legalize the clock buffers
 detailed_placement

@@ -18,8 +18,13 @@ report_corner_slack "tree built"
 # Repair slew and capacitance on the data nets
 repair_design -verbose
 
-# Repair setup at SS
+# Repair setup at SS with scan_enable low
+# No mode times scan_enable at the 1.111 ns period, because shift runs clk at
+# 10 ns and the other modes hold it low. Left free, it drew clones and long
+# buffer chains onto its tree that later broke the slew limit.
+set_case_analysis 0 [get_ports scan_enable]
 repair_timing -setup -repair_tns 100 -max_passes 10 -verbose
+unset_case_analysis [get_ports scan_enable]
 report_corner_slack "setup repaired"
 
 # Repair hold at SS and FF together

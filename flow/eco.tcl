@@ -36,7 +36,9 @@ repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 # is about 160 ps shorter than the core tree, so such a scan_out changes
 # before the core clock's mean arrival and misses its output hold by up to
 # 30 ps. The flow SDC leaves ring_clk to clk hold false, so hold repair can't
-# see it. Two delay cells stand in front of each such port.
+# see it. Two delay cells stand in front of each such port, placed beside it,
+# because a delay cell that drove the long wire to the pin broke the slew
+# limit.
 set hold_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
 set channel [open $run_dir/scan_chains.txt]
 set last_clock {}
@@ -59,7 +61,9 @@ dict for {chain clock} $last_clock {
     set port [$block findBTerm "scan_out\[$chain\]"]
     set net [$port getNet]
     set driver [[$net getFirstOutput] getInst]
-    lassign [$driver getLocation] x y
+    set box [$port getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
     foreach stage {0 1} {
         set cell [odb::dbInst_create $block $hold_master "scan_out_hold_${chain}_$stage"]
         set next [odb::dbNet_create $block "scan_out_hold_${chain}_${stage}_net"]

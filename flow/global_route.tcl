@@ -38,10 +38,13 @@ estimate_parasitics -global_routing
 report_corner_slack "global route, before repair,"
 
 # Repair on the routed parasitics
-# Moved and new cells are routed again incrementally.
+# Moved and new cells are routed again incrementally. Setup is repaired
+# with scan_enable low, since no mode times its tree at 1.111 ns.
 global_route -start_incremental
 repair_design -verbose
+set_case_analysis 0 [get_ports scan_enable]
 repair_timing -setup -repair_tns 100 -max_passes 10 -verbose
+unset_case_analysis [get_ports scan_enable]
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -verbose
 set_dont_use $dont_use_cells
@@ -52,6 +55,24 @@ file delete -force $run_dir/reports/congestion_repair.rpt
 global_route -end_incremental -congestion_report_file $run_dir/reports/congestion_repair.rpt
 set overflow [count_overflow $run_dir/reports/congestion_repair.rpt]
 puts "flow: global route overflow after repair in $overflow gcells"
+
+# Repair setup again on the new routes
+# The hold buffers and the legalization move wires, and the first round's
+# routes read up to 36 ps worse in the wake-up loop than the round had left.
+estimate_parasitics -global_routing
+report_corner_slack "global route, first repair,"
+global_route -start_incremental
+repair_design -verbose
+set_case_analysis 0 [get_ports scan_enable]
+repair_timing -setup -repair_tns 100 -max_passes 10 -verbose
+unset_case_analysis [get_ports scan_enable]
+detailed_placement
+check_placement -verbose
+global_connect
+file delete -force $run_dir/reports/congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $run_dir/reports/congestion_repair.rpt
+set overflow [count_overflow $run_dir/reports/congestion_repair.rpt]
+puts "flow: global route overflow after the second repair in $overflow gcells"
 grt::write_segments $run_dir/5_global_route.segments
 
 # Report
