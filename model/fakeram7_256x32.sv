@@ -26,10 +26,15 @@ module fakeram7_256x32 (
     return result;
   endfunction
 
-  // Write, or read into the output register
+  // Write, with the coupling fault, or read into the output register
   always @(posedge clk) begin
     if (ce_in && we_in) begin
       memory[addr_in] <= wd_in;
+    end
+    if (ce_in && we_in && macro_fault_pkg::aggresses(path, int'(addr_in)) && macro_fault_pkg::coupling_bit < 32) begin
+      if (memory[addr_in][macro_fault_pkg::coupling_bit] && !wd_in[macro_fault_pkg::coupling_bit]) begin
+        memory[8'(macro_fault_pkg::victim)][macro_fault_pkg::coupling_bit] <= 1'b1;
+      end
     end
     if (ce_in && !we_in) begin
       rd_out <= faulted(memory[addr_in], addr_in);
