@@ -190,12 +190,35 @@ if {[llength $changed] > 0} {
     }
     puts "ECO: [dict size $nets] nets to route again"
     global_route -end_incremental -congestion_report_file $run_dir/reports/congestion_eco.rpt
+
+    # Route every net again on its guides
+    # Routed incrementally, the router stopped with DRT-1231 on a pin of an
+    # untouched cell, and a second pass in the same session left 649
+    # violations that no iteration removed. Every wire is therefore destroyed,
+    # the guides are kept, and the whole block is routed in detail again.
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    puts "ECO: destroyed the wires of $destroyed more nets"
     set_thread_count $::env(ROUTE_THREADS)
     detailed_route \
         -output_drc $run_dir/reports/eco_route_drc.rpt \
         -droute_end_iter 64 \
         -or_seed 1 \
         -verbose 1
+    set violations 0
+    set channel [open $run_dir/reports/eco_route_drc.rpt]
+    while {[gets $channel line] >= 0} {
+        if {[string match "violation type:*" $line]} {
+            incr violations
+        }
+    }
+    close $channel
+    puts "flow: ECO route left $violations violations"
 } else {
     global_route -end_incremental
 }
