@@ -80,9 +80,12 @@ dict for {chain clock} $last_clock {
 global_connect
 
 # Repair slew and capacitance
-repair_design -verbose
+# The whole block is routed again below, so slew is repaired with a margin
+repair_design -slew_margin 15 -cap_margin 10 -verbose
 
 # Split the clock leaves whose sinks see a slow edge
+# A leaf is any tree buffer that drives a register, since the subtrees of the
+# clock gates name their leaves after their level.
 # Sign-off holds clock pins to 60 ps of slew at TT, which is about 1.48
 # times less than at SS on these routes, so a leaf is split when any of its
 # sinks reads more than 65 ps at SS. A copy of the leaf buffer, driven from
@@ -91,10 +94,19 @@ repair_design -verbose
 set moved_nets {}
 set split_leaves 0
 foreach inst [$block getInsts] {
-    if {![string match clkbuf_leaf_* [$inst getName]]} {
+    if {![string match clkbuf_* [$inst getName]]} {
         continue
     }
     set net [[$inst findITerm Y] getNet]
+    set drives_register 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set drives_register 1
+        }
+    }
+    if {!$drives_register || [llength [$net getITerms]] < 3} {
+        continue
+    }
     set worst 0.0
     foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
         set worst [expr {max($worst, [get_property $pin slew_max])}]
