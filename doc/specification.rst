@@ -326,17 +326,18 @@ Signals route on M2 to M7 and reach the cells' pins on M1, while M8 and M9
 carry only power. The flow repairs setup and hold again on the global routes,
 routes in detail, extracts the routed nets in a session of its own and repairs
 what is left in an ECO on the routed database, which legalizes only the new
-and resized cells and routes only their nets again. Setup is repaired twice
-on the global routes, because the hold buffers and legalization of the first
-round move wires. The ECO gives every tied input a tie cell of its own, puts
-two delay cells beside each ``scan_out`` that a ring flop drives (in shift the
-ring tree is about 145 ps shorter than the core tree, which would break the
-port's output hold), and
-splits every clock leaf whose sinks read more than 65 ps of slew at SS between
-its buffer and a copy driven from the same net. Only plain fillers go in after
-routing, because decap cells placed over routed wires can break M1 spacing.
-The GDS is streamed with the platform's KLayout technology. The fake macros
-have no layout, so their cells stay empty in it.
+and resized cells and then routes the whole block again in detail on the kept
+guides, because an incremental detailed route stopped on a pin of an untouched
+cell (DRT-1231). Setup is repaired twice on the global routes, because the
+hold buffers and legalization of the first round move wires. The ECO gives
+every tied input a tie cell of its own, puts two delay cells beside each
+``scan_out`` that a ring flop drives (in shift the ring tree is about 145 ps
+shorter than the core tree, which would break the port's output hold), and
+splits every clock leaf with two or more sinks that read more than 65 ps of
+slew at SS between its buffer and a copy driven from the same net. Only plain
+fillers go in after routing, because decap cells placed over routed wires can
+break M1 spacing. The GDS is streamed with the platform's KLayout technology.
+The fake macros have no layout, so their cells stay empty in it.
 
 Bogor-MDS is one level, so flat timing is sign-off timing. Sign-off times all
 four modes at SS, TT and FF on parasitics that it extracts itself.

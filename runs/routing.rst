@@ -102,3 +102,69 @@ a ring flop drives, splits the ten ``clk`` leaves whose sinks read more than
 with it free. It resized 12 cells (setup estimate +7.5 ps), added 56 hold
 buffers, and routed 1,010 nets of 896 new or changed cells again with no
 router violation left. Sign-off run s2 on its result is in ``signoff.rst``.
+
+Macro clock buffers and setup repair with scan_enable low (run 16)
+------------------------------------------------------------------
+
+Sign-off run s2 traced its setup miss and its clock slew to the macro clock
+pins that hung directly on register leaves, and its data slew to the top of
+the ``scan_enable`` tree, which the repair at global route had rebuilt while
+it timed ``scan_enable`` at 1.111 ns. Run 16 (commits 0281b61 and 9da2743)
+makes four changes:
+
+* Each of the 24 macro clock pins is driven by a copy of the nearest true
+  leaf buffer (``clkbuf_macro_*``), fed from that leaf's input net and placed
+  beside the pin, 3 to 45 um from the leaf. Upper-level buffers that also
+  drive a register no longer count as leaves; in the first trial one of them
+  would have clocked store data macro 9 two levels early.
+* Setup is repaired with ``scan_enable`` low after the trees and at global
+  route. With it low the repair after the trees found no setup violation:
+  the -47.8 ps that the flow SDC reads there is the ``scan_enable`` tree
+  alone. Global route repairs setup a second time on the routes that the hold
+  buffers moved.
+* The ECO places the ``scan_out`` delay cells beside their port.
+* The ECO routes the whole block again on the kept guides. Routed
+  incrementally, the router stopped with DRT-1231 on the scan enable pin of
+  ``u_queue_bank_0.slot_granted[31]``, a flop that no ECO cell stood beside,
+  and a second pass in the same session stayed at 649 violations (shorts and
+  end-of-line spacing spread over the block) through 64 iterations.
+
+The flow's figures, with the flow SDC and ``scan_enable`` low unless noted:
+
+===========================================  ==============  ===============  =======
+Stage                                        Setup SS        Hold FF          Hold
+                                             (TNS)           (TNS)            buffers
+===========================================  ==============  ===============  =======
+Trees built, ``scan_enable`` free            -47.8 (-4,273)  -48.5 (-8,579)   0
+After repair, ``scan_enable`` free           -45.7 (-3,757)  +8.3 (0)         2,098
+Global route, both repairs, functional       +2.4 (0)        -2.4 (-2.4)      2,131
+Routed, extracted                            -19.4 (-43)     -0.9 (-0.9)      2,131
+ECO, repair estimate                         +2.6            +5.2             2,140
+===========================================  ==============  ===============  =======
+
+Against run 14, the functional slack at global route went from -5.8 to
++2.4 ps and hold at FF from -10.1 to -2.4 ps, with no overflow. Detailed
+routing took 30 minutes on 12 threads through five iterations (18,487, 3,376,
+2,590, 124 and 0 violations). The ECO gave every tied input its own tie cell
+(797), put delay cells ahead of five ``scan_out`` ports, split no clock leaf
+(none read over 65 ps at SS), buffered 12 nets for slew, swapped three cells
+to a faster threshold and cloned one for setup, and added 9 hold buffers. Its
+full detailed route went from 18,520 violations to 0 in seven iterations, in
+about 30 minutes. Sign-off run s3 on the result is in ``signoff.rst``.
+
+Leaf splits under the clock gates (run 17)
+------------------------------------------
+
+Sign-off run s3 found 80 clock pins over the slew limit on the lowest buffers
+of the forward lanes' gated clock subtrees, which the ECO did not split
+because they are not named ``clkbuf_leaf_*``, and 10 data pins a little over
+the slew limit after the whole-block route. Run 17 repeats the ECO on the
+routed database of run 16 with two changes: every tree buffer that drives a
+register and at least two sinks may be split, and ``repair_design`` runs with
+a 15% slew and 10% capacitance margin. The ECO split nine leaves (eight under the
+forward lanes' clock gates, worst sink 134.1 ps at SS, and one of ``tck``),
+which left hold at -25.6 ps at FF before repair.
+Hold repair added 27 buffers, setup repair one buffer (estimate +6.0 ps), and
+the whole-block route again ended with no violation. A first trial also split
+two macro clock buffers that drive a single pin, which would have left the
+original buffer without a load, so a leaf now needs two sinks.

@@ -89,6 +89,13 @@ Run  Change                    Stage reached    GR setup / hold  Signed setup / 
 15   Second ECO on run 14:     GDS, sign-off    -5.8 / -10.1     -17.9 / +6.8    0         0         39,444  60.8%     routing.rst,
      ties, leaf splits,        s2               (-11 / -59)                                                            signoff.rst
      scan_out delay cells
+16   Macro clock buffers,      GDS, sign-off    +2.4 / -2.4      +10.8 / +3.5    0         0         39,182  60.6%     routing.rst,
+     scan_enable low in        s3               (0 / -2.4)                                                             signoff.rst
+     setup repair, ECO routes
+     the whole block
+17   Run 16 with the ECO       GDS, sign-off    +2.4 / -2.4      -16.3 / +3.6    0         0         39,263  60.7%     routing.rst,
+     splitting every clock     s4               (0 / -2.4)                                                             signoff.rst
+     leaf, slew margin 15%
 ===  ========================  ===============  ===============  ==============  ========  ========  ======  ========  ============
 
 Not run

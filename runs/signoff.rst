@@ -191,3 +191,136 @@ tck         SS             157.9         23.3
 The ``clk`` skew counts the macro clock pins, whose arrivals stand apart
 from the registers'; sign-off's port skew, which counts only the port
 registers, passed.
+
+Run s3, run 16
+--------------
+
+Run 16 (commit 9da2743) rebuilt the block from a clean build folder with the
+macro clock buffers, setup repair with ``scan_enable`` low at every stage, and the ECO's
+whole-block route (``routing.rst``). Sign-off ended with ``SIGNOFF FAIL: 25
+passed; failed: slack; open: clocks, electrical``. Slack failed only because
+its pending row from s2 no longer matched a miss: setup and hold were met in
+every mode and corner.
+
+=====================================  ===============  ===============
+Figure                                 s2               s3
+=====================================  ===============  ===============
+Setup, ``func`` at SS                  -17.9 ps         +10.8 ps
+Hold at FF, worst mode                 +6.8 ps          +3.5 ps
+Setup, ``shift`` at SS                 +386 ps          +386 ps
+Clock pins over 60 ps at TT            138 (136.1 ps)   80 (129.0 ps)
+Pins over the 320 ps slew limit        8 (0.55 ns)      10 (0.343 ns)
+Port register skew                     45.9 ps          20.9 ps
+Static IR drop at the workload         1.244%           1.378% (9.65 mV)
+Workload power (estimate)              39.15 mW         39.17 mW
+Placed cells                           39,444           39,182
+Cell area                              5,939.9 um2      5,915.1 um2
+Utilization                            60.8%            60.6%
+=====================================  ===============  ===============
+
+Worst paths, in ns (``capture`` and ``mbist`` as ``func``):
+
+=======  ==========  ======  ==============================================  ================================================
+Mode     Check       Slack   Start                                           End
+=======  ==========  ======  ==============================================  ================================================
+func     setup, SS   +0.011  ``u_predictor.predict_1_distance[5]``           ``u_queue_bank_1.free_index[2]``
+func     hold, FF    +0.004  ``u_queue_bank_0.free_index[4]``                ``u_queue_bank_0.u_payload.u_macro/waddr_in[4]``
+shift    setup, SS   +0.386  ``trst_n``                                      ``u_mbist.first_address[36]``
+shift    hold, FF    +0.004  as in ``func``
+=======  ==========  ======  ==============================================  ================================================
+
+The clock pins over the limit are no longer on macro leaves. They hang on the
+lowest buffers of the clock gates' subtrees, which the tree builder names by
+level (``clkbuf_4_5__f_u_forward_lane_1.s5_clock`` drives 10 flops spread
+over 70.8 um, worst ``u_forward_lane_1.lane_entry[30]/CLK``), and the ECO
+split only buffers named ``clkbuf_leaf_*``. The slew misses are 10 data pins
+at 0.326 to 0.343 ns, left after the whole-block route changed their wires.
+The electrical item ``port_buffers`` also fails, which the s2 record does not
+list: 320 ports meet logic with no buffer between. The flow buffers no port,
+which a later pass must add at placement.
+
+The project's own checks on the same database all passed: the scan shift
+simulation (16 chains, 5 lockup latches), the BIST simulation on the routed
+netlist (13,533 ``clk`` cycles, all 14 macros pass, the stuck bit in macro 9
+and the coupling fault in macro 3 are flagged), the four-state reset
+simulation, and the hand-off views (FF < TT < SS on 12 outputs).
+
+Run s4, run 17
+--------------
+
+Run 17 repeats the ECO on run 16 with every clock leaf open to a split and a
+slew margin (``routing.rst``, commit aef3bed). Sign-off ended with ``SIGNOFF OPEN: 25 passed;
+open: slack, clocks, electrical``, every miss under its row in
+signoff/pending. It is the last run of this pass and the database that the
+hand-off views come from.
+
+=====================================  ===============  ===============
+Figure                                 s3               s4
+=====================================  ===============  ===============
+Setup, ``func`` at SS                  +10.8 ps         -16.3 ps
+Setup, ``func`` at TT / FF             +175 / +217 ps   +145 / +218 ps
+Hold at FF, worst mode                 +3.5 ps          +3.6 ps
+Setup, ``shift`` at SS                 +386 ps          +433 ps
+Clock pins over 60 ps at TT            80 (129.0 ps)    28 (99.1 ps)
+Pins over the 320 ps slew limit        10 (0.343 ns)    0
+Ports without a buffer                 320              320
+Port register skew                     20.9 ps          21.3 ps
+Static IR drop at the workload         1.378%           1.377% (9.64 mV)
+Workload power (estimate)              39.17 mW         39.23 mW
+Placed cells                           39,182           39,263
+Cell area                              5,915.1 um2      5,925.2 um2
+Utilization                            60.6%            60.7%
+=====================================  ===============  ===============
+
+Worst paths, in ns (``capture`` and ``mbist`` as ``func``):
+
+=======  ==========  ======  ==============================================  ================================================
+Mode     Check       Slack   Start                                           End
+=======  ==========  ======  ==============================================  ================================================
+func     setup, SS   -0.016  ``store_0_tag[0]``                              ``u_store_buffer.odd_write[80]``
+func     hold, FF    +0.004  ``u_forward_lane_1.s4_payload[33]``             ``u_forward_lane_1.s4_payload[34]/SI``
+shift    setup, SS   +0.433  ``trst_n``                                      ``u_store_buffer.u_data_q0_even.u_collar.bist_error``
+shift    hold, FF    +0.004  as in ``func``
+=======  ==========  ======  ==============================================  ================================================
+
+The setup miss runs from the store tag port through the tag's buffer tree
+(fanout 44) to the odd index bank's write register, and carries ``hold7294``,
+an ``HB4`` delay cell of 104 ps that the ECO's hold repair added after the
+leaf splits moved clock arrivals. The remaining clock slew misses are on the
+forward lanes' gated subtrees, whose flops stand up to 71 um apart, so halving
+a leaf is not enough; the tree needs a smaller cluster diameter under the
+clock gates. No run has yet buffered the ports.
+
+The project's own checks on this database:
+
+=====================================  ========================================
+Check                                  Result
+=====================================  ========================================
+Scan shift, routed netlist             pass: 16 chains of 440 to 441 flops,
+                                       5 lockup latches, 7,054 elements
+BIST, routed netlist                   pass: 13,533 ``clk`` cycles, all 14
+                                       macros pass; the stuck bit in macro 9
+                                       and the coupling fault in macro 3 are
+                                       flagged with their addresses
+Four-state reset                       pass: 15 of 15 control outputs known
+Hand-off views                         built; Liberty delays FF < TT < SS on
+                                       12 outputs
+SLVT share                             8.3% (3,250 of 39,263 cells)
+Hold buffers                           2,158 cells, 220.2 um2, 3.67% of cell
+                                       area
+Utilization                            60.7%
+Static IR at 1.25 times the workload   1.72%
+=====================================  ========================================
+
+Clock insertion delay at the registers, from ``scripts/clock_latency.tcl``
+on the extracted routes (late arrival), in ps:
+
+==========  ======  =====  =====  =====  =====  =====
+Clock       Corner  Pins   Min    Mean   Max    Skew
+==========  ======  =====  =====  =====  =====  =====
+clk         SS      6,834  269.9  284.8  326.4  56.5
+clk         TT      6,834  194.2  206.3  245.5  51.3
+clk         FF      6,834  150.4  162.3  200.7  50.3
+ring_clk    SS      244    128.1  134.3  139.9  11.8
+tck         SS      157    149.0  157.5  183.9  34.9
+==========  ======  =====  =====  =====  =====  =====

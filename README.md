@@ -24,35 +24,37 @@ report, a review or a failing test, given in its commit message.
 ## Targets and results
 
 Every figure names its run in runs/runs.rst or runs/signoff.rst and the
-commit of the scripts that made it. Sign-off run s2 is the whole `signoff
-run` on the routed database of run 15. Figures through the SRAM macros, the
-power and the IR drop rest on the macros' typical-only views and are
-estimates.
+commit of the scripts that made it. Sign-off run s4 is the whole `signoff
+run` on the routed database of run 17, the last of this pass. Figures through
+the SRAM macros, the power and the IR drop rest on the macros' typical-only
+views and are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Forwarded loads per cycle, sustained workload | 2.0 | 2.000 | s2, 15c8c7e |
-| Setup slack at SS, `func`, `capture`, `mbist` | 0 or more | -17.9 ps, one endpoint | s2, 15c8c7e |
-| Setup slack at SS, `shift` | 0 or more | +386 ps | s2, 15c8c7e |
-| Hold slack at FF, every mode | 0 or more | +6.8 ps | s2, 15c8c7e |
-| Clock slew at TT | at most 60 ps | 136.1 ps on 138 of 7,211 clock pins | s2, 15c8c7e |
-| Data slew at SS | at most 320 ps | 0.55 ns on 8 pins | s2, 15c8c7e |
-| Standard cells as placed | about 48,000 | 39,444 at `QUEUE_ENTRIES` = 48, the largest legal value | s2, 15c8c7e |
+| Forwarded loads per cycle, sustained workload | 2.0 | 2.000 | s4, aef3bed |
+| Setup slack at SS, `func`, `capture`, `mbist` | 0 or more | -16.3 ps, one endpoint (+10.8 ps in s3) | s4, aef3bed |
+| Setup slack at SS, `shift` | 0 or more | +433 ps | s4, aef3bed |
+| Hold slack at FF, every mode | 0 or more | +3.6 ps | s4, aef3bed |
+| Clock slew at TT | at most 60 ps | 99.1 ps on 28 of 7,211 clock pins | s4, aef3bed |
+| Data slew at SS | at most 320 ps | met | s4, aef3bed |
+| Port buffers | every port buffered | 320 ports meet logic directly | s4, aef3bed |
+| Standard cells as placed | about 48,000 | 39,263 at `QUEUE_ENTRIES` = 48, the largest legal value | s4, aef3bed |
 | Outline and starting utilization | 1.6 to 1, 54% | 165.888 x 103.680 um, 54.3% | run 12, 9468890 |
-| Final utilization | | 60.8% | s2, 15c8c7e |
-| SLVT share | at most 28% of cells | 8.3% | s2, 15c8c7e |
-| Hold buffers | under 10% of cell area | 4.09% (2,410 cells) | s2, 15c8c7e |
-| Static IR drop at the workload's power | at most 2.4% | 1.244% (8.71 mV, estimate) | s2, 15c8c7e |
-| Static IR drop at 1.25 times that power | under 3% | 1.55% (estimate) | s2, 15c8c7e |
-| Workload power | about 40 mW planned | 39.15 mW (estimate) | s2, 15c8c7e |
-| Global route overflow, router violations, DRC, LVS | none | 0, 0, 0 in judged rules, clean | s2, 15c8c7e |
-| Clock insertion delay and skew, `clk` at SS | | mean 289.0 ps, skew 217.0 ps with the macro pins; port skew 45.9 ps against 55.6 | s2, 15c8c7e |
-| Scan chains | 16, within two flops, lockup latch at each clock change | 16 of 440 to 441 flops, 5 lockup latches, shift simulation passes on the routed netlist | s2, 15c8c7e |
-| BIST through the TAP, routed netlist | under 40,000 `clk` cycles, every macro passing | 13,533 cycles, 14 of 14 pass, a faulty macro fails | s2, 15c8c7e |
-| Control outputs after reset, four-state | none unknown | 15 of 15 known | s2, 15c8c7e |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | s2, 15c8c7e |
-| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | s2, 15c8c7e |
-| Whole sign-off in four modes | SIGNOFF PASS | SIGNOFF FAIL: 25 passed; failed: slack; open: clocks, electrical | s2, 15c8c7e |
+| Final utilization | | 60.7% | s4, aef3bed |
+| SLVT share | at most 28% of cells | 8.3% (3,250 of 39,263) | s4, aef3bed |
+| Hold buffers | under 10% of cell area | 3.67% (2,158 cells, 220.2 um2) | s4, aef3bed |
+| Static IR drop at 1.25 times the workload's power | under 3% | 1.72% (estimate) | s4, aef3bed |
+| Clock insertion delay and skew, `clk` at SS | | mean 284.8 ps, 269.9 to 326.4 ps, skew 56.5 ps over 6,834 register pins | s4, aef3bed |
+| Static IR drop at the workload's power | at most 2.4% | 1.377% (9.64 mV, estimate) | s4, aef3bed |
+| Workload power | about 40 mW planned | 39.23 mW (estimate) | s4, aef3bed |
+| Global route overflow, router violations, DRC, LVS | none | 0, 0, 0 in judged rules, clean | s4, aef3bed |
+| Port register skew | at most 55.6 ps | 21.3 ps | s4, aef3bed |
+| Scan chains | 16, within two flops, lockup latch at each clock change | 16 of 440 to 441 flops, 5 lockup latches, shift simulation passes on the routed netlist | s4, aef3bed |
+| BIST through the TAP, routed netlist | under 40,000 `clk` cycles, every macro passing | 13,533 cycles, 14 of 14 pass, a stuck bit and a coupling fault are flagged | s4, aef3bed |
+| Control outputs after reset, four-state | none unknown | 15 of 15 known | s4, aef3bed |
+| Mutants caught | 26 of 30, 14 of 20 in control | 100% and 100% | s4, aef3bed |
+| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | s4, aef3bed |
+| Whole sign-off in four modes | SIGNOFF PASS | SIGNOFF OPEN: 25 passed; open: slack, clocks, electrical | s4, aef3bed |
 
 The design is not signed off. signoff/pending lists every open item with
 its figure and cause.
@@ -68,21 +70,18 @@ netlist BIST, four-state reset and target checks.
 
 Open, each also in signoff/pending:
 
-* Setup at SS misses by 17.9 ps on one predictor address path, and 138 clock
-  pins exceed the clock slew limit. Both come from macro clock pins hung
-  directly on register leaves. The flow now gives each macro clock pin a leaf
-  buffer of its own, and the next whole run judges it.
-* Eight pins exceed the data slew limit: the top of the `scan_enable` tree,
-  which the repair at global route rebuilt while it timed `scan_enable` at the
-  functional period, and one delay cell ahead of `scan_out[4]`. The flow now
-  repairs setup with `scan_enable` low at every stage and places those delay
-  cells beside the port.
+* Setup at SS misses by 16.3 ps on one path from `store_0_tag[0]`, which
+  carries a delay cell that the ECO's hold repair added after its clock leaf
+  splits. Run s3, before those splits, met setup by 10.8 ps.
+* 28 clock pins exceed the clock slew limit, on the forward lanes' gated
+  clock subtrees, whose flops stand up to 71 um apart. A smaller cluster
+  diameter under the clock gates is the next change.
+* No port is buffered, so 320 ports meet logic directly. The next pass
+  buffers them at placement.
 * `trst_n` is bounded to 1.111 ns to every flop, which covers recovery at the
   TAP's flops, but removal against `tck` is not timed, because the port
   budget would put a 20 ns input delay on the reset's path into `clk`. The
   interface asks for `trst_n` to be released away from `tck` edges.
-* One mutant in control survives: a BIST drain bit whose effect needs a fault
-  that is visible only on the last read of the March test.
 * DRC judges the rules that the kit's deck holds, in the windows that sign-off
   samples; the macros are the kit's fake views without layout.
 
@@ -100,7 +99,7 @@ The test command is `make test`. It runs the sign-off groups that need only
 the sources (`signoff run signoff/bogor_mds.toml --only
 lock,design,bench,mutants,coverage`), the flow through placement, `signoff run
 --early` on the placed database, and the floorplan and scan check. CI runs it
-through `.ci/run`, in about 25 minutes.
+through `.ci/run`, in about 10 to 25 minutes.
 
 | Command | What it does |
 |---|---|
