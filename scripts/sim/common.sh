@@ -3,6 +3,7 @@
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 VIEWS_DIR=${VIEWS_DIR:-build/views}
 NETLIST_ODB=${NETLIST_ODB:-build/flow/bogor_mds/final.odb}
+SCAN_DEFINITION=${SCAN_DEFINITION:-build/handoff/bogor_mds.scandef}
 SIM_BUILD=${SIM_BUILD:-build/sim}
 SIM_THREADS=${SIM_THREADS:-4}
 CELL_MODELS=$FLOW_HOME/platforms/asap7/verilog/stdcell
@@ -55,6 +56,29 @@ write_netlist() {
     grep '^netlist:' "$netlist.log"
     echo "$hash" > "$stamp"
     exec {lock}>&-
+}
+
+# Check the chains of a netlist against the SCANDEF and write the bench tables
+# The tables are written even when the check finds problems, so the benches
+# still run and show what the problems do. STRUCTURE_STATUS keeps the result.
+check_structure() {
+    local netlist=$1
+    local folder=$2
+    require_tool openroad
+    require_file "$netlist"
+    require_file "$SCAN_DEFINITION"
+    progress "netlist $netlist, chain definition $SCAN_DEFINITION"
+    rm -f "$folder/chains.txt" "$folder/flops.txt"
+    FLOW_HOME=$FLOW_HOME VIEWS_DIR=$VIEWS_DIR SCAN_NETLIST=$netlist SCAN_DEFINITION=$SCAN_DEFINITION \
+        SCAN_TABLE=$folder/chains.txt SCAN_FLOP_TABLE=$folder/flops.txt \
+        openroad -no_init -exit scripts/sim/scan_structure.tcl > "$folder/structure.log" 2>&1
+    STRUCTURE_STATUS=$?
+    grep '^scan structure:' "$folder/structure.log"
+    if [ $STRUCTURE_STATUS -ne 0 ]; then
+        grep -m 5 -E '^(Error|\[ERROR)' "$folder/structure.log"
+        progress "structure check failed, see $folder/structure.log"
+    fi
+    [ -s "$folder/chains.txt" ] && [ -s "$folder/flops.txt" ] || fail "no chain table was written"
 }
 
 # Make the cell models for the LVT and SLVT cells at run time

@@ -1,10 +1,11 @@
 # Scan chain structure check
 
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set views_dir $::env(VIEWS_DIR)
+source [file join [file dirname [info script]] scan_netlist.tcl]
+
 set netlist $::env(SCAN_NETLIST)
 set definition_file $::env(SCAN_DEFINITION)
 set table_file $::env(SCAN_TABLE)
+set flop_table_file $::env(SCAN_FLOP_TABLE)
 set chain_count 16
 set lockup_master DLLx1_ASAP7_75t_R
 
@@ -18,70 +19,112 @@ proc problem {text} {
 }
 
 # Read the netlist
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $views_dir/fakeram7_256x32.lef
-read_lef $views_dir/fakeregfile_64x64.lef
-read_verilog $netlist
-link_design bogor_mds
+read_netlist $netlist
 set block [ord::get_db_block]
 puts "scan structure: read $netlist, [llength [$block getInsts]] instances"
 
-# Read the chain definition
-set chains [dict create]
-set channel [open $definition_file r]
-set line_number 0
-set chain ""
-while {[gets $channel line] >= 0} {
-    incr line_number
-    set fields [regexp -all -inline {\S+} $line]
-    if {$fields eq {} || [string index [lindex $fields 0] 0] eq "#"} {
-        continue
-    }
-    if {[regexp {^chain (\d+) scan_in (\S+) scan_out (\S+) flops (\d+)$} [join $fields " "] -> chain in_port out_port count]} {
-        if {[dict exists $chains $chain]} {
-            problem "line $line_number: chain $chain defined twice"
-        }
-        dict set chains $chain [dict create in $in_port out $out_port count $count elements {}]
-    } elseif {$chain ne "" && [llength $fields] == 3 && [lindex $fields 0] eq "lockup"} {
-        dict with chains $chain {
-            lappend elements [list lockup [lindex $fields 1] [lindex $fields 2]]
-        }
-    } elseif {$chain ne "" && [llength $fields] == 3 && [string is integer -strict [lindex $fields 0]]} {
-        dict with chains $chain {
-            lappend elements [list flop [lindex $fields 1] [lindex $fields 2] [lindex $fields 0]]
-        }
-    } else {
-        close $channel
-        error "$definition_file line $line_number is not understood: $line"
-    }
+# Read the SCANCHAINS section of the SCANDEF
+# Each chain becomes {in PORT out PORT elements {{NAME IN OUT BITS} ...}}.
+# The bench needs the order, so FLOATING elements are refused.
+proc scandef_error {text} {
+    global definition_file
+    error "$definition_file: $text"
 }
+
+proc take {expected} {
+    upvar tokens tokens
+    set tokens [lassign $tokens token]
+    if {$expected ne "" && $token ne $expected} {
+        scandef_error "'$expected' expected, '$token' found"
+    }
+    return $token
+}
+
+set channel [open $definition_file r]
+set text [regsub -all -line {(^|\s)#.*$} [read $channel] " "]
 close $channel
+set tokens [regexp -all -inline {\S+} $text]
+set start [lsearch -exact $tokens SCANCHAINS]
+if {$start < 0} {
+    scandef_error "no SCANCHAINS section"
+}
+set tokens [lrange $tokens $start end]
+take SCANCHAINS
+set declared [take ""]
+take ";"
+set chains [dict create]
+while {[lindex $tokens 0] eq "-"} {
+    take -
+    set chain_name [take ""]
+    set in ""
+    set out ""
+    set elements {}
+    while {[lindex $tokens 0] eq "+"} {
+        take +
+        set keyword [take ""]
+        switch -- $keyword {
+            PARTITION {
+                take ""
+                if {[lindex $tokens 0] eq "MAXBITS"} {
+                    take MAXBITS
+                    take ""
+                }
+            }
+            START -
+            STOP {
+                if {[take ""] ne "PIN"} {
+                    scandef_error "chain $chain_name starts or stops on an instance, not a port"
+                }
+                set port [take ""]
+                if {$keyword eq "START"} {
+                    set in $port
+                } else {
+                    set out $port
+                }
+            }
+            ORDERED {
+                while {[lindex $tokens 0] ni {+ ; ""}} {
+                    set element [list [take ""] "" "" 1]
+                    while {[lindex $tokens 0] eq "("} {
+                        take "("
+                        set field [take ""]
+                        set value [take ""]
+                        take ")"
+                        switch -- $field {
+                            IN {lset element 1 $value}
+                            OUT {lset element 2 $value}
+                            BITS {lset element 3 $value}
+                            default {scandef_error "unknown field $field of [lindex $element 0]"}
+                        }
+                    }
+                    lappend elements $element
+                }
+            }
+            default {
+                scandef_error "chain $chain_name has $keyword, which the bench cannot follow"
+            }
+        }
+    }
+    take ";"
+    if {![regexp {^scan_in\[(\d+)\]$} $in -> chain]} {
+        scandef_error "chain $chain_name does not start on a scan_in port"
+    }
+    if {[dict exists $chains $chain]} {
+        problem "$chain_name starts on $in, as another chain does"
+    }
+    dict set chains $chain [dict create name $chain_name in $in out $out elements $elements]
+}
+take END
+take SCANCHAINS
+puts "scan structure: read $definition_file, [dict size $chains] chains"
+if {$declared != [dict size $chains]} {
+    problem "SCANCHAINS declares $declared chains and lists [dict size $chains]"
+}
 if {[dict size $chains] != $chain_count} {
     problem "the definition has [dict size $chains] chains, not $chain_count"
 }
 
 # Trace a pin back through buffers and inverters to the pin or port that drives it
-proc is_repeater {master} {
-    return [regexp {^(BUF|HB|INV|CKINV)} $master]
-}
-
-proc driver {net} {
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} {
-            return [list port [$bterm getName]]
-        }
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT"} {
-            return [list pin $iterm]
-        }
-    }
-    return [list none ""]
-}
-
 proc trace_back {iterm} {
     set inversions 0
     set net [$iterm getNet]
@@ -98,40 +141,12 @@ proc trace_back {iterm} {
         if {![is_repeater $master]} {
             return [list pin $object $inversions]
         }
-        if {[string match *INV* $master]} {
+        if {[is_inverter $master]} {
             incr inversions
         }
         set net [[$inst findITerm A] getNet]
     }
     return [list none "" $inversions]
-}
-
-# Trace a clock pin back through buffers, inverters and clock gates to a port
-proc clock_of {iterm} {
-    set inversions 0
-    set net [$iterm getNet]
-    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-        lassign [driver $net] kind object
-        if {$kind eq "port"} {
-            return [expr {$inversions % 2 ? "~$object" : $object}]
-        }
-        if {$kind ne "pin"} {
-            return ""
-        }
-        set inst [$object getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match ICG* $master]} {
-            set net [[$inst findITerm CLK] getNet]
-        } elseif {[is_repeater $master]} {
-            if {[string match *INV* $master]} {
-                incr inversions
-            }
-            set net [[$inst findITerm A] getNet]
-        } else {
-            return ""
-        }
-    }
-    return ""
 }
 
 proc describe {source} {
@@ -145,18 +160,25 @@ proc describe {source} {
 }
 
 # Check each chain from scan_in to scan_out
+# The flop table gives, for each flop, the inversions from scan_in to its QN
+# and from its QN to scan_out, which the capture bench needs to load and
+# unload it.
 set seen [dict create]
 set lengths {}
 set table {}
+set flop_table {}
 set lockup_total 0
-dict for {chain info} $chains {
-    dict with info {}
+foreach chain [lsort -integer [dict keys $chains]] {
+    dict with chains $chain {}
     set flops 0
     set lockups 0
     set link_inversions 0
     set previous_clock ""
     set previous_kind ""
-    set expected_position 0
+    set chain_flops {}
+    if {$in ne "scan_in\[$chain\]" || $out ne "scan_out\[$chain\]"} {
+        problem "chain $chain: runs from $in to $out, not scan_in\[$chain\] to scan_out\[$chain\]"
+    }
     set in_bterm [$block findBTerm $in]
     set out_bterm [$block findBTerm $out]
     if {$in_bterm eq "NULL" || $out_bterm eq "NULL"} {
@@ -165,7 +187,7 @@ dict for {chain info} $chains {
     }
     set previous_output [list port $in]
     foreach element $elements {
-        lassign $element kind name clock position
+        lassign $element name in_pin out_pin bits
         set inst [$block findInst $name]
         if {$inst eq "NULL"} {
             problem "chain $chain: $name is not in the netlist"
@@ -177,19 +199,14 @@ dict for {chain info} $chains {
         }
         dict set seen $name $chain
         set master [[$inst getMaster] getName]
+        set clock [clock_of [$inst findITerm CLK]]
 
-        # Check the element and its clock
-        if {$kind eq "flop"} {
-            if {$position != $expected_position} {
-                problem "chain $chain: position $position where $expected_position was expected"
+        # Check the element, its pins and its clock
+        if {[string match SDFH* $master]} {
+            set kind flop
+            if {"$in_pin $out_pin $bits" ne "SI QN 1"} {
+                problem "chain $chain: flop $name is given IN $in_pin OUT $out_pin BITS $bits, not SI, QN and one bit"
             }
-            incr expected_position
-            incr flops
-            if {![string match SDFH* $master]} {
-                problem "chain $chain: $name is a $master, not a scan flop"
-            }
-            set data_pin [$inst findITerm SI]
-            set output_pin QN
             set enable [$inst findITerm SE]
             if {$enable eq "NULL" || [clock_of $enable] ne "scan_enable"} {
                 problem "chain $chain: $name/SE is not driven from scan_enable"
@@ -197,8 +214,13 @@ dict for {chain info} $chains {
             if {$previous_kind eq "flop" && $clock ne $previous_clock} {
                 problem "chain $chain: no lockup latch between $previous_clock and $clock before $name"
             }
-        } else {
+            incr flops
+        } elseif {[is_lockup $master]} {
+            set kind lockup
             incr lockups
+            if {"$in_pin $out_pin $bits" ne "D Q 0"} {
+                problem "chain $chain: lockup $name is given IN $in_pin OUT $out_pin BITS $bits, not D, Q and no bit"
+            }
             if {![string match scan_lockup_* $name] || $master ne $lockup_master} {
                 problem "chain $chain: lockup $name is a $master, expected $lockup_master named scan_lockup_*"
             }
@@ -208,28 +230,30 @@ dict for {chain info} $chains {
             if {$clock ne $previous_clock} {
                 problem "chain $chain: lockup $name is on $clock, not on the launching clock $previous_clock"
             }
-            set data_pin [$inst findITerm D]
-            set output_pin Q
+            if {[lindex $elements end] eq $element} {
+                problem "chain $chain: ends on lockup $name"
+            }
+        } else {
+            problem "chain $chain: $name is a $master, neither a scan flop nor a lockup latch"
+            set previous_output ""
+            continue
         }
-        set actual_clock [clock_of [$inst findITerm CLK]]
-        if {$actual_clock ne $clock} {
-            problem "chain $chain: $name is clocked from '$actual_clock' in the netlist, '$clock' in the definition"
-        }
-        if {$kind eq "lockup" && [lindex $elements end] eq $element} {
-            problem "chain $chain: ends on lockup $name"
+        if {$clock ni {clk ring_clk}} {
+            problem "chain $chain: $name is clocked from '$clock', not clk or ring_clk"
         }
 
         # Check the link from the previous element
+        set data_pin [$inst findITerm $in_pin]
         if {$data_pin eq "NULL"} {
-            problem "chain $chain: $name has no scan input pin"
+            problem "chain $chain: $name has no pin $in_pin"
         } elseif {$previous_output ne ""} {
             set source [trace_back $data_pin]
             set link_inversions [expr {$link_inversions + [lindex $source 2]}]
             if {[lrange $source 0 1] ne $previous_output} {
-                problem "chain $chain: $name/[[$data_pin getMTerm] getName] is driven by [describe $source], not by [describe $previous_output]"
+                problem "chain $chain: $name/$in_pin is driven by [describe $source], not by [describe $previous_output]"
             }
         }
-        set previous_output [list pin [$inst findITerm $output_pin]]
+        set previous_output [list pin [$inst findITerm $out_pin]]
         if {$kind eq "lockup"} {
             set previous_kind lockup
         } else {
@@ -238,6 +262,7 @@ dict for {chain info} $chains {
             }
             set previous_kind flop
             set previous_clock $clock
+            lappend chain_flops [list $name [expr {($flops + $link_inversions) % 2}]]
         }
     }
 
@@ -249,7 +274,7 @@ dict for {chain info} $chains {
             lassign [driver $net] kind object
             if {$kind eq "pin" && [is_repeater [[[$object getInst] getMaster] getName]]} {
                 set source [trace_back [[$object getInst] findITerm A]]
-                if {[string match *INV* [[[$object getInst] getMaster] getName]]} {
+                if {[is_inverter [[[$object getInst] getMaster] getName]]} {
                     lset source 2 [expr {[lindex $source 2] + 1}]
                 }
             } else {
@@ -264,14 +289,18 @@ dict for {chain info} $chains {
     if {$link_inversions % 2} {
         problem "chain $chain: the links hold an odd number of inverters"
     }
-    if {$flops != $count} {
-        problem "chain $chain: the header gives $count flops, the chain lists $flops"
+    set inverted [expr {($flops + $link_inversions) % 2}]
+    set position 0
+    foreach entry $chain_flops {
+        lassign $entry name in_parity
+        lappend flop_table "$chain $position $in_parity [expr {$inverted ^ $in_parity}] $name"
+        incr position
     }
     lappend lengths $flops
     incr lockup_total $lockups
-    lappend table "$chain $count [expr {$count % 2}] $in $out"
+    lappend table "$chain $flops $inverted $in $out"
     puts [format "scan structure: chain %2d  %4d flops  %d lockup  %s to %s  output %s" \
-        $chain $flops $lockups $in $out [expr {$count % 2 ? "inverted" : "true"}]]
+        $chain $flops $lockups $in $out [expr {$inverted ? "inverted" : "true"}]]
 }
 
 # Check the lengths and that every scan flop and lockup is in a chain
@@ -296,9 +325,12 @@ foreach inst [$block getInsts] {
 }
 puts "scan structure: $scan_flops scan flops and lockup latches in the netlist, [dict size $seen] in the definition"
 
-# Write the table for the shift bench
+# Write the tables for the benches
 set channel [open $table_file w]
 puts $channel [join $table \n]
+close $channel
+set channel [open $flop_table_file w]
+puts $channel [join $flop_table \n]
 close $channel
 
 if {$problems ne {}} {

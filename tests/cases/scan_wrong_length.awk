@@ -1,4 +1,6 @@
 # Scan definition with a wrong length
-# Add one flop to the length that the header of chain 5 gives.
-$1 == "chain" && $2 == 5 { $NF = $NF + 1 }
+# Leave the tenth flop of chain 5 out of the SCANDEF, so that the chain is
+# listed one flop shorter than the netlist holds it.
+/^- / { chain = $2; element = 0 }
+chain == "chain_5" && /\( IN / && ++element == 10 { next }
 { print }
