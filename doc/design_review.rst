@@ -30,8 +30,12 @@ R5     Serious   Training has no ready. During the sweep, or with  ``train_ready
                  a hot bank, trainings are lost or overflow        write-only and take their bank after                sweep, a hot entry looked up every cycle,
                                                                    ``train_wait`` cycles. Dropped retrainings are      the queue full)
                                                                    counted.
-R6     Serious   ``trst_n`` synchronized into ``tck`` makes the    ``trst_n`` resets the TAP's flops asynchronously,   ``test=bist`` (IDCODE from the first ``tck``
-                 TAP miss the first two edges after reset          timed for recovery and removal against ``tck``.     edge after ``trst_n`` rises)
+R6     Serious   ``trst_n`` synchronized into ``tck`` makes the    ``trst_n`` resets the TAP's flops asynchronously.   ``test=resets`` (``trst_n`` released at 15
+                 TAP miss the first two edges after reset          Its release is not timed against ``tck``. ``tms``   phases of ``tck``, from either side of a
+                                                                   is held high while ``trst_n`` is low and at the     rising edge in its time step to 1 ps before
+                                                                   first edge after, where every TAP flop loads its    the next, and the exact IDCODE read with
+                                                                   reset value, and the second edge moves the          ``tms`` low from the second edge and from
+                                                                   controller.                                         the third) and ``test=bist``
 R7     Serious   A core reset clears the BIST result, and          BIST is reset by ``trst_n``. While BIST runs and    ``test=bist`` and ``test=bist_fault`` (core
                  functional writes collide with March writes       until the next core reset, every ready and valid    reset during the run and the readout,
                                                                    output is low.                                      traffic offered during BIST)

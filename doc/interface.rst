@@ -335,6 +335,17 @@ TAP
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register.
 
+==========  =====  ================================================================
+Port        Dir    Meaning
+==========  =====  ================================================================
+``tck``     in     Test clock, 25 MHz, asynchronous to ``clk`` and ``ring_clk``
+``tms``     in     Sampled on the rising edge of ``tck``
+``tdi``     in     Sampled on the rising edge of ``tck``
+``tdo``     out    Changes on the falling edge of ``tck``, low outside Shift-IR and
+                   Shift-DR and while ``trst_n`` is low
+``trst_n``  in     Test reset, active low, asynchronous at the TAP
+==========  =====  ================================================================
+
 =============  ======  ===========  ==========================================================
 Instruction    Code    DR length    Data register
 =============  ======  ===========  ==========================================================
@@ -344,14 +355,18 @@ BIST_STATUS    0011    128          Captured in Capture-DR; see below
 BYPASS         1111    1            Also every unused code
 =============  ======  ===========  ==========================================================
 
-Capture-IR loads 0001. TDI is sampled on the rising edge of ``tck``, and
-``tdo`` changes on the falling edge; it is low outside Shift-IR and Shift-DR.
-Every register shifts least significant bit first. ``trst_n`` resets the TAP
-asynchronously, so the first rising edge of ``tck`` after ``trst_n`` rises
-already moves the controller. Release ``trst_n`` while ``tck`` is low, at
-least 2 ns after its falling edge and 2 ns before its rising edge. The reset
-path is bounded to 1.111 ns to every flop that it reaches, which covers
-recovery at the TAP's flops, but removal against ``tck`` is not timed.
+Capture-IR loads 0001. Every register shifts least significant bit first.
+
+``trst_n`` puts the TAP in Test-Logic-Reset at once, with IDCODE selected.
+Its release is not timed against ``tck``, so hold ``tms`` high while
+``trst_n`` is low and at the first rising edge of ``tck`` after ``trst_n``
+rises. ``trst_n`` may then rise at any phase of ``tck``, because with ``tms``
+high the TAP stays in Test-Logic-Reset on that edge whichever way its flops
+take the release. An edge at the same instant as the rise may be counted
+either as the last edge in reset or as the first after it. The second rising
+edge after the rise is the first that moves the controller, so an IDCODE read
+can start there with ``tms`` low. The minimum low time of ``trst_n`` is in
+Resets below.
 
 ========================  =============================================================
 BIST_STATUS bits          Meaning
@@ -403,7 +418,7 @@ Reset           Minimum low time              Clears
                                               256-cycle predictor sweep runs
 ``ring_rst_n``  4 ``ring_clk`` cycles         The ring, the configuration register
                                               (defaults reach ``clk`` by a handshake)
-``trst_n``      4 ``clk`` cycles (4.5 ns)     The TAP at once; BIST and its result
+``trst_n``      5 ``clk`` cycles (5.6 ns)     The TAP at once; BIST and its result
                                               through a synchronizer into ``clk``
 ==============  ============================  =========================================
 

@@ -215,12 +215,67 @@ rst_n             4 ``clk`` cycles: 2 for the synchronizer and 2 with the intern
                   reset asserted, which every register sees because the clock gates
                   open during reset
 ring_rst_n        4 ``ring_clk`` cycles, for the same reason in the ring domain
-trst_n            4 ``clk`` cycles (4.5 ns), which clear BIST through its
-                  synchronizer; the TAP needs no ``tck`` edge
+trst_n            5 ``clk`` cycles (5.6 ns), which clear BIST through its
+                  synchronizer and bring ``done`` low at the TAP with a cycle to
+                  spare (see below). The TAP needs no ``tck`` edge.
 ================  ==================================================================
 
 ``test_mode`` bypasses the three reset synchronizers, so that the tester
 controls reset directly in the test modes.
+
+Release of trst_n
+~~~~~~~~~~~~~~~~~
+
+The TAP's flops take ``trst_n`` on their asynchronous reset pins, so the TAP
+is in Test-Logic-Reset as soon as ``trst_n`` falls. The release of
+``trst_n`` is not timed against ``tck``. Instead, you must hold ``tms`` high
+while ``trst_n`` is low and at the first rising edge of ``tck`` after
+``trst_n`` rises, as IEEE 1149.1 asks in its section on the test reset input
+(TRST*). The second rising edge is then the first that can move the
+controller, and an IDCODE read can start there.
+
+In Test-Logic-Reset with ``tms`` high, every TAP register loads its own reset
+value:
+
+=====================  ================  ===========================================
+Register               Reset value       Next value in Test-Logic-Reset, ``tms`` high
+=====================  ================  ===========================================
+``state``              Test-Logic-Reset  Test-Logic-Reset
+``instruction``        IDCODE (0001)     IDCODE
+``instruction_shift``  0001              Held
+``data_shift``         0                 Held
+``start_toggle``       0                 Held
+``start_pending``      0                 0, held or cleared by a low ``done_sync``
+``done_meta``          0                 ``done``, which is low (see below)
+``done_sync``          0                 ``done_meta``
+``tdo``                0                 0 on the falling edge, as in every state but
+                                         Shift-IR and Shift-DR
+=====================  ================  ===========================================
+
+A flop that leaves reset one edge after the others, or one whose release falls
+inside its recovery or removal window and resolves either way, therefore ends
+in the same state as the rest. For the same reason a rising edge of ``tck`` at
+the instant that ``trst_n`` rises may count as the last edge in reset or as
+the first edge after it.
+
+``done`` comes from the BIST sequencer, which ``trst_n`` resets through its
+synchronizer in ``clk``. The sequencer is in reset from the second ``clk``
+edge after ``trst_n`` falls, or from the third when the synchronizer's first
+stage resolves late, which only happens when ``trst_n`` falls next to an edge.
+``done`` clears on the next edge, at most 3 ``clk`` cycles after the fall, and
+reaches the TAP within the 1.111 ns bound of the ``clk`` to ``tck`` crossing.
+That makes 4 cycles, and the minimum low time of 5 cycles leaves one cycle of
+margin. The sequencer stays in reset for two ``clk`` edges after ``trst_n``
+rises, and a new run needs an Update-DR of BIST_CONTROL, so ``done`` stays
+low while the TAP leaves reset.
+
+The constraints bound ``trst_n`` to 1.111 ns into every flop that it reaches,
+the TAP's flops and the BIST reset synchronizer alike, with no hold check.
+That bound is kept, and it makes every TAP flop leave reset within 1.111 ns of
+the rise, long before the second rising edge of ``tck``. Recovery and removal
+of ``trst_n`` against ``tck`` are left untimed, for the reason above. An input
+delay against ``tck`` at the TAP ports' budget (16 ns, 40% of the period)
+would not fit the 1.111 ns bound into the ``clk`` synchronizer.
 
 Test
 ----
