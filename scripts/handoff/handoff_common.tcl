@@ -9,6 +9,29 @@ set design       bogor_mds
 
 file mkdir $handoff_dir/work
 
+# Copy a sequential library with the clock gates' falling arc unconditioned
+# The kit's ICG cells give the falling CLK to GCLK arc the condition
+# "ENA + !ENA SE". With ENA or SE held at 1, OpenSTA then passes no rising
+# edge through the gate and leaves its registers untimed, so the copy drops
+# the condition, as sign-off's timer does.
+proc open_clock_gates {library} {
+    global handoff_dir
+    set channel [open $library r]
+    set text [read $channel]
+    close $channel
+    set mended [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+    if {$mended == 0} {
+        return $library
+    }
+    file mkdir $handoff_dir/work/liberty
+    set copy $handoff_dir/work/liberty/[file tail $library]
+    set channel [open $copy.[pid] w]
+    puts -nonewline $channel $text
+    close $channel
+    file rename -force $copy.[pid] $copy
+    return $copy
+}
+
 # Read one corner's libraries
 # SIMPLE_RVT at FF ships twice under two dates with the same content, so each
 # group is named with the date that ORFS reads.
@@ -16,14 +39,20 @@ file mkdir $handoff_dir/work
 # for paths through them.
 proc read_corner {corner} {
     global platform_dir views_dir
-    suppress_message STA 1212
+    if {[info commands suppress_message] ne ""} {
+        suppress_message STA 1212
+    }
     foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
         foreach vt {LVT RVT SLVT} {
             set files [glob -nocomplain $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib*]
             if {[llength $files] != 1} {
                 error "expected one $corner library for $group $vt, found [llength $files]"
             }
-            read_liberty [lindex $files 0]
+            set library [lindex $files 0]
+            if {$group eq "SEQ"} {
+                set library [open_clock_gates $library]
+            }
+            read_liberty $library
         }
     }
     read_liberty $views_dir/fakeram7_256x32.lib
@@ -82,4 +111,42 @@ proc clock_trees_built {} {
     }
     puts [expr {$built ? "handoff: clock trees built, clocks propagated" : "handoff: no clock trees, clocks ideal"}]
     return $built
+}
+
+# List the masters that have no signal pin
+# Taps, fillers and decaps carry only the supplies, so they are left out of
+# the logical netlist.
+proc physical_masters {} {
+    set masters {}
+    foreach library [[ord::get_db] getLibs] {
+        foreach master [$library getMasters] {
+            set signal 0
+            foreach terminal [$master getMTerms] {
+                if {[$terminal getSigType] ni {POWER GROUND}} {
+                    set signal 1
+                }
+            }
+            if {!$signal} {
+                lappend masters [$master getName]
+            }
+        }
+    }
+    return [lsort $masters]
+}
+
+# Load a corner timed as the Liberty view is written
+# The clocks are propagated after the constraints are read, so the port
+# budgets stay on the ideal clock, which write_timing_model sets aside anyway,
+# and the arcs carry the tree's insertion delay. The source latency is zeroed
+# because the model would include it.
+proc load_model_timing {corner model_sdc} {
+    global handoff_dir design
+    read_corner $corner
+    load_database
+    read_spef $handoff_dir/$design.spef
+    read_constraints $model_sdc
+    if {[clock_trees_built]} {
+        set_propagated_clock [all_clocks]
+    }
+    set_clock_latency -source 0 [all_clocks]
 }

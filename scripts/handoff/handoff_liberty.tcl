@@ -45,19 +45,7 @@ close $channel
 puts "handoff: wrote $model_sdc without set_driving_cell"
 
 # Load the corner and the extracted parasitics
-read_corner $corner
-load_database
-read_spef $handoff_dir/$design.spef
-read_constraints $model_sdc
-
-# Propagate the clocks after the constraints are read
-# The port budgets then stay on the ideal clock, which write_timing_model sets
-# aside anyway, and the arcs carry the tree's insertion delay. The source
-# latency is zeroed because the model would include it.
-if {[clock_trees_built]} {
-    set_propagated_clock [all_clocks]
-}
-set_clock_latency -source 0 [all_clocks]
+load_model_timing $corner $model_sdc
 
 # Write the model
 write_timing_model -library_name ${design}_$corner -cell_name $design $liberty
