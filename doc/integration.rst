@@ -1,0 +1,472 @@
+Bogor-MDS integration notes
+===========================
+
+Bogor-MDS is the memory dependence scheduler of one server core. It is one
+flat hard block, ``bogor_mds``, in ASAP7, timed at 900 MHz (``clk``,
+1.111 ns) at the SS corner. It holds 14 SRAM macros and about 39,000 standard
+cells, has full scan in 16 chains, and runs memory BIST behind an IEEE 1149.1
+TAP. This page tells you how to place, connect, clock, reset, power and test
+the block, and which views you get. The ports' cycle-level behaviour is in
+the interface specification (doc/interface.rst).
+
+Every figure on this page comes from run 17 and its whole sign-off run s4,
+made with the scripts of commit aef3bed, unless a table says otherwise. These
+figures will be refreshed from the final run. The block is not signed off:
+sign-off s4 ended ``SIGNOFF OPEN``, and the open items are listed under
+Known limits.
+
+Outline and pins
+----------------
+
+The block is a rectangle with its origin at the lower left corner, 1.6 times
+as wide as it is tall (run 12, commit 9468890, and unchanged in run 17).
+
+================  ======================  ======================================
+Item              Size (um)               Note
+================  ======================  ======================================
+Outline           165.888 x 103.680       LEF ``SIZE``, class ``BLOCK``
+Core              161.568 x 99.360        2.16 um margin inside the outline
+Signal pins       0.024 x 0.400           On a routing track, flush with the edge
+================  ======================  ======================================
+
+Each interface has its pins on one edge. The pins of an edge are spread
+evenly over the stretch given below, measured along the edge from the lower
+or left corner. There are 804 signal pins (run 17, hand-off LEF).
+
+=====  =====  =====  ===================================  =============================================
+Edge   Layer  Pins   Ports                                Stretch (um)
+=====  =====  =====  ===================================  =============================================
+North  M5     148    ``rst_n``, ``dispatch_*``,           2.4 to 67.7, ``rst_n`` first and commit
+                     ``commit_*``, ``clk``                last, and ``clk`` alone at 83.0
+West   M4     260    ``store_*``                          2.3 to 57.4, store pipe 0 at the top
+East   M4     349    ``train_*``, lane 0 (``grant_0_*``,  2.3 to 101.4: training on top (85.5 to 101.4),
+                     ``cancel_0``, ``forward_0_*``,       then lane 0 (43.9 to 85.2), then lane 1
+                     ``verify_0_*``, ``replay_0_*``),     (2.3 to 43.6)
+                     lane 1 alike
+South  M5     47     ``scan_in``, ``scan_out``,           ``scan_in[k]`` and ``scan_out[k]`` side by side
+                     ``ring_*``, ``scan_enable``,         over the whole edge (3.9 to 162.0), ring
+                     ``test_mode``, ``tck``, ``tms``,     ports 31.4 to 55.5, and TAP, ``scan_enable``
+                     ``tdi``, ``tdo``, ``trst_n``         and ``test_mode`` 58.9 to 79.5
+=====  =====  =====  ===================================  =============================================
+
+The exact location of every pin is in the hand-off LEF. Its check compares
+each pin with the database (see Hand-off views).
+
+Routing layers and keep-outs
+----------------------------
+
+Signals inside the block route on M2 to M7 and reach the cells on M1. M8 and
+M9 carry only power. Run 17 used these layers for signals (sign-off s4):
+
+=====  ===============  =====  ===============
+Layer  Wire (um)        Layer  Wire (um)
+=====  ===============  =====  ===============
+M2     75,883           M5     45,391
+M3     117,831          M6     56,777
+M4     101,244          M7     8,046
+=====  ===============  =====  ===============
+
+The abstract obstructs M1 to M9 over the whole outline, so you must route
+nothing across the block, on any layer. You reach the signals at the pins on
+the edges and the supplies at the M9 pins (see Power). The implant and
+threshold layers are obstructed over the outline too, so no cell of yours may
+overlap the block. The block keeps its own keep-outs inside the outline: a
+2 um placement halo round every macro and no cells in the 2.16 um margin
+between outline and core.
+
+Clocks and modes
+----------------
+
+The block has three clock inputs. Each drives a tree of its own inside the
+block, and the SRAM macros hang on the ``clk`` register tree.
+
+========  ========================  =============================================
+Clock     Period                    Registers
+========  ========================  =============================================
+clk       1.111 ns (10 ns in        Every functional unit, the macros, BIST, the
+          ``shift``)                ring's counters
+ring_clk  10 ns                     Ring nodes and the ring side of its handshakes
+tck       40 ns                     TAP controller and its registers
+========  ========================  =============================================
+
+You select the mode with ``test_mode`` and ``scan_enable``.
+
+=======  =============  ===============  ==========  ==============================================
+Mode     ``test_mode``  ``scan_enable``  clk         Clock relations
+=======  =============  ===============  ==========  ==============================================
+func     0              0                1.111 ns    All three clocks asynchronous
+shift    1              1                10 ns       ``clk`` and ``ring_clk`` at 10 ns in phase
+                                                     from the tester and timed together, ``tck``
+                                                     asynchronous
+capture  1              0                1.111 ns    All three asynchronous, resets straight from
+                                                     the pins
+mbist    0              0                1.111 ns    All three asynchronous, BIST started by the TAP
+=======  =============  ===============  ==========  ==============================================
+
+Every crossing between asynchronous clocks passes a two-flop synchronizer,
+and its path is bounded to 1.111 ns with ``set_max_delay
+-ignore_clock_latency`` and no hold check. You need no relation between the
+clocks in any mode but ``shift``.
+
+Port budgets
+------------
+
+The specification sets a budget for every port. Each counts from the mean
+arrival of its clock at the block's registers, not from the clock pin.
+Sign-off takes the register nearest that mean as the reference
+(``at_mean_arrival`` in constraints/common.sdc). An input budget of 444 ps
+therefore means that the input must be stable 444 ps after ``clk`` reaches
+that register. An output budget of 556 ps is the part of the cycle that your
+logic needs after the pin, so the block drives the output stable within
+1111 - 556 = 555 ps of that arrival. Every minimum delay is 0 against the
+same reference. The clock uncertainty is 33 ps for setup and 8 ps for hold.
+
+==========================================================  =====  ===========  ==========
+Ports                                                       Dir    Budget       Clock
+==========================================================  =====  ===========  ==========
+``dispatch_load_*``, ``dispatch_store_*``                   in     444 ps       clk
+``commit_*``                                                in     389 ps       clk
+``store_0_*``, ``store_1_*``                                in     500 ps       clk
+``cancel_*``                                                in     722 ps       clk
+``verify_*``, ``train_valid``, ``train_pc``,                in     500 ps       clk
+``train_distance``
+``grant_*``                                                 out    722 ps       clk
+``forward_*``, ``replay_*``, ``dispatch_ready``,            out    556 ps       clk
+``dispatch_status_*``, ``store_ready``, ``train_ready``
+``scan_in``, ``scan_enable``, ``scan_out``                  both   40% of the   clk
+                                                                   clk period
+``ring_in``, ``ring_shift``, ``ring_capture``,              both   5 ns         ring_clk
+``ring_update``, ``ring_out``, ``ring_busy``
+``tms``, ``tdi``, ``tdo``                                   both   16 ns        tck
+``rst_n``, ``ring_rst_n``, ``trst_n``                       in     1.111 ns to  none
+                                                                   every flop
+==========================================================  =====  ===========  ==========
+
+In ``shift`` every functional budget becomes 5 ns, half of the 10 ns clock.
+Each input is driven by a ``BUFx2_ASAP7_75t_R`` and each output drives 5 fF
+in every budget.
+
+Clock latency and skew at the ports
+-----------------------------------
+
+The block presents the insertion delay of its own trees. The budgets count
+from the mean arrivals below, so the registers on your side of a port
+should see their clock about as late as the block's registers do, and any
+difference comes out of your share of the cycle. The mean arrivals are
+sign-off's (s4, ``func``, midway between early and late arrival). Port skew
+is the largest distance of any register on a port path from that mean.
+
+==========  ======  ============  ==============  ==========  ==============
+Clock       Corner  Mean arrival  Port registers  Port skew   Skew limit
+                    (ps)                          (ps)        (ps)
+==========  ======  ============  ==============  ==========  ==============
+clk         SS      265.8         1,426           21.3        55.6
+clk         TT      192.8         1,426           19.9        55.6
+clk         FF      151.9         1,426           19.3        55.6
+ring_clk    SS      125.2         237             5.9         500
+ring_clk    TT      90.0          237             4.2         500
+ring_clk    FF      70.6          237             4.0         500
+tck         SS      146.9         21              12.3        2,000
+tck         TT      106.8         21              7.5         2,000
+tck         FF      84.3          21              5.4         2,000
+==========  ======  ============  ==============  ==========  ==============
+
+Over all registers of ``clk`` (6,834 pins), the late arrival at SS runs from
+269.9 to 326.4 ps, a skew of 56.5 ps (run 17, ``make targets``).
+
+Resets
+------
+
+All three resets are active low, asynchronous to every clock, and can be
+asserted alone. A reset of one domain leaves the others running.
+
+==============  ============================  ================================================
+Reset           Minimum low time              Clears
+==============  ============================  ================================================
+``rst_n``       4 ``clk`` cycles              Every ``clk`` flop but BIST. A 256-cycle
+                                              predictor sweep follows, with ``dispatch_ready``
+                                              and ``train_ready`` low
+``ring_rst_n``  4 ``ring_clk`` cycles         The ring and its configuration register, whose
+                                              defaults then reach ``clk`` by a handshake
+``trst_n``      5 ``clk`` cycles (5.6 ns)     The TAP at once, and BIST and its result through
+                                              a synchronizer into ``clk``
+==============  ============================  ================================================
+
+``clk`` must run while ``rst_n`` and ``trst_n`` are low, and ``ring_clk``
+while ``ring_rst_n`` is low, because ``rst_n`` and ``ring_rst_n`` pass a
+two-flop synchronizer and BIST is cleared through one. The block enters reset
+on the second rising edge of its clock after the pin falls, and leaves it on
+the second edge after the pin rises. With ``test_mode`` high the
+synchronizers are bypassed and the pins act at once.
+
+At power-up, assert all three resets with the clocks running and hold each
+for its minimum time. A handshake between clocks that a reset cuts short
+completes once both sides are out of reset, so the order of release is
+free. Keep ``ring_capture`` and ``ring_update`` low while ``ring_rst_n`` is
+low. A BIST run leaves every functional ready and valid output low until the
+next core reset, so you must pulse ``rst_n`` after BIST and before
+functional use. A core reset does not clear the BIST result, and only
+``trst_n`` does.
+
+You must hold ``tms`` high while ``trst_n`` is low and at the first rising
+edge of ``tck`` after ``trst_n`` rises. ``trst_n`` clears the TAP's own flops
+directly, and its release is not timed against ``tck``. With ``tms`` high, an
+edge of ``tck`` that meets the release leaves the controller in
+Test-Logic-Reset and every TAP register at its reset value, whichever way the
+flops take it, so ``trst_n`` may rise at any phase of ``tck``. The second
+rising edge after the release is the first that moves the controller. The
+specification gives the proof in its section Release of trst_n, under
+Resets.
+
+Power
+-----
+
+The block is fed from bumps over its outline. The grid assumes a bump field
+of 50 um pitch with VDD and VSS bumps in a checkerboard, each a 25 um pad,
+placed on a lattice centred on the outline. That puts four bumps of each
+rail over the block, one for every 5,000 um2 (run 17, flow/pdn.tcl):
+
+=====  ==============================================================
+Rail   Bump centres (um)
+=====  ==============================================================
+VDD    (7.944, 26.840), (57.944, 76.840), (107.944, 26.840),
+       (157.944, 76.840)
+VSS    (7.944, 76.840), (57.944, 26.840), (107.944, 76.840),
+       (157.944, 26.840)
+=====  ==============================================================
+
+If your bump field lands elsewhere over the block, the IR figures below no
+longer hold and must be run again.
+
+==========  =============================================================
+Layer       Supply straps
+==========  =============================================================
+M1, M2      Cell rails, 0.018 um wide, on every row boundary
+M5          0.12 um straps, 5.4 um pitch, and over the macros 1.8 um pitch
+            down to their M4 supply pins
+M6          0.288 um straps, 5.4 um pitch
+M7          0.544 um straps, 10.8 um pitch
+M8, M9      2.0 um straps, 6.0 um pitch for each rail
+==========  =============================================================
+
+The supply pins of the abstract are the M9 straps, 27 for each rail, 2 um
+wide, running north to south from 2.151 to 101.529 um. Connect your bumps to
+them over the block.
+
+==================================================  ===================  =============
+Figure (sign-off s4, estimates)                     Value                Limit
+==================================================  ===================  =============
+Power in the sustained workload, TT, 0.7 V          39.23 mW
+Static drop at that power, VDD                      1.162% (8.14 mV)     2.4%
+Static drop at that power, VSS                      1.377% (9.64 mV)     2.4%
+Static drop at 1.25 times that power, VSS           1.72%                3%
+==================================================  ===================  =============
+
+Every figure rests on the 14 macros counted at 1.5 mW each, the
+specification's assumption, because the kit's macro views have no usable
+power data. The drop is computed with ideal sources at the M9 points under
+the bumps. Your drop from the bumps to those points adds to it, so the two
+levels share the 3% between them.
+
+Test
+----
+
+Scan
+~~~~
+
+Every flop except the TAP's own is a scan flop, in 16 chains of 440 or 441
+flops with 5 lockup latches (run 17). Chain k runs from ``scan_in[k]`` to
+``scan_out[k]``.
+
+To shift, hold ``test_mode`` and ``scan_enable`` high and ``rst_n`` high,
+and run ``clk`` and ``ring_clk`` together at 100 MHz (10 ns), in phase. Each
+chain's ``ring_clk`` flops stand at its tail, and a lockup latch stands at
+every change of clock. For at-speed capture, drop ``scan_enable`` and pulse
+``clk`` at 1.111 ns with ``test_mode`` still high, so that the resets come
+straight from the pins. ``scan_enable`` also opens every clock gate.
+
+The chain definition is the hand-off's scan chain definition,
+build/handoff/bogor_mds.scandef. It is a DEF ``SCANCHAINS`` section that
+lists every chain from its ``scan_in`` pin, with its flops and lockup latches
+in shift order, and your pattern generator reads it with the netlist.
+
+Memory BIST through the TAP
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+BIST applies March C- to all 14 macros in parallel on ``clk`` at 1.111 ns,
+with ``test_mode`` and ``scan_enable`` low. The TAP has a 4-bit instruction
+register, and every register shifts least significant bit first. ``tdi`` is
+sampled on the rising edge of ``tck``, and ``tdo`` changes on the falling
+edge.
+
+============  ======  =========  =========================================================
+Instruction   Code    DR bits    Data register
+============  ======  =========  =========================================================
+IDCODE        0001    32         0x1B0D5001, selected after reset
+BIST_CONTROL  0010    1          Update-DR with 1 starts a run (ignored while one runs)
+BIST_STATUS   0011    128        Captured in Capture-DR
+BYPASS        1111    1          Also every unused code
+============  ======  =========  =========================================================
+
+Run BIST as follows. The ``tms`` values are given one for each rising edge
+of ``tck``.
+
+#. Reset the TAP: ``trst_n`` low for at least 5.6 ns with ``clk`` running
+   and ``tms`` high, and ``tms`` still high at the first rising edge of
+   ``tck`` after the release.
+#. Load BIST_CONTROL: ``tms`` 0, 1, 1, 0, 0 to reach Shift-IR from
+   Test-Logic-Reset, then ``tdi`` 0, 1, 0, 0 with ``tms`` 0, 0, 0, 1, then
+   ``tms`` 1, 0 through Update-IR to Run-Test/Idle.
+#. Start the run: ``tms`` 1, 0, 0 to Shift-DR, ``tdi`` 1 with ``tms`` 1,
+   then ``tms`` 1, 0. The run starts at Update-DR.
+#. Load BIST_STATUS: ``tms`` 1, 1, 0, 0 from Run-Test/Idle to Shift-IR,
+   then ``tdi`` 1, 1, 0, 0 with ``tms`` 0, 0, 0, 1, then ``tms`` 1, 0.
+#. Poll: shift 2 bits of the data register (``tms`` 1, 0, 0, then two bits
+   with ``tms`` 0, 1, then 1, 0) until bit 0, done, reads 1. Before done the
+   register captures zeros.
+#. Read the result: shift all 128 bits the same way.
+
+==============  =====================================================================
+Status bits     Meaning
+==============  =====================================================================
+0               Done: the last run has finished
+1               Pass: done and no macro failed
+15:2            Fail flag of macro 0 to 13 (bit 2 + m for macro m)
+127:16          First failing address of macro m in bits 16+8m+7 to 16+8m, 0 for a
+                macro that passed
+==============  =====================================================================
+
+========  ==================================================  ======================
+Macro     Instance                                            Kit cell
+========  ==================================================  ======================
+0 to 3    ``u_predictor.u_bank_0.u_macro`` to ``u_bank_3``    ``fakeram7_256x32``
+4, 5      ``u_queue_bank_0.u_payload.u_macro``, bank 1        ``fakeregfile_64x64``
+6 to 9    ``u_store_buffer.u_data_q0_even.u_macro``,          ``fakeregfile_64x64``
+          ``q0_odd``, ``q1_even``, ``q1_odd``
+10 to 13  ``u_store_buffer.u_address_q0_even.u_macro``,       ``fakeregfile_64x64``
+          ``q0_odd``, ``q1_even``, ``q1_odd``
+========  ==================================================  ======================
+
+A BIST run through the TAP, with its status read back, took 13,533 ``clk``
+cycles in the simulation of the routed netlist of run 17, and every macro
+passed. The specification allows 40,000. A 64-word macro ignores the
+addresses above its depth.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from the final database into
+build/handoff, times every mode, and checks each view against its source.
+You can point it at another database and sign-off report:
+
+.. code-block:: sh
+
+   make handoff HANDOFF_ODB=path/final.odb HANDOFF_GDS=path/final.gds \
+       HANDOFF_SIGNOFF_REPORT=path/report.json
+
+It takes about 25 minutes on four threads.
+
+============================  ================================================================
+File                          Contents
+============================  ================================================================
+bogor_mds.gds                 The layout, as streamed by the flow. The macro cells are empty.
+bogor_mds.lef                 Abstract: pins on their edges, VDD and VSS on M9, M1 to M9
+                              obstructed over the outline
+bogor_mds_SS.lib,             Timing model of ``func`` at each corner, written in a session
+``_TT.lib``, ``_FF.lib``      that loads only that corner
+bogor_mds.v                   Netlist without taps and fillers
+bogor_mds_physical.v          Netlist with every cell
+bogor_mds.spef                Parasitics extracted from the routed layout with the kit's rules
+bogor_mds_func.sdc,           Constraints of each mode (see below)
+``_shift``, ``_capture``,
+``_mbist``
+timing/MODE_CORNER.rpt        Setup, hold, recovery and removal of each mode at each corner,
+                              with the ten worst paths of each side
+timing/summary.rpt            Those figures against the sign-off report
+============================  ================================================================
+
+The Liberty views hold the clock insertion delay in their arcs, and the
+output pins carry the capacitance of the block's own output nets. They hold
+neither the 5% on-chip-variation derate nor the clock uncertainty, so you
+apply your own. They describe ``func`` only. Each output net is lumped into a
+load on its driver, so the views miss the resistive delay of the wire inside
+the block. Their setup arcs match the flat timing exactly, but an output with
+a long net reads early, by up to 6.7 ps (``dispatch_ready`` at FF, run 17),
+and with a sharper edge than the pin sees.
+
+Each SDC is constraints/MODE.sdc (with constraints/shift/exceptions.sdc for
+``shift``) as sign-off reads it, with the mean-arrival references resolved to
+numbers. A reference register's arrival differs by corner, so the file holds
+the early and late arrival of each clock at SS, TT and FF, and every port
+delay is its budget plus or minus that arrival. Set
+the Tcl variable ``bogor_mds_corner`` to SS, TT or FF before you read the
+file (SS if unset), and read one corner in each session. Read the netlist and
+its SPEF first. The file propagates the clocks and sets on-chip variation.
+Enable recovery and removal checks in your timer, as sign-off does. Read
+this way, the netlist gives sign-off's worst slacks to within 0.1 ps, the
+rounding of the arrivals.
+
+Each view is checked once against its source, and each check was seen to
+fail on a bad view from tests/cases (``make handoff_cases``):
+
+====================  ===========================================================  ===========================
+View                  Check                                                        Bad view
+====================  ===========================================================  ===========================
+Timing                Worst slack and failing endpoints of every mode and corner   Report with setup 50 ps
+                      against the sign-off report, within its record tolerance     higher
+                      (2% of 1.111 ns)
+Liberty               Clock-to-output falls from SS to TT to FF on 12 outputs.     SS view named FF, and one
+                      Clock-to-output of 7 outputs and setup of 8 inputs match     table 10% slower
+                      the flat timing of the database within 3% or 2 ps
+LEF                   Every signal port has a pin of the same layer and shape, on  A pin moved off its edge
+                      its edge. Supplies are on M9 only, and M1 to M7 obstructed
+Netlists              Same cells and connections, except taps and fillers, and     A buffer left out
+                      the database's cell counts
+SDC                   Read with the netlist and SPEF at SS without a warning,      A renamed port
+                      ``check_setup`` clean, worst slacks as the database's
+====================  ===========================================================  ===========================
+
+``make handoff_timing`` repeats only the timing, and ``make handoff_check``
+only the checks.
+
+Timing of the hand-off
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` on the database of run 17 gave these worst slacks, in ps,
+with the number of failing endpoints in brackets where any fail. They agree
+with sign-off s4 to 0.1 ps, and so do the failing endpoint counts.
+``capture`` and ``mbist`` give the figures of ``func``.
+
+=======  ======  ============  ======  ==============
+Mode     Corner  Setup         Hold    Recovery
+=======  ======  ============  ======  ==============
+func     SS      -16.3 (1)     25.1    849.7
+func     TT      144.5         12.6    938.2
+func     FF      218.5         3.6     982.6
+shift    SS      433.4         25.1    849.7
+shift    TT      659.7         12.6    938.2
+shift    FF      782.1         3.6     982.6
+=======  ======  ============  ======  ==============
+
+The recovery figures are those of ``trst_n`` into the TAP's flops against
+its 1.111 ns bound, not against ``tck``. No path is checked for removal,
+because every reset has its hold checks taken out. The one setup miss runs from ``store_0_tag[0]`` into
+``u_store_buffer.odd_write[80]``.
+
+Known limits
+------------
+
+* The macros have typical views only, so every path through a macro is
+  timed at every corner from the typical view, with a 10% derate against 5%
+  on the cells. Those paths, the power and the IR drop are estimates.
+* The kit's macros have no layout, so their cells are empty in the GDS, and
+  DRC and LVS judge them only by their abstracts.
+* Sign-off s4 is open on three items: setup misses by 16.3 ps at SS on one
+  endpoint (``func``, ``capture`` and ``mbist``), 28 of 7,211 clock pins
+  exceed the 60 ps clock slew limit at TT (99.1 ps worst), and 320 ports
+  meet logic with no buffer between.
+* Recovery and removal of ``trst_n`` against ``tck`` are not timed, only
+  its 1.111 ns bound into every flop. The ``tms`` rule under Resets makes the
+  release safe without them.
+* The Liberty views model ``func`` only. Time the test modes on the netlist
+  with the mode's SDC.
