@@ -288,12 +288,13 @@ module reset_x_tb;
     ring_rst_n = 1'b1;
   endtask
 
-  // Release trst_n while tck is low, 2 ns after its falling edge or later
+  // Pulse trst_n for its minimum of 5.6 ns with tms high, as the TAP's reset rule asks
   task automatic tap_reset_pulse();
     @(negedge tck);
+    tms = 1'b1;
     #2.0;
     trst_n = 1'b0;
-    #4.5;
+    #5.6;
     trst_n = 1'b1;
   endtask
 
@@ -435,7 +436,7 @@ module reset_x_tb;
     $display("[%0.3f ns] %s: rst_n, ring_rst_n and trst_n low from the all-X start", $realtime, sequence_name);
     fork
       begin
-        #4.5;
+        #5.6;
         trst_n = 1'b1;
       end
       begin
@@ -469,7 +470,7 @@ module reset_x_tb;
 
     // Reset the TAP alone
     sequence_name = "trst_n alone";
-    $display("[%0.3f ns] %s: 4.5 ns", $realtime, sequence_name);
+    $display("[%0.3f ns] %s: 5.6 ns", $realtime, sequence_name);
     tap_reset_pulse();
     report_known("trst_n release");
     check_alive("trst_n alone");
