@@ -61,7 +61,7 @@ targets: views
 signoff: views route
 	@status=0; \
 	signoff run $(CONFIG) $(RECORD) --out $(OUT)/bogor_mds || status=1; \
-	$(MAKE) -k handoff scan_shift_sim bist_netlist_sim reset_sim targets || status=1; \
+	$(MAKE) -k handoff scan_shift_sim capture_sim bist_netlist_sim reset_sim targets || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some checks failed, see above"; fi; \
 	exit $$status
 

@@ -90,6 +90,11 @@ proc read_constraints {} {
     if {[regexp {WARNING|ERROR|Warning|Error} $sdc_log]} {
         error "the SDC gave warnings, see above"
     }
+    foreach clock {clk ring_clk tck} {
+        if {[info exists ::at_$clock]} {
+            puts "flow: $clock port budgets count from [set ::at_$clock]"
+        }
+    }
 }
 
 # An input or endpoint that check_setup lists is accepted only when a
@@ -166,4 +171,182 @@ proc report_cell_counts {stage} {
     }
     puts [format "%s: %d standard cells, %.1f um2, SLVT %.1f%%" $stage $cells $area [expr {100.0 * $slvt / $cells}]]
     return [list $cells $area $slvt]
+}
+
+# Map the free sites of every row
+# Fixed cells, macros and placement blockages are taken. Cells that global
+# placement left overlapping are not, since detailed placement moves them.
+proc map_free_sites {} {
+    global row_segments row_taken
+    set block [ord::get_db_block]
+    set row_segments {}
+    set row_taken {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend row_segments [$box yMin] [list [$box xMin] [$box xMax] [$box yMax] \
+            [[$row getSite] getWidth] [$row getOrient]]
+    }
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+            lappend boxes [$inst getBBox]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        lappend boxes [$blockage getBBox]
+    }
+    foreach box $boxes {
+        dict for {y segments} $row_segments {
+            set top [lindex $segments 0 2]
+            if {$y < [$box yMax] && [$box yMin] < $top} {
+                dict lappend row_taken $y [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+}
+
+# Place a cell in the free sites nearest to a point
+# The point is the cell's wanted lower-left corner. Rows within 3 um are
+# tried first, then within 10 um.
+proc place_in_free_sites {inst x y} {
+    global row_segments row_taken
+    set width [[$inst getMaster] getWidth]
+    set best {}
+    foreach reach {3000 10000} {
+        dict for {row_y segments} $row_segments {
+            if {abs($row_y - $y) > $reach} {
+                continue
+            }
+            set taken [lsort -integer -index 0 [expr {[dict exists $row_taken $row_y] ? [dict get $row_taken $row_y] : {}}]]
+            foreach segment $segments {
+                lassign $segment left right top site orient
+                set start $left
+                foreach interval [concat $taken [list [list $right $right]]] {
+                    lassign $interval taken_left taken_right
+                    set end [expr {min($taken_left, $right)}]
+                    set low [expr {$left + (($start - $left + $site - 1) / $site) * $site}]
+                    set high [expr {$left + (($end - $width - $left) / $site) * $site}]
+                    if {$low <= $high} {
+                        set wanted [expr {$left + round(double($x - $left) / $site) * $site}]
+                        set place_x [expr {min(max($wanted, $low), $high)}]
+                        set cost [expr {abs($place_x - $x) + abs($row_y - $y)}]
+                        if {$best eq {} || $cost < [lindex $best 0]} {
+                            set best [list $cost $place_x $row_y $orient]
+                        }
+                    }
+                    set start [expr {max($start, $taken_right)}]
+                    if {$start >= $right} {
+                        break
+                    }
+                }
+            }
+        }
+        if {$best ne {}} {
+            break
+        }
+    }
+    if {$best eq {}} {
+        error "no free sites near [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] um for [$inst getName]"
+    }
+    lassign $best cost place_x place_y orient
+    $inst setOrient $orient
+    $inst setLocation $place_x $place_y
+    $inst setPlacementStatus FIRM
+    dict lappend row_taken $place_y [list $place_x [expr {$place_x + $width}]]
+    return $cost
+}
+
+# Buffer a port at its pin
+# The port keeps its net, and the logic moves to a new net behind the buffer.
+# The buffer is fixed beside the pin, so every later stage times the port as
+# built. Returns the distance moved from the pin.
+proc buffer_port {bterm master} {
+    global port_buffers
+    set block [ord::get_db_block]
+    set net [$bterm getNet]
+    set name "port_buffer_[incr port_buffers]"
+    set inner [odb::dbNet_create $block "${name}_net"]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    set buffer [odb::dbInst_create $block $master $name]
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    } else {
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
+    }
+
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax] - [$master getHeight]) / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    return [place_in_free_sites $buffer $x $y]
+}
+
+# Keep the port buffers from repair
+# The net between a port and its buffer is kept, so repair can neither remove
+# the buffer nor put another in front of it. The buffer itself may be resized.
+# Kept cells would stop the placer's timing repair, which can't buffer a net
+# with a kept load (RSZ-3006). The buffers stay fixed through global placement
+# and are then released, so legalization can make room for a larger size.
+proc keep_port_buffers {status} {
+    set kept 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match port_buffer_* [$inst getName]]} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getBTerms] ne {}} {
+                    $net setDoNotTouch 1
+                }
+            }
+            $inst setPlacementStatus $status
+            incr kept
+        }
+    }
+    puts "Kept the port nets of $kept port buffers, which are $status"
+}
+
+# Find the net that an input port drives, behind its buffer if it has one
+proc port_logic_net {name} {
+    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    foreach iterm [$net getITerms] {
+        if {[string match port_buffer_* [[$iterm getInst] getName]]} {
+            return [[[$iterm getInst] findITerm Y] getNet]
+        }
+    }
+    return $net
+}
+
+# A port switches when its net has logic on it and no tie cell drives it
+proc port_switches {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getITerms] eq {}} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Count the violations that detailed routing left
+proc route_violations {report} {
+    set violations 0
+    if {[file exists $report]} {
+        set channel [open $report]
+        while {[gets $channel line] >= 0} {
+            if {[string match "violation type:*" $line]} {
+                incr violations
+            }
+        }
+        close $channel
+    }
+    return $violations
 }

@@ -94,6 +94,24 @@ foreach net_name $tree_nets {
     build_fanout_tree $net_name BUFx6f_ASAP7_75t_R 32 8
 }
 
+# Cluster the loads of the input ports
+# An input with a few dozen loads across the block (a store tag bit has 44)
+# gets one buffer for each group of 16 loads, placed among them, so the port
+# buffer drives a few short branches instead of one long net.
+set port_trees 0
+foreach inst [$block getInsts] {
+    if {![string match port_buffer_* [$inst getName]] || [[[$inst findITerm A] getNet] getBTerms] eq {}} {
+        continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set loads [llength [lsearch -all [lmap iterm [$net getITerms] {$iterm getIoType}] INPUT]]
+    if {$loads > 16 && $loads <= $fanout_limit} {
+        build_fanout_tree [$net getName] BUFx4_ASAP7_75t_R 16 8
+        incr port_trees
+    }
+}
+puts "Clustered the loads of $port_trees input ports"
+
 # Buffer long and high-fanout nets
 estimate_parasitics -placement
 repair_design -verbose

@@ -27,25 +27,21 @@ foreach inst [$block getInsts] {
 }
 puts [format "Synthesized cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 
-# Size the outline
-# The die is 1.6 times as wide as it is tall, with a margin m around the core.
-# For core height h and area A: 1.6 (h + 2m) - 2m = A / h, so
-# 1.6 h^2 + 1.2 m h - A = 0. Heights are rounded to 2.16 um, which is eight
-# rows and 45 M4 tracks, so macros stay on rows and their pins on tracks.
-set utilization 0.54
-set aspect 1.6
+# Set the outline
+# The outline is fixed at the frozen RTL: 1.6 to 1, sized from the synthesized
+# cell and macro area at 54% starting utilization with a 2.16 um margin round
+# the core. Heights are multiples of 2.16 um, which is eight rows and 45 M4
+# tracks, so macros stay on rows and their pins on tracks.
+set die_width 165.888
+set die_height 103.680
 set margin 2.16
 set row_grid 2.16
 set column_grid 0.432
 proc snap {value grid} {
     return [expr {round($value / $grid) * $grid}]
 }
-set needed_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {(-1.2 * $margin + sqrt(1.44 * $margin * $margin + 6.4 * $needed_area)) / 3.2}]
-set core_height [snap $core_height $row_grid]
-set die_height [expr {$core_height + 2 * $margin}]
-set die_width [snap [expr {$aspect * $die_height}] $column_grid]
 set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
 puts [format "Die %.3f x %.3f um, core %.3f x %.3f um, starting utilization %.1f%%" \
     $die_width $die_height $core_width $core_height \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
@@ -93,7 +89,10 @@ proc place_on_grid {inst x y orientation} {
 # Kit macros have every pin on their west edge, so facing pairs put the left
 # macro in MY and share one channel between the two pin edges. Backs of two
 # macros stand two halos apart, which leaves no row between them.
+# Pins are on the west edges only, so the halo above and below a macro is two
+# rows, which leaves rows for the north strip and the bus channel.
 set halo 2.0
+set halo_y 0.54
 set back_gap [expr {2 * $halo}]
 set predictor_channel 5.0
 set gateway 10.0
@@ -103,7 +102,9 @@ set row_min 14.0
 
 # Place the west band
 # The predictor banks stand in two facing pairs along the north edge, one
-# pair for each dispatch slot. Their channels are for wiring only.
+# pair for each dispatch slot. Their channels are for wiring only. A strip of
+# rows above them holds the north port buffers and the dispatch input
+# registers, since about 106 dispatch and commit pins stand over the row.
 puts "West band"
 set banks {}
 foreach index {0 1 2 3} {
@@ -111,7 +112,8 @@ foreach index {0 1 2 3} {
 }
 set predictor_width [macro_width [lindex $banks 0]]
 set predictor_height [macro_height [lindex $banks 0]]
-set predictor_y [expr {$core_height - $predictor_height}]
+set north_strip 3.24
+set predictor_y [expr {$core_height - $predictor_height - $north_strip}]
 set x 0.0
 foreach bank $banks orientation {MY R0 MY R0} gap [list $predictor_channel $back_gap $predictor_channel $back_gap] {
     place_on_grid $bank $x $predictor_y $orientation
@@ -173,10 +175,11 @@ foreach inst [$block getInsts] {
         continue
     }
     set box [$inst getBBox]
-    set keepout [expr {int($halo * $dbu)}]
+    set keepout_x [expr {int($halo * $dbu)}]
+    set keepout_y [expr {int($halo_y * $dbu)}]
     odb::dbBlockage_create $block \
-        [expr {[$box xMin] - $keepout}] [expr {[$box yMin] - $keepout}] \
-        [expr {[$box xMax] + $keepout}] [expr {[$box yMax] + $keepout}]
+        [expr {[$box xMin] - $keepout_x}] [expr {[$box yMin] - $keepout_y}] \
+        [expr {[$box xMax] + $keepout_x}] [expr {[$box yMax] + $keepout_y}]
 }
 
 # Keep cells out of the predictor channels
@@ -189,7 +192,7 @@ foreach left {0 2} {
 # Insert taps
 set ::env(TAP_CELL_NAME) $tap_master
 set ::env(MACRO_ROWS_HALO_X) $halo
-set ::env(MACRO_ROWS_HALO_Y) $halo
+set ::env(MACRO_ROWS_HALO_Y) $halo_y
 source $platform_dir/openRoad/tapcell.tcl
 
 # Remove rows too short for a tap

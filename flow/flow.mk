@@ -47,7 +47,7 @@ define flow_stage
 	    rm -f $$stamp; \
 	    ( $(4) ) > $(FLOW_RUN_DIR)/logs/$(1).log 2>&1; \
 	    status=$$?; \
-	    grep -E '^(Error|\[ERROR)|^flow:|worst static|standard cells|^(Die|Bands|Removed|Swapped|Chains|Saved)' $(FLOW_RUN_DIR)/logs/$(1).log; \
+	    grep -E '^(Error|\[ERROR)|^flow:|worst static|standard cells|^(Die|Bands|Removed|Swapped|Chains|Saved|Buffered|Clustered|Added)' $(FLOW_RUN_DIR)/logs/$(1).log; \
 	    if [ $$status -ne 0 ]; then echo "flow: $(1) failed"; tail -n 20 $(FLOW_RUN_DIR)/logs/$(1).log; exit 1; fi; \
 	    echo $$hash > $$stamp; \
 	    echo "flow: $(1) done"; \
@@ -59,7 +59,7 @@ flow_openroad = cd $(FLOW_PROJECT) && $(FLOW_ENV) $(2) openroad -threads $(FLOW_
 
 .PHONY: synth floorplan pdn ir_floorplan scan_swap global_place scan_stitch \
         detail_place repair place check_place cts cts_repair global_route detail_route \
-        extract eco final gds route layout_image routed_image
+        extract eco final gds route layout_image routed_image block_image
 
 # Synthesize
 # ORFS compares dates, so its synthesis results are cleared before a rerun.
@@ -150,7 +150,13 @@ layout_image: global_route
 	klayout -b -r $(FLOW_SCRIPTS)/layout_image.py -rd shapes=$(FLOW_RUN_DIR)/5_global_route.shapes \
 	  -rd png=$(FLOW_PROJECT)/runs/placed.png -rd width=640 -rd height=420
 
-# Picture of the routed block for runs/ and the README
+# Picture of the block by unit for the README
+block_image: final
+	$(call flow_openroad,block_image) > $(FLOW_RUN_DIR)/logs/block_image.log 2>&1
+	klayout -b -r $(FLOW_SCRIPTS)/block_image.py -rd shapes=$(FLOW_RUN_DIR)/final.block \
+	  -rd png=$(FLOW_PROJECT)/runs/block.png
+
+# Picture of the routed block for runs/
 routed_image: gds
 	klayout -zz -r $(FLOW_SCRIPTS)/gds_image.py -rd gds=$(FLOW_RUN_DIR)/final.gds \
 	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd png=$(FLOW_PROJECT)/runs/routed.png \

@@ -32,6 +32,10 @@ foreach inst $macros {
 # Spread the logic over the rows
 # The cells are not placed yet, so the free rows are filled with decap cells
 # for this check only, and the logic's power is shared among them by area.
+# The inputs are held still, since the input port buffers would otherwise draw
+# the timer's default activity (84 uW each, 10% of drop in their rows) on top
+# of the logic's share.
+set_power_activity -input -density 0.0 -duty 0.5
 filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L \
     DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect

@@ -36,14 +36,42 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Strap the macros
 # Every macro has its supply pins as M4 bars across its width. M5 straps over
-# it take them up to the core grid on M6.
+# it take them up to the core grid on M6. The halo matches the floorplan's
+# keep-out, 2 um at the pin edges and two rows above and below, since a
+# wider one leaves the rows beside a macro without straps.
 define_pdn_grid -name macros -macro -cells [list $predictor_master $regfile_master] \
-    -halo {2.0 2.0 2.0 2.0} -voltage_domains CORE
+    -halo {2.0 0.54 2.0 0.54} -voltage_domains CORE
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
+
+# Buffer every switching port at its pin
+# Clock ports get their tree's root buffer, and the scan ports are buffered
+# once the scan stage has wired them. The buffers are placed after the grid,
+# because pdngen leaves out the strap vias over fixed cells, and rows of
+# buffers without them read 10% of static drop.
+map_free_sites
+set port_buffers 0
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set farthest 0
+set constant_ports {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] ne "SIGNAL" || $name in {clk ring_clk tck} || [string match scan_in* $name] || [string match scan_out* $name]} {
+        continue
+    }
+    if {![port_switches $bterm]} {
+        lappend constant_ports $name
+        continue
+    }
+    set farthest [expr {max($farthest, [buffer_port $bterm $buffer_master])}]
+}
+puts [format "Buffered %d ports, farthest %.2f um from its pin; no logic or a constant on %s" \
+    $port_buffers [ord::dbu_to_microns $farthest] [join $constant_ports {, }]]
+global_connect
+keep_port_buffers FIRM
 
 # Check supply connections
 set unconnected 0

@@ -3,9 +3,9 @@
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage 3_detail_place
+estimate_parasitics -placement
 read_constraints
 set_dont_use $dont_use_cells
-estimate_parasitics -placement
 
 puts "Before repair: worst slack [format %.1f [sta::worst_slack -max]] ps"
 

@@ -265,7 +265,7 @@ foreach entry [lsort -integer -index 0 $centroids] chain $port_order {
 }
 
 # Connect the scan enable
-set enable_net [[$block findBTerm scan_enable] getNet]
+set enable_net [port_logic_net scan_enable]
 foreach inst $flops {
     [$inst findITerm SE] connect $enable_net
 }
@@ -391,7 +391,25 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         [llength $ring_flops] [ord::dbu_to_microns [lindex $start 0]]]
 }
 close $definition
+
+# Buffer the scan ports at their pins, as the floorplan did the others
+map_free_sites
+set port_buffers 0
+foreach inst [$block getInsts] {
+    if {[regexp {^port_buffer_(\d+)$} [$inst getName] -> number]} {
+        set port_buffers [expr {max($port_buffers, $number)}]
+    }
+}
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
+set farthest 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+        set farthest [expr {max($farthest, [buffer_port [$block findBTerm $name] $buffer_master])}]
+    }
+}
+puts [format "Buffered %d scan ports, farthest %.2f um from its pin" [expr {2 * $scan_chains}] [ord::dbu_to_microns $farthest]]
 global_connect
+keep_port_buffers PLACED
 
 puts [format "Chains: %d, lockup latches %d, longest link %.1f um, %d links over 30 um, links across the macro field %d" \
     $scan_chains $lockups [ord::dbu_to_microns $longest] $long_links $crossings]

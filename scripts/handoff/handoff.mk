@@ -133,6 +133,7 @@ handoff: build/views/fakeram7_256x32.lib build/views/fakeregfile_64x64.lib \
 	done; \
 	exit $$missing
 	$(handoff_checks)
+	@$(MAKE) --no-print-directory scan_definition NETLIST_ODB=$(HANDOFF_ODB)
 	@echo "handoff: done$(if $(filter estimate,$(HANDOFF_PARASITICS)), on placement estimates and not for hand-off)"
 
 # Time every mode at every corner on the hand-off parasitics and compare with sign-off
