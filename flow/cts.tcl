@@ -8,6 +8,73 @@ read_constraints
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
+# Split sinks into groups of at most a span and a count
+# Groups are halved along their longer side.
+proc split_sinks {sinks span count} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($width, $height) <= $span && [llength $sinks] <= $count} {
+        return [list $sinks]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $span $count] \
+        [split_sinks [lrange $sorted $half end] $span $count]]
+}
+
+# Copy each clock gate for every cluster of its registers
+# A forward lane's gates clock registers from the queue bank to the east
+# edge, up to 113 um apart, and their subtrees drove leaves 70 um long, which
+# broke the clock slew limit. Each cluster within 24 um gets a gate of its
+# own on the same enable, placed among its registers, so every gated subtree
+# stays local.
+set gate_span [expr {24 * [$block getDbUnitsPerMicron]}]
+set gate_copies 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        continue
+    }
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            set box [[$iterm getInst] getBBox]
+            lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    if {$sinks eq {}} {
+        continue
+    }
+    set groups [split_sinks $sinks $gate_span 64]
+    foreach group $groups index [lsearch -all $groups *] {
+        set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+        if {$index == 0} {
+            $gate setLocation $x $y
+            continue
+        }
+        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy_$index"]
+        foreach pin {CLK ENA SE} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set copy_net [odb::dbNet_create $block "[$gated_net getName]_copy_$index"]
+        $copy_net setSigType CLOCK
+        [$copy findITerm GCLK] connect $copy_net
+        foreach sink $group {
+            [lindex $sink 0] disconnect
+            [lindex $sink 0] connect $copy_net
+        }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        incr gate_copies
+    }
+    puts [format "Clock gate %s: %d registers in %d clusters" [$gate getName] [llength $sinks] [llength $groups]]
+}
+puts "Added $gate_copies clock gate copies"
+global_connect
+
 # Detach the macro clock pins
 # The tree builder puts macros on a tree of their own, whose arrival then
 # differs from the registers' by more than the macros' hold margin. The pins
@@ -34,13 +101,17 @@ puts "Detached [llength $macro_clock_pins] macro clock pins from clk"
 
 # Build the trees
 # Clock wires are estimated on M5, which carries the upper levels of the tree.
-# LVT buffers keep the insertion delay short without adding SLVT cells.
+# LVT buffers keep the insertion delay short without adding SLVT cells. The
+# builder counts clock gates as macro sinks, so their clusters are held to
+# the same 30 um as the registers' leaves.
 clock_tree_synthesis \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -root_buf BUFx12_ASAP7_75t_L \
     -sink_clustering_enable \
     -sink_clustering_size 20 \
-    -sink_clustering_max_diameter 40 \
+    -sink_clustering_max_diameter 30 \
+    -macro_clustering_size 8 \
+    -macro_clustering_max_diameter 30 \
     -balance_levels \
     -repair_clock_nets
 
@@ -136,8 +207,129 @@ puts "Added $macro_buffers macro clock buffers"
 detailed_placement
 check_placement -verbose
 
-# Report the trees with ideal port budgets
+# Find the latest arrival of a rising clock at a pin, in ps
+proc clock_arrival {pin_name} {
+    set vertex [lindex [[get_pins $pin_name] vertices] 0]
+    set arrival ""
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set time [[$paths next] arrival]
+        if {$arrival eq "" || $time > $arrival} {
+            set arrival $time
+        }
+    }
+    $paths finish
+    if {$arrival eq ""} {
+        error "no clock arrival at $pin_name"
+    }
+    return [expr {1e12 * $arrival}]
+}
+
+# Average the arrival at the register pins under a clock net, through buffers
+proc mean_sink_arrival {net} {
+    set total 0.0
+    set count 0
+    set nets [list $net]
+    while {$nets ne {}} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } else {
+                set total [expr {$total + [clock_arrival "[$inst getName]/[[$iterm getMTerm] getName]"]}]
+                incr count
+            }
+        }
+    }
+    return [list [expr {$count ? $total / $count : 0.0}] $count]
+}
+
+# Hang each clock gate where its registers meet the others
+# The builder treats the clock gates as macro sinks on a short tree of their
+# own and does not balance it against the registers' tree, which left the
+# gated registers about 165 ps early. Each gate's clock pin moves to the
+# output of the register tree buffer whose arrival makes its registers' mean
+# arrival equal to that of the ungated registers, taking wire length into
+# account at 0.5 ps a micron. The gates' own tree is then removed.
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set register_total 0.0
+set register_count 0
+dict for {name buffer} $leaf_buffers {
+    lassign [mean_sink_arrival [[$buffer findITerm Y] getNet]] mean count
+    set register_total [expr {$register_total + $mean * $count}]
+    incr register_count $count
+}
+set register_mean [expr {$register_total / $register_count}]
+set taps {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]] && ![string match clkbuf_macro_* [$inst getName]]
+        && [root_port [[$inst findITerm Y] getNet]] eq "clk"} {
+        lappend taps [list $inst [clock_arrival "[$inst getName]/Y"]]
+    }
+}
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [root_port [[$inst findITerm CLK] getNet]] eq "clk"} {
+        lappend gates $inst
+    }
+}
+set moved_gates 0
+set worst_offset 0.0
+foreach gate $gates {
+    lassign [mean_sink_arrival [[$gate findITerm GCLK] getNet]] gated_mean count
+    set wanted [expr {[clock_arrival "[$gate getName]/CLK"] + $register_mean - $gated_mean}]
+    lassign [$gate getLocation] gate_x gate_y
+    set best {}
+    foreach tap $taps {
+        lassign $tap buffer arrival
+        lassign [$buffer getLocation] x y
+        set distance [ord::dbu_to_microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
+        set cost [expr {abs($arrival + 0.5 * $distance - $wanted)}]
+        if {$best eq {} || $cost < [lindex $best 0]} {
+            set best [list $cost $buffer]
+        }
+    }
+    lassign $best cost buffer
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect [[$buffer findITerm Y] getNet]
+    set worst_offset [expr {max($worst_offset, $cost)}]
+    incr moved_gates
+}
+puts [format "Hung %d clock gates on the register tree, registers at a mean of %.1f ps, worst expected offset %.1f ps" \
+    $moved_gates $register_mean $worst_offset]
+
+# Remove the clock buffers that drive nothing
+set removed 1
+set removed_buffers 0
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]] && ![string match delaybuf* [$inst getName]]} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [$net getBTerms] eq {}} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            set removed 1
+            incr removed_buffers
+        }
+    }
+}
+puts "Removed $removed_buffers clock buffers left without loads"
+
+# Report the trees with ideal port budgets
 estimate_parasitics -placement
 set report $run_dir/reports/cts_clocks.rpt
 report_clock_latency -include_internal_latency > $report

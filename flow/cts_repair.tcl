@@ -9,10 +9,10 @@ load_stage_corners 4_cts_tree
 # With the trees built, the port budgets count from the mean arrival of each
 # clock at its registers, so the SDC is read again in this fresh session.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_constraints
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
-estimate_parasitics -placement
 report_corner_slack "tree built"
 
 # Repair slew and capacitance on the data nets
@@ -32,7 +32,7 @@ report_corner_slack "setup repaired"
 # and the gated branches are repaired with the functional ones. The delay
 # cells are allowed here only, since they serve hold and nothing else.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 15 -max_buffer_percent 30 -verbose
+repair_timing -hold -hold_margin 15 -setup_margin 20 -max_buffer_percent 30 -verbose
 set_dont_use $dont_use_cells
 report_corner_slack "hold repaired"
 

@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] corners.tcl]
 
 load_stage_corners 4_cts
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_constraints
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
@@ -46,7 +47,7 @@ set_case_analysis 0 [get_ports scan_enable]
 repair_timing -setup -repair_tns 100 -max_passes 10 -verbose
 unset_case_analysis [get_ports scan_enable]
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -verbose
+repair_timing -hold -hold_margin 10 -setup_margin 20 -max_buffer_percent 30 -verbose
 set_dont_use $dont_use_cells
 detailed_placement
 check_placement -verbose
