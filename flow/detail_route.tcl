@@ -21,16 +21,7 @@ detailed_route \
     -verbose 1
 
 # Count what is left
-set violations 0
-if {[file exists $run_dir/reports/detail_route_drc.rpt]} {
-    set channel [open $run_dir/reports/detail_route_drc.rpt]
-    while {[gets $channel line] >= 0} {
-        if {[string match "violation type:*" $line]} {
-            incr violations
-        }
-    }
-    close $channel
-}
+set violations [route_violations $run_dir/reports/detail_route_drc.rpt]
 puts "flow: detailed route left $violations violations"
 
 save_stage 5_route

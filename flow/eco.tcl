@@ -3,25 +3,48 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
-load_stage_corners 5_route
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-set_dont_use $dont_use_cells
+set source $::env(FLOW_ECO_SOURCE)
+set round $::env(FLOW_ECO_ROUND)
+load_stage_corners $source
 set block [ord::get_db_block]
 
-# Time the routed nets
-# The parasitics were extracted from this database in a session of their own,
-# because extraction drops the router's patches from the database it runs on.
-foreach corner {slow fast} {
-    read_spef -corner $corner $run_dir/5_route.spef
+# Read the parasitics ahead of the constraints
+# The extracted routes stand for every net that the ECO leaves alone. The
+# placement estimate underneath covers the nets that the edits create or
+# reconnect, and the resizer estimates those again as it works. The port
+# budgets measure the clock arrivals when the SDC is read, so the parasitics
+# must be there first, as they are at sign-off.
+proc read_parasitics {source} {
+    global run_dir
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner $run_dir/$source.spef
+    }
 }
-report_corner_slack "routed, before the ECO,"
 
-# Note every cell's master and place
+# Log the port budgets' reference registers
+proc report_budget_references {label} {
+    foreach clock {clk ring_clk tck} {
+        set words [set ::at_$clock]
+        set index [lsearch -exact $words -reference_pin]
+        if {$index < 0} {
+            puts "flow: ECO round $::round $label, budgets of $clock from its clock edge"
+            continue
+        }
+        set pin [lindex $words $index+1]
+        set means [lmap corner {slow fast} {mean_clock_arrival $clock $corner}]
+        set arrivals [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $clock]
+        set offsets [lmap corner {slow fast} mean $means {
+            format "%+.1f ps at %s" [expr {[sta::time_sta_ui [dict get $arrivals $corner]] - $mean}] $corner
+        }]
+        puts "flow: ECO round $::round $label, budgets of $clock from [get_full_name $pin], [join $offsets {, }] from the mean"
+    }
+}
+
+# Note every cell's master
 set before {}
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
 # Give every tied input a tie cell of its own
@@ -55,13 +78,20 @@ if {[dict size $last_clock] != $scan_chains} {
     error "scan_chains.txt gave the last clock of [dict size $last_clock] chains, not $scan_chains"
 }
 dict for {chain clock} $last_clock {
-    if {$clock ne "ring_clk"} {
+    if {$clock ne "ring_clk" || [$block findInst "scan_out_hold_${chain}_0"] ne "NULL"} {
         continue
     }
-    set port [$block findBTerm "scan_out\[$chain\]"]
-    set net [$port getNet]
+    set sink [$block findBTerm "scan_out\[$chain\]"]
+    set net [$sink getNet]
     set driver [[$net getFirstOutput] getInst]
-    set box [$port getBBox]
+
+    # Put them ahead of the port buffer where the port has one
+    if {[string match port_buffer_* [$driver getName]]} {
+        set sink [$driver findITerm A]
+        set net [$sink getNet]
+        set driver [[$net getFirstOutput] getInst]
+    }
+    set box [$sink getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     foreach stage {0 1} {
@@ -69,170 +99,213 @@ dict for {chain clock} $last_clock {
         set next [odb::dbNet_create $block "scan_out_hold_${chain}_${stage}_net"]
         $cell setLocation $x $y
         $cell setPlacementStatus PLACED
-        $port disconnect
+        $sink disconnect
         [$cell findITerm A] connect $net
         [$cell findITerm Y] connect $next
-        $port connect $next
+        $sink connect $next
         set net $next
     }
     puts "ECO: two delay cells ahead of scan_out\[$chain\], which [$driver getName] drives"
 }
 global_connect
 
+# Time the edited netlist
+# The ties and delay cells go in before any parasitics are read, because the
+# resizer refuses to start while nets that were edited outside it wait for
+# an estimate.
+read_parasitics $source
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+report_budget_references "routed"
+report_corner_slack "round $round, routed,"
+
 # Repair slew and capacitance
-# The whole block is routed again below, so slew is repaired with a margin
 repair_design -slew_margin 15 -cap_margin 10 -verbose
 
-# Split the clock leaves whose sinks see a slow edge
-# A leaf is any tree buffer that drives a register, since the subtrees of the
-# clock gates name their leaves after their level.
-# Sign-off holds clock pins to 60 ps of slew at TT, which is about 1.48
-# times less than at SS on these routes, so a leaf is split when any of its
-# sinks reads more than 65 ps at SS. A copy of the leaf buffer, driven from
-# the same net, takes the half of the sinks on one side, so both halves keep
-# the latency of the tree.
-set moved_nets {}
-set split_leaves 0
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} {
-        continue
-    }
-    set net [[$inst findITerm Y] getNet]
-    set drives_register 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] eq "INPUT" && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            set drives_register 1
-        }
-    }
-    if {!$drives_register || [llength [$net getITerms]] < 3} {
-        continue
-    }
-    set worst 0.0
-    foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-    if {$worst <= 65.0} {
-        continue
-    }
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] eq "INPUT"} {
-            set box [[$iterm getInst] getBBox]
-            lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-        }
-    }
-    set xs [lmap sink $sinks {lindex $sink 1}]
-    set ys [lmap sink $sinks {lindex $sink 2}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set sorted [lsort -integer -index $axis $sinks]
-    set half [lrange $sorted [expr {[llength $sorted] / 2}] end]
-    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split"]
-    set copy_net [odb::dbNet_create $block "[$net getName]_split"]
-    $copy_net setSigType CLOCK
-    [$copy findITerm A] connect [[$inst findITerm A] getNet]
-    [$copy findITerm Y] connect $copy_net
-    set x 0
-    set y 0
-    foreach sink $half {
-        [lindex $sink 0] disconnect
-        [lindex $sink 0] connect $copy_net
-        incr x [lindex $sink 1]
-        incr y [lindex $sink 2]
-    }
-    $copy setLocation [expr {$x / [llength $half]}] [expr {$y / [llength $half]}]
-    $copy setPlacementStatus PLACED
-    dict set moved_nets [$net getName] $net
-    incr split_leaves
-    puts [format "ECO: split %s, %d of %d sinks to its copy, worst sink slew %.1f ps at SS" \
-        [$inst getName] [llength $half] [llength $sinks] $worst]
-}
-puts "ECO: split $split_leaves clock leaves"
-global_connect
+# Read the constraints again on the repaired netlist
+read_constraints
+set_propagated_clock [all_clocks]
+report_budget_references "repaired"
 
-# Repair what the routes left
-# Setup is repaired with scan_enable low, as in the func, capture and mbist
-# modes. Shift runs clk at 10 ns, and the flow SDC's 1.111 ns bound from
-# scan_enable into the ring flops is a path that no mode times. Hold is
-# repaired with scan_enable free again, so that shift paths are covered.
+# Repair setup with scan_enable low, with a margin
+# The functional, capture and mbist modes hold scan_enable low. Shift runs clk
+# at 10 ns, and the flow SDC's 1.111 ns bound from scan_enable into the ring
+# flops is a path that no mode times. The margin covers the nets that the ECO
+# builds, which are timed on placement estimates until they are routed. On
+# run 17 the estimate read 23.5 ps more slack than the route gave, on the
+# path from store_0_tag[0] through the new wire buffer wire8218.
+set setup_margin 25
 set_case_analysis 0 [get_ports scan_enable]
-report_corner_slack "routed, scan_enable low,"
-repair_timing -setup -repair_tns 100 -max_passes 10 -verbose
+report_corner_slack "round $round, scan_enable low,"
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -verbose
 unset_case_analysis [get_ports scan_enable]
+
+# Repair hold with scan_enable free, keeping the setup margin
+# A hold cell is kept off any net where a load would fall within the margin
+# of its setup limit, so it goes on the branch of the short path. In run 17 an
+# HB4 delay cell on the segment that the store_0_tag[0] path shares with a
+# short path into u_store_buffer.odd_write[80] cost 16.3 ps of setup.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 30 -verbose
+repair_timing -hold -hold_margin 5 -setup_margin $setup_margin -max_buffer_percent 30 -verbose
 set_dont_use $dont_use_cells
+
+# List the hold cells that sit on a setup path within the margin
+set_case_analysis 0 [get_ports scan_enable]
+report_corner_slack "round $round, repaired, scan_enable low,"
+set tight 0
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] || ![string match hold* [$inst getName]]} {
+        continue
+    }
+    set slack [get_property [get_pins [$inst getName]/Y] slack_max]
+    if {$slack < $setup_margin} {
+        incr tight
+        puts [format "ECO: hold cell %s drives a setup path with %.1f ps" [$inst getName] $slack]
+    }
+}
+unset_case_analysis [get_ports scan_enable]
+puts "flow: ECO round $round, $tight new hold cells on setup paths within $setup_margin ps"
 
 # Legalize only the new and resized cells
 # Every other cell is locked, so that its routes stay as they are.
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
         lappend changed $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
     }
 }
 puts "ECO: [llength $changed] new or resized cells"
-if {[llength $changed] > 0} {
-    detailed_placement
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
-            $inst setPlacementStatus PLACED
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+global_connect
+
+# Destroy the wires of the changed nets
+set nets {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            dict set nets [$net getName] $net
         }
     }
-    check_placement -verbose
-    global_connect
+}
+puts "ECO: [dict size $nets] changed nets to route again"
 
-    # Route the nets of the changed cells again, and the leaves that lost sinks
-    set nets $moved_nets
-    foreach inst $changed {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-                dict set nets [$net getName] $net
+# Destroy the wires that reach a pin away from its access points
+# The router reaches some pins on their M2 shapes (the scan flops' SE, SI
+# and D), one gcell away from the pin's preferred access point on M1. An
+# incremental route then maps that wire end to the pin in a worker that
+# holds none of the pin's access points and stops with DRT-1231, on nets
+# that the ECO never touched. Such nets are routed again from their access
+# points. Macro pins are left out, since the router reaches them anywhere
+# along their M4 shapes.
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+proc gcell {x y} {
+    global grid_x grid_y
+    return [list [lsearch -bisect -integer -sorted $grid_x $x] [lsearch -bisect -integer -sorted $grid_y $y]]
+}
+set off_access 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL" || [dict exists $nets [$net getName]]} {
+        continue
+    }
+    set shapes {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        lassign [$inst getLocation] x0 y0
+        set cells [lmap ap [$iterm getPrefAccessPoints] {
+            lassign [$ap getPoint] x y
+            gcell [expr {$x0 + $x}] [expr {$y0 + $y}]
+        }]
+        foreach shape [$iterm getGeometries] {
+            lassign $shape layer rect
+            if {[$layer getRoutingLevel] > 1} {
+                lappend shapes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] $cells]
             }
         }
     }
-    dict for {name net} $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
+    if {$shapes eq {}} {
+        continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set layer ""
+    set point {}
+    set away 0
+    while {!$away} {
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} {
+            break
+        } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+            set layer [[$decoder getLayer] getName]
+            continue
+        } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+            set point [lrange [$decoder getPoint] 0 1]
+            set layers [list $layer]
+        } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+            set via [$decoder getTechVia]
+            set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+            set layer [lindex $layers 1]
+        } else {
+            continue
+        }
+        lassign $point x y
+        foreach shape $shapes {
+            lassign $shape shape_layer x0 y0 x1 y1 cells
+            if {$shape_layer in $layers && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 && [gcell $x $y] ni $cells} {
+                set away 1
+                break
+            }
         }
     }
-    puts "ECO: [dict size $nets] nets to route again"
-    global_route -end_incremental -congestion_report_file $run_dir/reports/congestion_eco.rpt
+    if {$away} {
+        dict set nets [$net getName] $net
+        incr off_access
+    }
+}
+puts "ECO: $off_access more nets reach a pin away from its access points"
 
-    # Route every net again on its guides
-    # Routed incrementally, the router stopped with DRT-1231 on a pin of an
-    # untouched cell, and a second pass in the same session left 649
-    # violations that no iteration removed. Every wire is therefore destroyed,
-    # the guides are kept, and the whole block is routed in detail again.
-    set destroyed 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr destroyed
-        }
+dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
-    puts "ECO: destroyed the wires of $destroyed more nets"
-    set_thread_count $::env(ROUTE_THREADS)
-    detailed_route \
-        -output_drc $run_dir/reports/eco_route_drc.rpt \
+}
+global_route -end_incremental -congestion_report_file $run_dir/reports/congestion_eco.rpt
+save_stage 5_eco_unrouted
+
+# Route the changed nets
+# An incremental route that stops or leaves violations hands over to
+# eco_route.tcl, which routes the whole block in a session of its own.
+set route_report $run_dir/reports/eco_route_drc.rpt
+file delete $route_report
+set_thread_count $::env(ROUTE_THREADS)
+if {[catch {detailed_route \
+        -output_drc $route_report \
         -droute_end_iter 64 \
         -or_seed 1 \
-        -verbose 1
-    set violations 0
-    set channel [open $run_dir/reports/eco_route_drc.rpt]
-    while {[gets $channel line] >= 0} {
-        if {[string match "violation type:*" $line]} {
-            incr violations
-        }
-    }
-    close $channel
-    puts "flow: ECO route left $violations violations"
-} else {
-    global_route -end_incremental
+        -verbose 1} message]} {
+    puts "flow: ECO round $round incremental route stopped: $message"
+    exit 3
+}
+set violations [route_violations $route_report]
+puts "flow: ECO round $round incremental route left $violations violations"
+if {$violations > 0} {
+    exit 3
 }
 report_hold_buffers eco
 report_cell_counts eco
