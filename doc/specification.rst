@@ -318,10 +318,12 @@ Floorplan
 Data flows from west to east in three bands, and no macro of one band
 overlaps another band.
 
-* The west band holds the store input registers, the predictor row along the
+* The west band holds the store input registers, the predictor row near the
   north edge, and the two queue banks below it with the broadcast spine
   between them. The payload macros stand at the east side of the band, one
-  beside each queue bank.
+  beside each queue bank. A strip of ten rows (3.36 um) between the north
+  edge of the core and the predictor row holds the buffers of the dispatch
+  and commit pins that stand over the row, and the dispatch input registers.
 * The middle band holds the eight store macros in facing pairs. The left
   macro of a pair is mirrored about its vertical axis, so both pin edges face
   a shared vertical channel that holds their logic and collars. One row of
@@ -341,6 +343,24 @@ East     ``grant_*``, ``cancel_*``, ``verify_*``, ``forward_*``, ``replay_*``,
 South    ``ring_*``, ``scan_*``, ``test_mode``, ``tck``, ``tms``, ``tdi``,
          ``tdo``, ``trst_n``
 =======  ======================================================================
+
+The outline is fixed at 165.888 x 103.680 um, 1.6 to 1, with the core 2.16 um
+inside the die. It was sized from the first synthesis at ``QUEUE_ENTRIES`` of
+48 for 54% starting utilization (4,973 um2 of cells and 3,745 um2 of macros),
+and it stays fixed while the RTL is frozen. Macros keep 2 um clear at their
+east and west edges, where the pins are, and two rows (0.54 um) above and
+below, and the grid's macro halo matches that keep-out so that the rows beside
+a macro keep their strap vias.
+
+Every port that switches has a ``BUFx4`` in the free sites next to its pin,
+placed after the grid and before global placement, so every later stage times
+the port as built. The scan stage buffers the 32 scan ports in the same way.
+The net between a port and its buffer is kept from repair, so the buffer can be
+resized but never removed, and no second buffer goes in front of it. The clock
+ports drive the root buffers of their trees. Six inputs have no logic
+(``dispatch_load_k_pc[1:0]`` and ``train_pc[1:0]``), and get no buffer. An
+input with 17 to 64 loads gets a buffer for each group of 16 loads, placed
+among them, so its port buffer drives a few short branches.
 
 Signals route on M1 to M7. The grid has the kit's M1 and M2 rails, straps on
 M5, M6 and M7, and wide straps on M8 and M9. The macros are strapped on M5
@@ -362,8 +382,19 @@ from that buffer's input net and placed beside the pin, so a macro is clocked
 at the depth of the registers around it and not by a tree of its own, whose
 arrival would differ from the registers' by more than the macros' hold
 margin. A macro pin hung directly on a register leaf adds about 80 fF of pin
-and wire to it, which breaks the clock slew limit. The clock gates are sinks
-of the register tree, and each drives a subtree of its own.
+and wire to it, which breaks the clock slew limit.
+
+The RTL has seven clock gates, and a forward lane's gate clocks registers
+from the queue bank to the east edge, up to 113 um apart. Before the tree is
+built, each gate is copied for every cluster of its registers that fits in
+24 um and holds at most 64 registers. A copy shares the gate's enable and test
+enable and stands among its registers, so each gated subtree stays local and
+its leaves meet the clock slew limit. The tree builder puts the gates on a
+short tree of their own and does not balance it against the register tree,
+which left the gated registers about 165 ps early. Once the trees are built,
+each gate's clock pin therefore moves to the register tree buffer whose
+arrival brings the mean arrival of its registers to that of the ungated
+registers, and the gates' own buffers are removed.
 
 Once the trees are built, the flow reads its SDC again with
 ``clock_tree_built`` set, so every port budget counts from the mean arrival of
@@ -402,7 +433,10 @@ Hand-off views
 
 ``make handoff`` writes the views that chip integration reads, from the final
 database, into build/handoff: the GDS, an abstract LEF, a Liberty view for
-each of SS, TT and FF, the netlist, the SPEF and the functional SDC. Each
+each of SS, TT and FF, the netlist with and without fill and physical cells,
+the SPEF, one SDC for each mode, the timing of every mode at SS, TT and FF,
+and the scan chain definition (a SCANDEF traced from the database, with a
+plain listing). doc/integration.rst describes them for chip integration. Each
 Liberty view is written in a session that loads only its own corner, from the
 functional constraints without ``set_driving_cell``, because the timing model
 would otherwise count the clock port's driver into every arc. The views carry

@@ -130,9 +130,13 @@ extract: detail_route
 	  $(call flow_openroad,extract,FLOW_EXTRACT_SOURCE=5_route))
 
 # Repair the last violations on the routed database
+# Each round is extracted and timed in every sign-off mode at SS and FF, and
+# another round follows while a check fails, up to three.
+FLOW_ECO_SCRIPTS := $(addprefix $(FLOW_SCRIPTS)/,corners.tcl eco.sh eco.tcl eco_route.tcl eco_check.tcl extract.tcl)
+FLOW_MODE_SDC := $(sort $(wildcard $(FLOW_PROJECT)/constraints/*.sdc $(FLOW_PROJECT)/constraints/shift/*.sdc))
 eco: extract
-	$(call flow_stage,eco,$(FLOW_RUN_DIR)/extract.sha $(FLOW_COMMON) $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/eco.tcl,$(FLOW_RUN_DIR)/5_eco.odb,\
-	  $(call flow_openroad,eco), ROUTE_THREADS=$(ROUTE_THREADS))
+	$(call flow_stage,eco,$(FLOW_RUN_DIR)/extract.sha $(FLOW_COMMON) $(FLOW_ECO_SCRIPTS) $(FLOW_MODE_SDC),$(FLOW_RUN_DIR)/5_eco.odb,\
+	  cd $(FLOW_PROJECT) && $(FLOW_ENV) FLOW_THREADS=$(FLOW_THREADS) bash $(FLOW_SCRIPTS)/eco.sh, ROUTE_THREADS=$(ROUTE_THREADS))
 
 final: eco
 	$(call flow_stage,final,$(FLOW_RUN_DIR)/eco.sha $(FLOW_COMMON) $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/final.tcl,$(FLOW_RUN_DIR)/final.odb,\

@@ -67,9 +67,11 @@ set ratio [expr {double([$die dx]) / [$die dy]}]
 result "outline" [expr {abs($ratio - 1.6) <= 0.01}] [format "%.3f x %.3f um, %.3f to 1" [microns [$die dx]] [microns [$die dy]] $ratio]
 
 # Check macros and keep-outs
-# Every macro has a placement blockage at least 2 um beyond its edges, and no
-# standard cell lies closer than that.
+# Every macro has a placement blockage at least 2 um beyond its east and west
+# edges, where the pins are, and two rows (0.54 um) beyond its north and south
+# edges, and no standard cell lies closer than that.
 set halo [expr {int(2.0 * [$block getDbUnitsPerMicron])}]
+set halo_y [expr {int(0.54 * [$block getDbUnitsPerMicron])}]
 set macros [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -84,8 +86,8 @@ dict for {name inst} $macros {
     set guarded 0
     foreach blockage [$block getBlockages] {
         set area [$blockage getBBox]
-        if {[$area xMin] <= [$box xMin] - $halo && [$area yMin] <= max([$box yMin] - $halo, [$core yMin]) &&
-            [$area xMax] >= [$box xMax] + $halo && [$area yMax] >= min([$box yMax] + $halo, [$core yMax])} {
+        if {[$area xMin] <= [$box xMin] - $halo && [$area yMin] <= max([$box yMin] - $halo_y, [$core yMin]) &&
+            [$area xMax] >= [$box xMax] + $halo && [$area yMax] >= min([$box yMax] + $halo_y, [$core yMax])} {
             set guarded 1
         }
     }
@@ -105,7 +107,7 @@ foreach inst [$block getInsts] {
     dict for {name macro} $macros {
         set macro_box [$macro getBBox]
         if {[$box xMax] > [$macro_box xMin] - $halo && [$box xMin] < [$macro_box xMax] + $halo &&
-            [$box yMax] > [$macro_box yMin] - $halo && [$box yMin] < [$macro_box yMax] + $halo} {
+            [$box yMax] > [$macro_box yMin] - $halo_y && [$box yMin] < [$macro_box yMax] + $halo_y} {
             incr intruders
             puts "check: [$inst getName] lies within the keep-out of $name"
             break
@@ -182,7 +184,8 @@ set north_gap 0
 foreach key [dict keys $macros u_predictor.*] {
     set north_gap [expr {max($north_gap, [$core yMax] - [[[dict get $macros $key] getBBox] yMax])}]
 }
-result "predictor row on the north edge" [expr {$north_gap < 8 * $row_height}] [format "%.2f um below the core edge" [microns $north_gap]]
+result "north strip above the predictor row" [expr {$north_gap >= 12 * $row_height && $north_gap <= 16 * $row_height}] \
+    [format "predictor row %.2f um below the core edge, 12 to 16 rows allowed" [microns $north_gap]]
 
 # Check pin sides
 set sides {
@@ -225,6 +228,34 @@ foreach bterm [$block getBTerms] {
 }
 result "pin sides" [expr {$misplaced eq {} && $unlisted eq {}}] \
     "$pins pins, misplaced [lrange $misplaced 0 9], unlisted [lrange $unlisted 0 9]"
+
+# Check the port buffers
+# Every port with logic on it, clocks aside, meets exactly one buffer, within
+# 3 um of its pin, which stands 2.16 um outside the core.
+set unbuffered {}
+set buffered 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk ring_clk tck} || $net eq "NULL" || [$net getITerms] eq {}} {
+        continue
+    }
+    set iterms [$net getITerms]
+    set inst [[lindex $iterms 0] getInst]
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set box [$inst getBBox]
+    set distance [expr {max(0, [$box xMin] - [$pin xMax], [$pin xMin] - [$box xMax]) +
+                        max(0, [$box yMin] - [$pin yMax], [$pin yMin] - [$box yMax])}]
+    if {[llength $iterms] == 1 && [regexp {^BUF} [[$inst getMaster] getName]] && $distance <= 3000} {
+        incr buffered
+    } else {
+        lappend unbuffered [$bterm getName]
+    }
+}
+result "port buffers" [expr {$unbuffered eq {}}] \
+    "$buffered ports buffered at their pins, [llength $unbuffered] not: [lrange $unbuffered 0 4]"
 
 # Check routing layers
 # Signals route on M1 to M7, and M8 and M9 carry only the power grid.
