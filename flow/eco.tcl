@@ -10,10 +10,10 @@ set block [ord::get_db_block]
 
 # Read the parasitics ahead of the constraints
 # The extracted routes stand for every net that the ECO leaves alone. The
-# placement estimate underneath covers the nets that the edits create or
-# reconnect, and the resizer estimates those again as it works. The port
-# budgets measure the clock arrivals when the SDC is read, so the parasitics
-# must be there first, as they are at sign-off.
+# placement estimate comes first only to set the resizer's source, because
+# the SPEF then replaces it; the resizer estimates each net that it creates or
+# reconnects from then on. The port budgets measure the clock arrivals when
+# the SDC is read, so the parasitics must be there first, as at sign-off.
 proc read_parasitics {source} {
     global run_dir
     estimate_parasitics -placement
@@ -49,10 +49,24 @@ foreach inst [$block getInsts] {
 
 # Give every tied input a tie cell of its own
 # One TIEHI drove about 800 pins (the TAP flops' unused set inputs and the
-# macros' write masks), and sign-off reads a 9.5 ns slew on that net.
+# macros' write masks), and sign-off reads a 9.5 ns slew on that net. The
+# repair replaces every tie cell of the master, even those that drive one pin
+# already, so it runs only where a tie cell is still shared.
 global_route -start_incremental
-repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
-repair_tie_fanout TIELOx1_ASAP7_75t_L/L
+foreach {master output} {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L} {
+    set shared 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            set net [[$inst findITerm $output] getNet]
+            if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 2} {
+                incr shared
+            }
+        }
+    }
+    if {$shared > 0} {
+        repair_tie_fanout $master/$output
+    }
+}
 
 # Delay the scan outputs that ring flops drive
 # In shift clk and ring_clk run in phase from the tester, and the ring tree
@@ -154,6 +168,8 @@ set_dont_use $dont_use_cells
 # List the hold cells that sit on a setup path within the margin
 set_case_analysis 0 [get_ports scan_enable]
 report_corner_slack "round $round, repaired, scan_enable low,"
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 > $run_dir/reports/eco_round${round}_setup.rpt
 set tight 0
 foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] || ![string match hold* [$inst getName]]} {
