@@ -40,24 +40,24 @@ R7     Serious   A core reset clears the BIST result, and          BIST is reset
                  functional writes collide with March writes       until the next core reset, every ready and valid    reset during the run and the readout,
                                                                    output is low.                                      traffic offered during BIST)
 R8     Serious   The kit's macro power plus the locked 1.5 mW      Run-time macro views without power groups, a grid   Floorplan IR run of the flow (``make
-                 puts the IR check at 3 to 4 times the macro       sized for the bump checkerboard, and an IR check    ir_floorplan``), recorded in runs/; sign-off
-                 power                                             on the floorplan.                                   ``ir`` is still to run
+                 puts the IR check at 3 to 4 times the macro       sized for the bump checkerboard, and an IR check    ir_floorplan``), recorded in runs/, and
+                 power                                             on the floorplan.                                   sign-off ``ir`` (1.377% in s4)
 R9     Serious   A chain passes from ``ring_clk`` to ``clk``       Ring flops at each chain's tail and a lockup latch  Chain check of the placed design
-                 flops with no lockup latch, and shift hold fails  at every clock change.                              (``make check``); the scan shift
-                 by 42 ps at FF                                                                                        simulation and ``shift`` hold at FF are
-                                                                                                                       still to run
+                 flops with no lockup latch, and shift hold fails  at every clock change.                              (``make check``), the scan shift
+                 by 42 ps at FF                                                                                        simulation on the routed netlist and
+                                                                                                                       ``shift`` hold at FF (+3.6 ps in s4)
 R10    Serious   The predictor row above the payload macros left   Three bands in x with no macro of one band over     Floorplan check in CI (``make check``) and
                  no room for 48-entry queue banks                  another; core size from the synthesis.              placement at ``QUEUE_ENTRIES`` = 48
 R11    Serious   A row of four store macros with pins on one edge  Facing pairs around a shared channel and a 20 um    Global-route overflow and the congestion map
                  forces 318 signals over one macro on M6           bus channel between the rows.                       of the first placement, in runs/
 R12    Minor     "Six cycles later" for data that leaves five      The latency is stated in edges.                     ``test=review`` (data five edges after the
                  edges after S0                                                                                        store transfer)
-R13    Minor     ``scan_enable`` held at 1 in the flow stops       The flow's SDC leaves ``scan_enable`` and           ``shift`` hold at FF in sign-off, still to
-                 every edge at the clock gates, so gated branches  ``test_mode`` free.                                 run
+R13    Minor     ``scan_enable`` held at 1 in the flow stops       The flow's SDC leaves ``scan_enable`` and           ``shift`` hold at FF in sign-off (+3.6 ps
+                 every edge at the clock gates, so gated branches  ``test_mode`` free.                                 in s4)
                  get no hold repair in shift
-R14    Minor     A register group behind a closed clock gate       The clock-gate wrapper opens while its domain is    Four-state reset simulation, still to run;
-                 keeps its start value through a synchronous       in reset.                                           gate-level runs from random starts
-                 reset
+R14    Minor     A register group behind a closed clock gate       The clock-gate wrapper opens while its domain is    Four-state reset simulation (15 of 15
+                 keeps its start value through a synchronous       in reset.                                           outputs known in s4), gate-level runs
+                 reset                                                                                                 from random starts
 =====  ========  ================================================  ==================================================  ==============================================
 
 Second review of the plan
@@ -94,3 +94,69 @@ M1     Serious   A store younger than a load commits before the    The interface
                  waits on a tag that never comes
 =====  ========  ================================================  ==================================================  ==============================================
 
+
+Closure of the first full pass
+------------------------------
+
+Sign-off run s4 (run 17 in runs/runs.rst) was read against the requirements
+and the flow scripts, and each open class was traced to its cause. The fixes
+are in the flow scripts of run 18, and runs/closure.rst records each one with
+its figures before and after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - Serious
+     - The predictor row stood flush with the north edge of the core, so about
+       106 of the 147 dispatch and commit pins stood over it and no buffer or
+       input register could sit at its pin.
+     - The predictor row moves down 3.36 um, and macros keep two rows above
+       and below instead of 2 um, which leaves ten rows over the row for the
+       north port buffers and the dispatch input registers.
+     - ``make check`` (north strip of 12 to 16 rows, port buffers) and run 18
+   * - F2
+     - Serious
+     - The ECO's own timing was 8 to 25 ps off sign-off (s2 to s4), in both
+       directions. It timed new nets without wire, read the SDC before the
+       parasitics, so the port budgets counted from another register than
+       sign-off's, and nothing timed its routed result.
+     - Every stage estimates parasitics before it reads the SDC and logs each
+       clock's reference register. The ECO reads the SPEF first, routes only
+       the changed nets, extracts its result in a session of its own, times
+       every mode at SS and FF as sign-off does, and repeats up to three
+       rounds.
+     - ``make eco`` (flow/eco.sh) in run 18, against sign-off s5
+   * - F3
+     - Serious
+     - A forward lane's clock gate drove registers up to 113 um apart, and
+       its subtree's leaves read 99.1 ps of clock slew at TT against 60 ps.
+       The ECO split those leaves after routing, moved clock arrivals, and a
+       hold cell that followed cost 16.3 ps of setup.
+     - Each clock gate is copied for every 24 um cluster of its registers
+       before the tree is built, each gate is then hung where its registers'
+       mean arrival meets the other registers', and the ECO splits no leaf.
+     - Sign-off ``clocks`` in s5, and the clock slew at TT after the tree in
+       run 18
+   * - F4
+     - Serious
+     - The flow buffered no port, and 320 ports met logic directly.
+     - Every switching port gets a buffer beside its pin after the grid, and
+       the scan stage buffers the scan ports. The port nets are kept from
+       repair.
+     - Sign-off ``electrical`` (``port_buffers``) in s5 and ``make check``
+   * - F5
+     - Minor
+     - R6 said that ``trst_n`` was timed for recovery and removal against
+       ``tck``, which the constraints did not do, and the records quoted a
+       mutant figure that no recorded run gave.
+     - The release of ``trst_n`` needs no timing with ``tms`` high, as the
+       specification's reset section shows, and R6 says so. The records
+       quote only recorded runs.
+     - ``test=resets`` (15 phases of ``tck``) and the mutant figures of s5

@@ -1,0 +1,207 @@
+Closure of the first full pass
+==============================
+
+Sign-off run s4 (run 17) left three classes open: setup at SS missed by
+16.3 ps, 28 clock pins were over the 60 ps slew limit at TT, and 320 ports met
+logic with no buffer. This pass fixes each at its cause in the flow scripts
+and rebuilds the block once (run 18, commits 6bc46ed to f285344), with the
+RTL frozen, ``QUEUE_ENTRIES`` at 48 and the outline fixed at 165.888 x
+103.680 um. Every figure below names its run. Figures through the macros, the
+power and the IR drop rest on the macros' typical-only views and are
+estimates.
+
+Port buffers and the north strip
+--------------------------------
+
+The flow of run 17 buffered no port. Sign-off's ``port_buffers`` item listed
+320 ports that meet logic directly, and the dispatch and commit pins could
+not take buffers where they stood, because the predictor row reached the
+north edge of the core and about 106 of the 147 north pins stood over it.
+
+Run 18 moves the predictor row down by 3.36 um and cuts the keep-out above
+and below every macro from 2 um to two rows (0.54 um), since the kit's macros
+have their pins on the west edge only. The north strip then holds ten rows
+over the predictor row, and the queue banks below the row lose only 0.7 um.
+After the grid, every switching port gets a ``BUFx4`` in the free sites beside
+its pin, and the scan stage buffers the scan ports. The nets between the ports
+and their buffers are kept from repair.
+
+::
+
+    Buffered 763 ports, farthest 0.67 um from its pin; no logic or a constant on
+    dispatch_load_0_pc[0], dispatch_load_0_pc[1], dispatch_load_1_pc[0],
+    dispatch_load_1_pc[1], train_pc[0], train_pc[1]
+    Buffered 32 scan ports, farthest 0.03 um from its pin
+    check: port buffers ok (795 ports buffered at their pins, 0 not: )
+
+The floorplan check (``make check``) now holds every port with logic to one
+buffer within 3 um of its pin. It fails on the run 17 database with 795 ports
+unbuffered.
+
+Two faults showed up on the way, both in the flow's own scripts:
+
+* The floorplan IR check read 10.9% of static drop on VDD, in the rows of the
+  port buffers only. The check spreads the logic's power over filler cells,
+  and the input port buffers drew the timer's default input activity on top
+  (84 uW each, 47 mW in all). The check now holds the inputs still, and reads
+  0.53% on VDD and 0.99% on VSS, as without the buffers.
+* The first version kept the port buffers' supply nets from repair along with
+  their signal nets, because VDD and VSS are also ports. Later
+  ``global_connect`` calls then skipped both nets. Only signal nets are kept
+  now.
+* Timing-driven global placement stopped with RSZ-3006 when the buffer cells
+  themselves were kept from repair, since its trial buffering can't insert a
+  buffer in front of a kept load. The cells are fixed through global
+  placement and then released, and only the port nets are kept.
+
+Input nets with 17 to 64 loads get one buffer for each 16 loads, placed among
+them (one net in run 18).
+
+Clock gates and clock slew
+--------------------------
+
+In run 17 the seven clock gates of the RTL each drove a subtree of their own.
+A forward lane's gates clocked registers from queue bank 1 to the east edge,
+113 um apart, and the tree builder drove flops up to 72 um from their leaf
+buffer (``clkbuf_4_8__f_u_forward_lane_1.s5_clock`` at 122, 26 um driving
+``u_forward_lane_1.lane_entry[6]`` at 50, 21 um). Sign-off read 99.1 ps of
+clock slew there at TT. The ECO's leaf splits on the routed database had
+brought it down from 129 ps, but they moved clock arrivals after routing, and
+the hold cell that then went on the ``store_0_tag[0]`` path cost 16.3 ps of
+setup.
+
+Run 18 fixes the structure before the tree is built. Each gate is copied for
+every cluster of its registers within 24 um and 64 registers, on the same
+enable, and each copy stands among its registers:
+
+::
+
+    Clock gate u_forward_lane_0.u_s4_gate.u_cell: 172 registers in 11 clusters
+    Clock gate u_forward_lane_1.u_s5_gate.u_cell: 171 registers in 9 clusters
+    Clock gate u_store_buffer.u_even_gate.u_cell: 120 registers in 2 clusters
+    Added 38 clock gate copies
+
+The first tree on the copies (not kept) showed that the builder treats clock
+gates as macro sinks on a short tree of their own and does not balance it
+against the registers' tree: the gated registers arrived about 165 ps before
+the others. The tree stage now moves each gate's clock pin to the register
+tree buffer whose arrival brings its registers' mean arrival to that of the
+ungated registers, and removes the gates' own buffers:
+
+::
+
+    Hung 45 clock gates on the register tree, registers at a mean of 316.2 ps,
+    worst expected offset 9.0 ps
+    Removed 12 clock buffers left without loads
+
+The leaf splits are gone from the ECO. On placement estimates after the tree,
+the worst clock pin read 51.3 ps at TT (8 of 7,224 pins over 50 ps).
+
+Why the tree is deep
+~~~~~~~~~~~~~~~~~~~~
+
+A register of ``u_mbist`` in run 18 is clocked through seven buffers:
+
+::
+
+    clk port (83, 104) > delaybuf_13_clk (83, 78) > clkbuf_regs_0_clk (83, 52)
+    > clkbuf_0_clk_regs (83, 52) > clkbuf_1_0_0_clk_regs (55, 45)
+    > clkbuf_3_1_0_clk_regs (53, 19) > clkbuf_5_4__f_clk_regs (60, 12)
+    > clkbuf_leaf_274_clk_regs (52, 11) > register (51, 13)
+
+The pin stands on the north edge, 52 um from the core's centre, where the
+builder starts its H-tree. The builder clusters the 5,755 ungated registers
+into about 300 leaves of up to 20 and needs five H-tree levels to reach them
+over 117 x 72 um, three of them buffered, so a register at a corner is about
+180 um of buffered wire from the pin. The trunk holds one delay buffer of the
+builder's own and a pair of buffers at the centre (``clkbuf_regs_0_clk``,
+which drives only ``clkbuf_0_clk_regs`` beside it) that exist because the
+builder splits the clock into a tree for registers and one for macro sinks.
+That pair costs about 15 ps at SS. It is kept, because every register shares
+it, so its delay and its derate cancel in every register-to-register path
+(clock reconvergence pessimism removal), and shortening it would gain about
+1 ps of OCV. The derate that matters falls on the levels below the point
+where two registers' paths part, which are the H-tree levels and the leaves.
+
+ECO
+---
+
+The ECO of run 17 routed the whole block again on the kept guides, because an
+incremental route had stopped with DRT-1231 on a pin that no ECO cell stood
+beside. Its own timing also differed from sign-off by 8 to 25 ps in both
+directions (s2 to s4).
+
+DRT-1231 was reproduced on run 17's routed database:
+
+::
+
+    [ERROR DRT-1231] Pin u_queue_bank_0.slot_granted\[31\]$_SDFF_PP0_/SE does not have access point
+
+The original route reaches that SE pin on the flop's M2 shape at y 70.155 um,
+in gcell row 123, while the pin's preferred access point is on M1 at y
+70.083 um, in row 122, and the net's guides cover the row-122 gcell on M3
+only. An incremental route maps that wire end to the pin in a worker that
+holds none of the pin's access points, and stops. The ECO now scans every
+kept wire (12 s) and routes again each net whose wire lands on a pin's M2
+shape in a gcell without one of that pin's access points (1,427 nets on run
+17, mostly SI, D and SE of scan flops), together with the nets of the new and
+resized cells. Every other cell is locked. Why the ECO's router lacks the
+access points that the first route used was not found, and the test is a
+broad superset. On run 18 it was not enough, as the figures below show, and
+the whole-block route, kept as a fallback in flow/eco_route.tcl, ran instead.
+
+The ECO's timing now follows sign-off: the SPEF is read before the SDC, the
+SDC again after the repairs, and each clock's reference register is logged.
+Every round is extracted in a session of its own and timed in ``func``,
+``shift``, ``capture`` and ``mbist`` at SS and FF, one corner a session, with
+sign-off's libraries, derates and checks, and another round follows while a
+check fails, up to three. Hold is repaired with a 25 ps setup margin.
+
+On run 17's own ECO database, against sign-off s4, the new check equals
+sign-off on its 20 worst setup endpoints (func at SS) and 20 worst hold
+endpoints (func at FF) to within 0.1 ps, where the old ECO's timing was up to
+63.6 ps off in setup and 21.5 ps in hold. It picks sign-off's reference
+registers exactly. Extracts of the worst setup rows (ps):
+
+=======================================  =======  ==============  =============
+Endpoint                                 s4       old ECO timing  new check
+=======================================  =======  ==============  =============
+``u_store_buffer.odd_write[80]/D``       -16.3    +47.3           -16.3
+``u_queue_bank_1.free_index[2]/D``       +7.6     +7.0            +7.6
+``u_queue_bank_0.grant_slot[39]/D``      +13.8    +19.0           +13.8
+``u_queue_bank_1.free_index[1]/D``       +38.0    +7.5            +38.0
+Largest difference from s4 (20 setup)             63.6            0.1
+Largest difference from s4 (20 hold)              21.5            0.0
+=======================================  =======  ==============  =============
+
+On run 17 the new ECO took two rounds: the first left -7.4 ps on the
+``store_0_tag[0]`` path, where the resizer's estimate of a new wire buffer's
+33 um net read about 30 ps less delay than the route, and the second ended at
++2.6 ps of setup and +5.2 ps of hold at FF in every mode. The resizer's own
+estimate of the nets that it creates is what still differs, and the rounds
+close that gap.
+
+One statement of the s4 records was wrong. The 104 ps ``HB4`` cell
+(``hold7294``) on the ``store_0_tag[0]`` path was already in run 17's routed
+database, from the hold repair at global route, and it sits on the fanout-1
+segment just before ``odd_write[80]``, not on the 44-load trunk.
+
+Not covered: there is no bad-input case for flow/eco.sh's pass or fail
+decision. Its failing branch was seen only on the real miss of run 17's first
+round.
+
+Release of trst_n
+-----------------
+
+Sign-off s4 left recovery and removal of ``trst_n`` against ``tck`` untimed,
+because giving ``trst_n`` the TAP ports' budget (40% of ``tck``) as an input
+delay would break its 1.111 ns bound into the ``clk`` reset synchronizer. The
+release now needs no timing: IEEE 1149.1 asks that TMS be high while TRST*
+rises, and with TMS high in Test-Logic-Reset every TAP flop's next state is
+its reset value, so a flop that leaves reset an edge later, or inside its
+recovery window, sees no change. The specification's reset section gives the
+proof register by register and raises the minimum ``trst_n`` pulse to 5
+``clk`` cycles (5.6 ns), so that ``done`` is low at the TAP before the
+release. ``test=resets`` releases ``trst_n`` at 15 phases of ``tck`` with TMS
+high and reads IDCODE from the next edge, and fails on a TAP whose reset is
+synchronized into ``tck`` (tests/cases/tap_trst_synchronized.sed, 32 errors).
