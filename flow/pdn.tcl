@@ -50,8 +50,7 @@ pdngen
 # Buffer every switching port at its pin
 # Clock ports get their tree's root buffer, and the scan ports are buffered
 # once the scan stage has wired them. The buffers are placed after the grid,
-# because pdngen leaves out the strap vias over fixed cells, and rows of
-# buffers without them read 10% of static drop.
+# as every other cell is.
 map_free_sites
 set port_buffers 0
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
