@@ -153,8 +153,10 @@ Queue slots                                Each bank issues one load a cycle and
 23,274 standard cells at 24 entries, 26,948 at 32 and 35,518 at 48, and the
 48-entry design came to 35,300 placed cells (runs/synthesis_size.rst). The
 clock tree and the hold buffers on the macro inputs will add some thousands,
-so 48 comes nearest the planned 48,000 cells. The design is neither padded
-nor cut to reach that figure. At 48 entries the wake-up and select loop is the
+so 48 comes nearest the planned 48,000 cells. As built, the block has 40,129
+placed standard cells at ``QUEUE_ENTRIES`` = 48, the largest legal value,
+against the planned 48,000 (sign-off run s5 in runs/signoff.rst). The design
+is neither padded nor cut to reach the planned figure. At 48 entries the wake-up and select loop is the
 tightest path of the queue banks.
 
 The SQ has 128 entries and the tag carries a wrap bit, so a tag compare is

@@ -4,7 +4,7 @@ Closure of the first full pass
 Sign-off run s4 (run 17) left three classes open: setup at SS missed by
 16.3 ps, 28 clock pins were over the 60 ps slew limit at TT, and 320 ports met
 logic with no buffer. This pass fixes each at its cause in the flow scripts
-and rebuilds the block once (run 18, commits 6bc46ed to f285344), with the
+and rebuilds the block once (runs 18 and 19, commits 6bc46ed to f285344), with the
 RTL frozen, ``QUEUE_ENTRIES`` at 48 and the outline fixed at 165.888 x
 103.680 um. Every figure below names its run. Figures through the macros, the
 power and the IR drop rest on the macros' typical-only views and are
@@ -147,7 +147,7 @@ shape in a gcell without one of that pin's access points (1,427 nets on run
 17, mostly SI, D and SE of scan flops), together with the nets of the new and
 resized cells. Every other cell is locked. Why the ECO's router lacks the
 access points that the first route used was not found, and the test is a
-broad superset. On run 18 it was not enough, as the figures below show, and
+broad superset. On run 19 it was not enough, as the result below shows, and
 the whole-block route, kept as a fallback in flow/eco_route.tcl, ran instead.
 
 The ECO's timing now follows sign-off: the SPEF is read before the SDC, the
@@ -205,3 +205,35 @@ proof register by register and raises the minimum ``trst_n`` pulse to 5
 release. ``test=resets`` releases ``trst_n`` at 15 phases of ``tck`` with TMS
 high and reads IDCODE from the next edge, and fails on a TAP whose reset is
 synchronized into ``tck`` (tests/cases/tap_trst_synchronized.sed, 32 errors).
+
+Result
+------
+
+Run 19 is ``make signoff`` on a fresh clone of f285344, and sign-off run s5
+judged its database (runs/signoff.rst): ``SIGNOFF OPEN``, 27 checks passed,
+and only clock slew open.
+
+==========================================  ==================  ==================
+Class                                       s4 (run 17)         s5 (run 19)
+==========================================  ==================  ==================
+Setup at SS, ``func``                       -16.3 ps            +24.8 ps
+Hold at FF, every mode                      +3.6 ps             +4.6 ps
+Clock slew at TT, pins over 60 ps           28 (99.1 ps)        3 (61.8 ps)
+Ports meeting logic directly                320                 0
+``trst_n`` release                          untimed, open       settled, closed
+==========================================  ==================  ==================
+
+The ECO of run 19 took two rounds. The first left -11.4 ps on one endpoint of
+the wake-up loop (``u_queue_bank_1.grant_slot[46]``, from
+``u_store_buffer.wake_1_odd_tag[3]``), and the second met every mode at SS
+and FF (setup +24.8 ps, hold +4.6 ps), as sign-off then read to the 0.1 ps.
+In both rounds the incremental route stopped with DRT-1231, on
+``u_forward_lane_1.lane_mask[3]/D`` and on ``u_store_buffer.even_write[36]/D``,
+pins that the access-point test had not listed, and the whole-block route ran
+instead. The cause of DRT-1231 is therefore only partly found.
+
+The clock slew left open is on the ``tck`` tree, where one end buffer drives
+seven TAP flops over 61 um, because the builder did not cluster its 157 sinks.
+The ``clk`` tree, whose gates are now copied by cluster, meets the limit. The
+fix is a ``tck`` tree with leaves held to 30 um, which needs a rebuild from
+the tree stage.

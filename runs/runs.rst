@@ -96,7 +96,23 @@ Run  Change                    Stage reached    GR setup / hold  Signed setup / 
 17   Run 16 with the ECO       GDS, sign-off    +2.4 / -2.4      -16.3 / +3.6    0         0         39,263  60.7%     routing.rst,
      splitting every clock     s4               (0 / -2.4)                                                             signoff.rst
      leaf, slew margin 15%
+18   Port buffers, north       ECO round 1,     +6.0 / -22.1     not run         0         0         39,227  not       closure.rst
+     strip, clock gate         stopped          (0 / -30.4)                                                  measured
+     copies, ECO rounds        (out of memory)
+19   Run 18 from a fresh       GDS, sign-off    +6.0 / -22.1     +24.8 / +4.6    0         0         40,129  61.3%     closure.rst,
+     clone, ``make signoff``   s5               (0 / -30.4)                                                             signoff.rst
+     at f285344
 ===  ========================  ===============  ===============  ==============  ========  ========  ======  ========  ============
+
+Run 18 was the working build of this pass's scripts. Its ECO was stopped by
+the kernel's out-of-memory killer, at 21 GB, while the detailed route of run
+19 and a trial ECO ran beside it on the 47 GB machine, so it was not run
+again. Run 19 is ``make signoff RECORD=--record`` in a fresh clone of
+f285344 with an empty build folder and an empty HOME. Its global route gave
+run 18's figures exactly. Both of its ECO rounds took the whole-block route
+after the incremental route stopped with DRT-1231 (closure.rst), and the
+second round met every check. It ran at four threads a stage and twelve for
+detailed routing, and took 3 h 43 min (13,406 s) while other runs shared the machine.
 
 Not run
 -------

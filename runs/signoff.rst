@@ -324,3 +324,77 @@ clk         FF      6,834  150.4  162.3  200.7  50.3
 ring_clk    SS      244    128.1  134.3  139.9  11.8
 tck         SS      157    149.0  157.5  183.9  34.9
 ==========  ======  =====  =====  =====  =====  =====
+
+Run s5, on the fresh-clone build of run 19
+------------------------------------------
+
+``make signoff RECORD=--record`` ran once, uninterrupted, in a fresh clone of
+f285344 with an empty build folder and an empty HOME, from synthesis through
+the GDS, the whole sign-off and the project's own checks, in 3 h 43 min. Its
+sign-off ended ``SIGNOFF FAIL`` only because two rows of signoff/pending
+(setup at SS and ``port_buffers``) had nothing left under them. With those
+rows removed, the same command on the same database gave::
+
+    SIGNOFF OPEN bogor_mds (not signed off): 27 passed; open: clocks
+
+with the same figures, which runs/signoff.csv holds. The open item is clock
+slew at TT, 61.8 ps on 3 of 7,210 pins, all TAP flops on the ``tck`` tree,
+where ``clkbuf_4_12__f_tck`` (``BUFx12``) drives 7 flops spread over 61 um.
+The builder did not cluster the 157 ``tck`` sinks into leaves.
+
+=======================================  =================  =================
+Figure                                   s4 (run 17)        s5 (run 19)
+=======================================  =================  =================
+Setup at SS, ``func``, ``capture``,       -16.3 ps           +24.8 ps
+``mbist``
+Setup at SS, ``shift``                   +433 ps            +442 ps
+Hold at FF, every mode                   +3.6 ps            +4.6 ps
+Clock pins over 60 ps at TT              28 (99.1 ps)       3 (61.8 ps)
+Ports without a buffer                   320                0
+Port register skew, ``clk`` at SS        21.3 ps            53.8 ps
+Data slew at SS, worst                   300.1 ps           293.2 ps
+Static IR drop at the workload           1.377%             1.469%
+Workload power (estimate)                39.23 mW           39.82 mW
+Cell area                                5,925.2 um2        6,025.8 um2
+Placed cells                             39,263             40,129
+Mutants, all and control                 30 of 30, 20 of    30 of 30, 20 of
+                                         20                 20
+Die area                                 17,199.3 um2       17,199.3 um2
+=======================================  =================  =================
+
+The port register skew grew, because the gated registers now meet the tree
+through their gates' taps, and the registers on port paths spread wider round
+the mean; it stays under the 55.6 ps limit.
+
+The project's own checks on the same database, from the same ``make
+signoff``:
+
+======================================  =====================================================
+Check                                   Result
+======================================  =====================================================
+Scan definition and shift, routed       pass: 16 chains of 440 to 441 flops, 4 lockup latches
+netlist                                 
+Capture at 1.111 ns, routed netlist     pass: 4 patterns, 7,049 flops each, 0 mismatches
+BIST, routed netlist                    pass: 13,533 ``clk`` cycles, 14 of 14 macros, the stuck
+                                        bit flagged in macro 9
+Four-state reset                        pass: 15 of 15 control outputs known
+Targets                                 pass: SLVT 8.0%, hold buffers 3.48%, IR drop 1.84% at
+                                        1.25 times the workload, utilization 61.3%
+Hand-off views                          built; timing of every mode agrees with sign-off, the
+                                        Liberty, LEF and netlist checks pass, and the SDC check
+                                        fails in every mode (hold 1.6 ps at SS against 24.0 ps
+                                        on the database), which is not explained yet
+======================================  =====================================================
+
+Clock insertion delay at SS (``make targets``), registers and macros, ps:
+
+==========  =====  =====  =====  =====  =====
+Clock       Sinks  Min    Mean   Max    Spread
+==========  =====  =====  =====  =====  =====
+clk         6833   283.2  337.4  396.2  113.1
+ring_clk    244    116.0  120.6  125.9  9.9
+tck         157    147.2  153.8  188.6  41.5
+==========  =====  =====  =====  =====  =====
+
+At TT the ``clk`` mean is 247.1 ps (203.5 to 301.4) and at FF 197.3 ps
+(157.8 to 249.4).
