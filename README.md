@@ -29,7 +29,11 @@ the database that `make signoff` rebuilt from a fresh clone of commit f285344
 with an empty build folder (run 19 in runs/runs.rst), repeated once on that
 database after the two pending rows that nothing failed under were removed
 (runs/signoff.rst). Figures through the SRAM macros, the power and the IR
-drop rest on the macros' typical-only views and are estimates.
+drop rest on the macros' typical-only views and are estimates. The later
+commits change documents and comments, and one change to the ECO (b969dbb,
+which stops a second round from replacing every tie cell again). That change
+has not run in a whole build yet, so `make signoff` at the head can differ from
+run 19 in the ECO's second round.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
