@@ -66,9 +66,13 @@ proc emit {words} {
 }
 
 # Resolve a port delay that counts from the mean arrival
-# The delay becomes the budget plus or minus the reference register's
-# arrival at the chosen corner. With neither -max nor -min it becomes two
-# commands, since the two sides take different arrivals.
+# The budget keeps counting from the clock pin of the register nearest the
+# mean arrival, which the timing session of the chosen corner names, as it
+# does in sign-off. The timer then takes that pin's early or late arrival on
+# each side and removes the pessimism on the part of the tree that the pin
+# shares with the port's register, as sign-off does. A budget resolved into
+# a fixed delay instead lost that credit and read hold at a port 22.4 ps
+# below the database (run 19).
 proc port_delay {command words} {
     global arrivals
     set clock ""
@@ -98,20 +102,10 @@ proc port_delay {command words} {
     if {$reference ne "mean_arrival" || ![dict exists $arrivals $clock]} {
         error "$command counts from $reference of clock '$clock', which has no measured arrival"
     }
-    if {$sides eq {}} {
-        set sides {max min}
-    }
     lassign $positional delay objects
-    set budget [sdc_word $delay]
-    foreach side $sides {
-        switch -- $command,$side {
-            set_input_delay,max {set resolved "\[expr {$budget + \$${clock}_late}\]"}
-            set_input_delay,min {set resolved "\[expr {$budget + \$${clock}_early}\]"}
-            set_output_delay,max {set resolved "\[expr {$budget - \$${clock}_early}\]"}
-            set_output_delay,min {set resolved "\[expr {$budget - \$${clock}_late}\]"}
-        }
-        emit [concat [list $command -clock $clock] $flags [list -$side $resolved $objects]]
-    }
+    set reference_pin "\[get_pins \$${clock}_reference\]"
+    set side_flags [lmap side $sides {string cat - $side}]
+    emit [concat [list $command -clock $clock -reference_pin $reference_pin] $flags $side_flags [list $delay $objects]]
 }
 
 proc record_command {command args} {
@@ -194,22 +188,21 @@ set header [list \
     "" \
     "# Pick the corner" \
     "# Set bogor_mds_corner to SS, TT or FF before reading this file. Every port" \
-    "# budget counts from its clock's arrival at the register nearest the mean" \
-    "# arrival, early for the earliest data and latest requirement, late for the" \
-    "# latest data and earliest requirement. Those arrivals differ by corner." \
+    "# budget counts from its clock's arrival at the clock pin of the register" \
+    "# nearest the mean arrival, as -reference_pin gives it. That register" \
+    "# differs by corner; its early and late arrivals are noted beside it." \
     "if {!\[info exists bogor_mds_corner\]} {" \
     "    set bogor_mds_corner SS" \
     "}" \
     "" \
-    "# Set the arrivals at the reference registers, in ps" \
+    "# Name the reference registers' clock pins" \
     "switch -- \$bogor_mds_corner {"]
 foreach corner $corners {
     lappend header "    $corner {"
     foreach clock [lsort [dict keys $arrivals]] {
         lassign [dict get $arrivals $clock $corner] mean early late pin
-        lappend header "        # $pin" \
-            [format "        set %s_early %.1f" $clock $early] \
-            [format "        set %s_late %.1f" $clock $late]
+        lappend header [format "        # %s arrives there at %.1f ps early, %.1f ps late" $clock $early $late] \
+            "        set ${clock}_reference [sdc_word $pin]"
     }
     lappend header "    }"
 }
