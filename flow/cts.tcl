@@ -329,6 +329,155 @@ while {$removed} {
 }
 puts "Removed $removed_buffers clock buffers left without loads"
 
+# Split the leaves that spread too far
+# The builder clusters the sinks of large trees only. The tck tree's 157
+# registers hung on an H-tree whose buffers all stand beside the TAP, and its
+# leaf nets ran up to 104 um to their registers; sign-off run s5 read 61.8 ps
+# of clock slew at TT on one of them. Each leaf net whose sinks (registers,
+# clock gates, clock inverters) spread over more than 30 um is split into
+# groups within 24 um. The leaf buffer moves among its first group, and each
+# further group gets a copy of it, driven from the same net and placed among
+# its sinks, so the tree keeps its depth. Nets that drive a clock buffer are
+# not leaves and are left to the builder.
+set leaf_span [expr {30 * [$block getDbUnitsPerMicron]}]
+set split_leaves 0
+set leaf_copies 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getBTerms] ne {}} {
+        continue
+    }
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set sink [$iterm getInst]
+        if {[string match BUF* [[$sink getMaster] getName]] || [[$sink getMaster] isBlock]} {
+            set leaf 0
+            break
+        }
+        set box [$sink getBBox]
+        lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {!$leaf || [llength $sinks] < 2} {
+        continue
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set spread [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    if {$spread <= $leaf_span} {
+        continue
+    }
+    set groups [split_sinks $sinks $gate_span 64]
+    set input_net [[$inst findITerm A] getNet]
+    foreach group $groups index [lsearch -all $groups *] {
+        set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+        if {$index == 0} {
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            continue
+        }
+        set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split_$index"]
+        set copy_net [odb::dbNet_create $block "[$net getName]_split_$index"]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect $input_net
+        [$copy findITerm Y] connect $copy_net
+        foreach sink $group {
+            [lindex $sink 0] disconnect
+            [lindex $sink 0] connect $copy_net
+        }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        incr leaf_copies
+    }
+    incr split_leaves
+    puts [format "Split leaf %s: %d sinks over %.1f um in %d groups" [$net getName] [llength $sinks] \
+        [ord::dbu_to_microns $spread] [llength $groups]]
+}
+puts "Split $split_leaves clock leaves, adding $leaf_copies leaf buffers"
+
+# Place the buffers of an unclustered tree among their loads
+# The builder gave the tck tree no leaf buffers (its log reads "Leaf buffers
+# 0" and an average sink wire of 120 um): its buffers all stand beside the
+# TAP and each leaf net runs the whole way to its registers. Splitting such a
+# leaf alone moves that wire onto its parent: on run 19's placement the
+# parent then read 91 ps at the new buffers' inputs, and 53.7 ps at the TAP
+# state registers, whose leaf buffer stood 57 um from them (placement
+# parasitics at TT). For a clock with no clkbuf_leaf_ buffer, each buffer
+# below the one at the port moves to the centroid of its loads, the leaves
+# first, so the wire is shared out along the tree's levels (34.5 ps at worst
+# on the same trial). The clustered trees keep the builder's placement.
+proc buffer_depth {inst} {
+    set depth 0
+    while {1} {
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return $depth
+        }
+        set driver [[$input getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            return $depth
+        }
+        set inst [$driver getInst]
+        incr depth
+    }
+}
+set clustered {}
+set tree_buffers {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_macro_* [$inst getName]]} {
+        continue
+    }
+    set root [root_port [[$inst findITerm Y] getNet]]
+    if {[string match clkbuf_leaf_* [$inst getName]]} {
+        dict set clustered $root 1
+    }
+    dict lappend tree_buffers $root $inst
+}
+set moved_buffers 0
+dict for {root buffers} $tree_buffers {
+    if {$root eq "" || [dict exists $clustered $root]} {
+        continue
+    }
+    set ranked [lmap inst $buffers {list $inst [buffer_depth $inst]}]
+    foreach entry [lsort -integer -decreasing -index 1 $ranked] {
+        set inst [lindex $entry 0]
+        if {[[[$inst findITerm A] getNet] getBTerms] ne {}} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$iterm getIoType] eq "INPUT"} {
+                set box [[$iterm getInst] getBBox]
+                lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+        }
+        if {$xs eq {}} {
+            continue
+        }
+        set width [[$inst getMaster] getWidth]
+        set height [[$inst getMaster] getHeight]
+        $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - $width / 2}] \
+            [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - $height / 2}]
+        $inst setPlacementStatus PLACED
+        incr moved_buffers
+    }
+    puts "Placed the $root tree's buffers among their loads"
+}
+puts "Moved $moved_buffers buffers of unclustered trees"
+global_connect
+detailed_placement
+check_placement -verbose
+
 # Report the trees with ideal port budgets
 estimate_parasitics -placement
 set report $run_dir/reports/cts_clocks.rpt
