@@ -4,7 +4,7 @@ SHELL := /bin/bash
 CONFIG := signoff/bogor_mds.toml
 OUT := build/signoff
 
-.PHONY: test views function model place check early signoff targets clean
+.PHONY: test views function model place check early signoff targets clock_slew clean
 
 # Run the CI checks
 test: function place early check
@@ -54,6 +54,14 @@ targets: views
 	done
 	TARGETS_ODB=$(TARGETS_ODB) TARGETS_REPORT=$(TARGETS_REPORT) TARGETS_OUT=build/targets/targets.txt \
 	    FLOW_HOME=$(FLOW_HOME) openroad -threads 4 -no_init -exit scripts/check_targets.tcl
+
+# Check clock slew at TT on the built trees before detailed routing, from a
+# placement estimate held to 55 ps (scripts/clock_slew.tcl says why)
+SLEW_ODB ?= build/flow/bogor_mds/5_global_route.odb
+clock_slew: views
+	@mkdir -p build/targets
+	SLEW_ODB=$(SLEW_ODB) SLEW_OUT=build/targets/clock_slew.txt FLOW_HOME=$(FLOW_HOME) \
+	    openroad -threads 4 -no_init -exit scripts/clock_slew.tcl
 
 # Rebuild every result from a clean checkout through GDS, run the whole
 # sign-off and the project's own checks. It takes hours and runs outside CI.
