@@ -100,8 +100,9 @@ Closure of the first full pass
 
 Sign-off run s4 (run 17 in runs/runs.rst) was read against the requirements
 and the flow scripts, and each open class was traced to its cause. The fixes
-are in the flow scripts of run 18, and runs/closure.rst records each one with
-its figures before and after.
+of F1 to F5 are in the flow scripts of run 18. F6 and F7 were found on run 19
+and sign-off s5, and their fixes are in run 20. runs/closure.rst records each
+one with its figures before and after.
 
 .. list-table::
    :header-rows: 1
@@ -160,3 +161,25 @@ its figures before and after.
        specification's reset section shows, and R6 says so. The records
        quote only recorded runs.
      - ``test=resets`` (15 phases of ``tck``) and the mutant figures of s5
+   * - F6
+     - Serious
+     - The tree builder clustered none of the 157 ``tck`` registers: every
+       ``tck`` buffer stood beside the TAP, and its leaf nets ran up to
+       104 um. Sign-off s5 read 61.8 ps of clock slew at TT on three TAP
+       flops against 60 ps.
+     - After the clock gates are hung, each leaf net whose sinks spread over
+       30 um is split by a copy of its leaf buffer for every 24 um group, and
+       the buffers of a tree with no cluster buffers move to the centroid of
+       their loads, leaves first.
+     - ``make clock_slew`` (55 ps on a placement estimate at TT; fails on run
+       19's global route) and sign-off ``clocks`` on run 20
+   * - F7
+     - Minor
+     - The hand-off SDC resolved each port budget into a fixed delay from the
+       reference register's early or late arrival. That loses the
+       reconvergence credit on the tree that the reference pin shares with
+       the port's register, and the netlist with it read hold at SS 22.4 ps
+       below the database (run 19).
+     - The budgets keep ``-reference_pin`` on the reference register's clock
+       pin, named for each corner.
+     - ``make handoff`` (SDC check of every mode) on run 19 and run 20

@@ -395,16 +395,20 @@ a long net reads early, by up to 6.7 ps (``dispatch_ready`` at FF, run 17),
 and with a sharper edge than the pin sees.
 
 Each SDC is constraints/MODE.sdc (with constraints/shift/exceptions.sdc for
-``shift``) as sign-off reads it, with the mean-arrival references resolved to
-numbers. A reference register's arrival differs by corner, so the file holds
-the early and late arrival of each clock at SS, TT and FF, and every port
-delay is its budget plus or minus that arrival. Set
-the Tcl variable ``bogor_mds_corner`` to SS, TT or FF before you read the
-file (SS if unset), and read one corner in each session. Read the netlist and
-its SPEF first. The file propagates the clocks and sets on-chip variation.
-Enable recovery and removal checks in your timer, as sign-off does. Read
-this way, the netlist gives sign-off's worst slacks to within 0.1 ps, the
-rounding of the arrivals.
+``shift``) as sign-off reads it. Each port budget counts from the clock pin
+of the register nearest the clock's mean arrival, through
+``-reference_pin``, as in sign-off. That register differs by corner, so the
+file names one for each clock at SS, TT and FF, with its early and late
+arrival in a comment. The timer then takes the pin's early or late arrival on
+each side and removes the pessimism on the tree that the pin shares with the
+port's register. Set the Tcl variable ``bogor_mds_corner`` to SS, TT or FF
+before you read the file (SS if unset), and read one corner in each session.
+Read the netlist and its SPEF first. The file propagates the clocks and sets
+on-chip variation. Enable recovery and removal checks in your timer, as
+sign-off does. Read this way, the netlist gives sign-off's worst slacks to
+within 0.2 ps. An earlier form of the file resolved each budget into a fixed
+delay from the early or late arrival; it lost the reconvergence credit and
+read hold at SS 22.4 ps below the database on run 19 (1.6 against 24.0 ps).
 
 Each view is checked once against its source, and each check was seen to
 fail on a bad view from tests/cases (``make handoff_cases``):

@@ -206,6 +206,64 @@ release. ``test=resets`` releases ``trst_n`` at 15 phases of ``tck`` with TMS
 high and reads IDCODE from the next edge, and fails on a TAP whose reset is
 synchronized into ``tck`` (tests/cases/tap_trst_synchronized.sed, 32 errors).
 
+The tck tree
+------------
+
+Sign-off s5 left clock slew open at TT: 61.8 ps against 60 ps on three TAP
+flops, all on ``clknet_4_12__leaf_tck``. The builder's log of run 19 reads
+"Leaf buffers 0" and an average sink wire of 120 um for ``tck``: it built an
+H-tree over the TAP's 157 registers but clustered none of them, and the
+buffers of its last two levels stand in groups of four within 2 um of each
+other, so each leaf net runs the whole way to its registers.
+``clkbuf_4_13__f_tck`` drove five flops over 104 um, and
+``clkbuf_4_14__f_tck`` stood 57 um from the nine TAP state flops that it
+drives. The ``clk`` and ``ring_clk`` trees have cluster buffers
+(``clkbuf_leaf_*``) and met the limit.
+
+Three trials of the tree stage ran on run 19's placement, each through
+global route. ``make clock_slew`` times every register clock pin at TT on a
+placement estimate; on run 19 that estimate read 8.6% below sign-off (56.5
+against 61.8 ps at ``u_tap.data_shift[11]``), so it fails over 55 ps. It fails
+on run 19's global route, with 3 of 7,224 pins over.
+
+========  ====================================================  =================  ================
+Trial     Tree stage                                            Worst clock slew   GR func setup
+                                                                at TT (estimate)   SS / hold FF
+========  ====================================================  =================  ================
+run 19    as built                                              56.5 ps, 3 over    +6.0 / -22.1 ps
+19a       leaves over 30 um split by copies of their leaf       53.7 ps            +6.2 / -15.7 ps
+          buffer, before the dangling buffers are removed
+19b       the same after the dangling buffers are removed,      53.7 ps            +13.2 / -8.2 ps
+          which also splits three clock gate leaves
+19c       19b, and the buffers of a tree with no cluster        34.5 ps            +0.3 / -20.9 ps
+          buffer moved to the centroid of their loads
+========  ====================================================  =================  ================
+
+Splitting alone (19a, 19b) fixed the spread leaves but moved their wire onto
+the parent net, whose new buffers read 91 ps at their inputs, and left the
+TAP state flops at 53.7 ps, because their leaf buffer still stood 57 um away.
+Trial 19c places every ``tck`` buffer below the one at the port among its
+loads, leaves first, and the worst pin falls to 34.5 ps, on a ``clk`` leaf.
+The ``clk`` and ``ring_clk`` trees keep the builder's placement. The setup
+figures at global route move by some 13 ps between trials that change nothing
+on the ``clk`` paths, through the repair that follows the tree; the ECO on
+the routed database repairs what remains. 19c is the flow of run 20
+(6efb848).
+
+Hand-off constraints
+--------------------
+
+The hand-off SDC check failed in every mode on run 19: the netlist with the
+hand-off SDC read hold at SS 1.6 ps where the database read 24.0 ps, on
+``u_forward_lane_0.forward_data[51]`` to the port ``forward_0_data[51]``. The
+file had resolved each port budget into a fixed delay from the reference
+register's early or late arrival, and a fixed delay gets no credit for the
+tree that the reference pin shares with the port's register, which sign-off
+removes as reconvergence pessimism. The file now names the reference
+register's clock pin for each corner and keeps ``-reference_pin``. On run
+19's netlist it then reads 24.8 / 24.0 ps in ``func`` and 442.1 / 24.0 ps in
+``shift``, as the database does.
+
 Result
 ------
 

@@ -102,6 +102,12 @@ Run  Change                    Stage reached    GR setup / hold  Signed setup / 
 19   Run 18 from a fresh       GDS, sign-off    +6.0 / -22.1     +24.8 / +4.6    0         0         40,129  61.3%     closure.rst,
      clone, ``make signoff``   s5               (0 / -30.4)                                                             signoff.rst
      at f285344
+19a  Tree trial on run 19's    global route     +6.2 / -15.7     not run         0         not run   39,268  not       closure.rst
+     placement: leaves split                    (0 / -39.9)                                                  measured
+19b  19a after the dangling    global route     +13.2 / -8.2     not run         0         not run   39,297  not       closure.rst
+     buffers are removed                        (0 / -14.2)                                                  measured
+19c  19b, tck buffers at       global route     +0.3 / -20.9     not run         0         not run   39,244  not       closure.rst
+     their loads' centroid                      (0 / -423)                                                   measured
 ===  ========================  ===============  ===============  ==============  ========  ========  ======  ========  ============
 
 Run 18 was the working build of this pass's scripts. Its ECO was stopped by
@@ -113,6 +119,10 @@ run 18's figures exactly. Both of its ECO rounds took the whole-block route
 after the incremental route stopped with DRT-1231 (closure.rst), and the
 second round met every check. It ran at four threads a stage and twelve for
 detailed routing, and took 3 h 43 min (13,406 s) while other runs shared the machine.
+
+Runs 19a to 19c are trials of the tree stage on run 19's placed database,
+through global route only, at four threads; closure.rst compares their clock
+slew. The tree stage of 19c is that of run 20.
 
 Not run
 -------
