@@ -4,10 +4,10 @@ SHELL := /bin/bash
 CONFIG := signoff/bogor_mds.toml
 OUT := build/signoff
 
-.PHONY: test views function model place check early signoff targets clock_slew clean
+.PHONY: test views function model place check early signoff targets clock_slew eco_cases clean
 
 # Run the CI checks
-test: function place early check
+test: function place early check eco_cases
 
 # Write the run-time macro views without power groups
 VIEWS := $(addprefix build/views/,fakeram7_256x32.lib fakeram7_256x32.lef fakeregfile_64x64.lib fakeregfile_64x64.lef)
@@ -54,6 +54,11 @@ targets: views
 	done
 	TARGETS_ODB=$(TARGETS_ODB) TARGETS_REPORT=$(TARGETS_REPORT) TARGETS_OUT=build/targets/targets.txt \
 	    FLOW_HOME=$(FLOW_HOME) openroad -threads 4 -no_init -exit scripts/check_targets.tcl
+
+# Show the ECO's verdict passing a met round and failing a missed, an
+# unreadable, a missing and an unfinished check (scripts/eco_cases.sh)
+eco_cases:
+	bash scripts/eco_cases.sh
 
 # Check clock slew at TT on the built trees before detailed routing, from a
 # placement estimate held to 55 ps (scripts/clock_slew.tcl says why)

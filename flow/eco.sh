@@ -62,31 +62,20 @@ for round in $(seq 1 $rounds); do
     done
     wait "${pids[@]}"
 
-    # Collect the slack of every check
-    failed=()
-    for mode in func shift capture mbist; do
-        for corner in SS FF; do
-            log=$logs/eco_check_${mode}_$corner.log
-            line=$(grep -E "^flow: check $mode $corner setup" "$log")
-            if [ -z "$line" ]; then
-                echo "flow: the ECO check of $mode at $corner did not finish, see $log"
-                tail -n 20 "$log"
-                exit 1
-            fi
-            echo "$line"
-            read -r setup hold < <(echo "$line" | sed -E 's/.* setup (-?[0-9.]+) ps .* hold (-?[0-9.]+) ps .*/\1 \2/')
-            if awk -v s="$setup" 'BEGIN { exit !(s < 0) }'; then
-                failed+=("setup $mode $corner $setup ps")
-            fi
-            if awk -v h="$hold" 'BEGIN { exit !(h < 0) }'; then
-                failed+=("hold $mode $corner $hold ps")
-            fi
-        done
-    done
-    if [ ${#failed[@]} -eq 0 ]; then
+    # Judge the round from its check logs
+    # flow/eco_verdict.sh exits 1 on a miss and 2 on a log that it can't read,
+    # which stops the stage.
+    verdict=$(bash "$flow_dir/eco_verdict.sh" "$logs")
+    status=$?
+    echo "$verdict"
+    if [ $status -eq 0 ]; then
         echo "flow: ECO met setup and hold in every mode at SS and FF in round $round"
         exit 0
+    elif [ $status -ne 1 ]; then
+        echo "flow: the checks of ECO round $round could not be read"
+        exit 1
     fi
+    failed=$(echo "$verdict" | sed -n 's/^miss: //p' | paste -sd, - | sed 's/,/, /g')
 
     # Stop when a round changed nothing, or after the last round
     changed=$(sed -nE 's/^ECO: ([0-9]+) new or resized cells/\1/p' "$logs/eco_round$round.log")
@@ -98,4 +87,4 @@ for round in $(seq 1 $rounds); do
 done
 
 # Keep the last round's database for the final stage and report what is left
-printf 'flow: ECO left %s after round %s\n' "$(IFS=,; echo "${failed[*]}" | sed 's/,/, /g')" "$round"
+echo "flow: ECO left $failed after round $round"

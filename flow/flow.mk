@@ -132,7 +132,7 @@ extract: detail_route
 # Repair the last violations on the routed database
 # Each round is extracted and timed in every sign-off mode at SS and FF, and
 # another round follows while a check fails, up to three.
-FLOW_ECO_SCRIPTS := $(addprefix $(FLOW_SCRIPTS)/,corners.tcl eco.sh eco.tcl eco_route.tcl eco_check.tcl extract.tcl)
+FLOW_ECO_SCRIPTS := $(addprefix $(FLOW_SCRIPTS)/,corners.tcl eco.sh eco_verdict.sh eco.tcl eco_route.tcl eco_check.tcl extract.tcl)
 FLOW_MODE_SDC := $(sort $(wildcard $(FLOW_PROJECT)/constraints/*.sdc $(FLOW_PROJECT)/constraints/shift/*.sdc))
 eco: extract
 	$(call flow_stage,eco,$(FLOW_RUN_DIR)/extract.sha $(FLOW_COMMON) $(FLOW_ECO_SCRIPTS) $(FLOW_MODE_SDC),$(FLOW_RUN_DIR)/5_eco.odb,\

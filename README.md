@@ -111,8 +111,8 @@ it is missing.
 The test command is `make test`. It runs the sign-off groups that need only
 the sources (`signoff run signoff/bogor_mds.toml --only
 lock,design,bench,mutants,coverage`), the flow through placement, `signoff run
---early` on the placed database, and the floorplan and scan check. CI runs it
-through `.ci/run`, in about 10 to 25 minutes.
+--early` on the placed database, the floorplan and scan check, and the cases
+of the ECO's verdict. CI runs it through `.ci/run`, in about 10 to 25 minutes.
 
 | Command | What it does |
 |---|---|
@@ -120,6 +120,8 @@ through `.ci/run`, in about 10 to 25 minutes.
 | `make model` | The two Murphi models, outside CI |
 | `make synth`, `make place`, `make route` | The flow stages, each redone only when its inputs' content changes; `route` ends with the GDS |
 | `make check` | Holds the placed design to the floorplan, port-buffer and scan targets |
+| `make clock_slew` | Clock slew at TT on the built trees before detailed routing, from a placement estimate held to 55 ps |
+| `make eco_cases` | The ECO's verdict (flow/eco_verdict.sh) on a met round and on a missed, an unreadable, a missing and an unfinished check |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, an SDC for each mode, timing of every mode at every corner, and the scan chain definition, in build/handoff, each view checked against its source |
 | `make handoff_cases`, `make scan_shift_cases`, `make capture_cases` | Each check of the hand-off and scan scripts on a bad input, which must fail |
 | `make scan_definition` | The SCANDEF and chain listing traced from the final database |
