@@ -330,9 +330,8 @@ while {$removed} {
 puts "Removed $removed_buffers clock buffers left without loads"
 
 # Split the leaves that spread too far
-# The builder clusters the sinks of large trees only. The tck tree's 157
-# registers hung on an H-tree whose buffers all stand beside the TAP, and its
-# leaf nets ran up to 104 um to their registers; sign-off run s5 read 61.8 ps
+# The builder clustered none of the tck tree's 157 registers, and its leaf
+# nets ran up to 104 um to their registers; sign-off run s5 read 61.8 ps
 # of clock slew at TT on one of them. Each leaf net whose sinks (registers,
 # clock gates, clock inverters) spread over more than 30 um is split into
 # groups within 24 um. The leaf buffer moves among its first group, and each
@@ -405,12 +404,13 @@ puts "Split $split_leaves clock leaves, adding $leaf_copies leaf buffers"
 
 # Place the buffers of an unclustered tree among their loads
 # The builder gave the tck tree no leaf buffers (its log reads "Leaf buffers
-# 0" and an average sink wire of 120 um): its buffers all stand beside the
-# TAP and each leaf net runs the whole way to its registers. Splitting such a
-# leaf alone moves that wire onto its parent: on run 19's placement the
-# parent then read 91 ps at the new buffers' inputs, and 53.7 ps at the TAP
-# state registers, whose leaf buffer stood 57 um from them (placement
-# parasitics at TT). For a clock with no clkbuf_leaf_ buffer, each buffer
+# 0" and an average sink wire of 120 um): the buffers of its last two levels
+# stand in groups of four within 2 um of each other, and each leaf net runs
+# the whole way to its registers. Splitting such a leaf alone moves that
+# wire onto its parent: on run 19's placement the parent then read 91 ps at
+# the new buffers' inputs, and 53.7 ps at the TAP state registers, whose
+# leaf buffer stood 57 um from them (placement parasitics at TT). For a
+# clock with no clkbuf_leaf_ buffer, each buffer
 # below the one at the port moves to the centroid of its loads, the leaves
 # first, so the wire is shared out along the tree's levels (34.5 ps at worst
 # on the same trial). The clustered trees keep the builder's placement.
