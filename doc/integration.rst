@@ -3,23 +3,29 @@ Bogor-MDS integration notes
 
 Bogor-MDS is the memory dependence scheduler of one server core. It is one
 flat hard block, ``bogor_mds``, in ASAP7, timed at 900 MHz (``clk``,
-1.111 ns) at the SS corner. It holds 14 SRAM macros and about 39,000 standard
-cells, has full scan in 16 chains, and runs memory BIST behind an IEEE 1149.1
-TAP. This page tells you how to place, connect, clock, reset, power and test
-the block, and which views you get. The ports' cycle-level behaviour is in
-the interface specification (doc/interface.rst).
+1.111 ns) at the SS corner. It holds 14 SRAM macros and 40,129 standard cells
+as placed in run 19, has full scan in 16 chains, and runs memory BIST behind
+an IEEE 1149.1 TAP. The cycle-level behaviour of the ports is in the
+interface specification (Bogor-MDS interface).
 
-Every figure on this page comes from run 17 and its whole sign-off run s4,
-made with the scripts of commit aef3bed, unless a table says otherwise. These
-figures will be refreshed from the final run. The block is not signed off:
-sign-off s4 ended ``SIGNOFF OPEN``, and the open items are listed under
-Known limits.
+Every figure on this page comes from run 19 and its whole sign-off run s5
+unless the text names another source. Run 19 is ``make signoff`` on a fresh
+clone of commit f285344 with an empty build folder, and s5 is the sign-off of
+its database. The block is not signed off, because sign-off s5 ended
+``SIGNOFF OPEN`` with one open item, which is listed under Known limits.
+
+Two later changes to the scripts matter here. The hand-off SDC keeps each
+port budget on the reference register's clock pin (commit 2a8507d, see
+Hand-off views), and the tree stage splits spread clock leaves and places the
+``tck`` tree among its loads (commit 6efb848, see Known limits). Neither has
+been through a whole build yet, and run 20 is the first build with both.
 
 Outline and pins
 ----------------
 
 The block is a rectangle with its origin at the lower left corner, 1.6 times
-as wide as it is tall (run 12, commit 9468890, and unchanged in run 17).
+as wide as it is tall. The outline is fixed in flow/floorplan.tcl, and the
+sizes below are those of run 19 (sign-off s5 and the hand-off LEF).
 
 ================  ======================  ======================================
 Item              Size (um)               Note
@@ -31,14 +37,14 @@ Signal pins       0.024 x 0.400           On a routing track, flush with the edg
 
 Each interface has its pins on one edge. The pins of an edge are spread
 evenly over the stretch given below, measured along the edge from the lower
-or left corner. There are 804 signal pins (run 17, hand-off LEF).
+or left corner. There are 804 signal pins (run 19, hand-off LEF).
 
 =====  =====  =====  ===================================  =============================================
 Edge   Layer  Pins   Ports                                Stretch (um)
 =====  =====  =====  ===================================  =============================================
 North  M5     148    ``rst_n``, ``dispatch_*``,           2.4 to 67.7, ``rst_n`` first and commit
                      ``commit_*``, ``clk``                last, and ``clk`` alone at 83.0
-West   M4     260    ``store_*``                          2.3 to 57.4, store pipe 0 at the top
+West   M4     260    ``store_*``                          2.3 to 54.2, store pipe 0 at the top
 East   M4     349    ``train_*``, lane 0 (``grant_0_*``,  2.3 to 101.4: training on top (85.5 to 101.4),
                      ``cancel_0``, ``forward_0_*``,       then lane 0 (43.9 to 85.2), then lane 1
                      ``verify_0_*``, ``replay_0_*``),     (2.3 to 43.6)
@@ -52,27 +58,36 @@ South  M5     47     ``scan_in``, ``scan_out``,           ``scan_in[k]`` and ``s
 The exact location of every pin is in the hand-off LEF. Its check compares
 each pin with the database (see Hand-off views).
 
+Every port that reaches logic meets a buffer before it, and sign-off s5
+found no port without one. Apart from the three clocks, that is one buffer at
+the core edge beside the pin, so an input loads your driver with one buffer
+input and a short wire. Run 19 has 795 of these buffers, 794 of them
+``BUFx4_ASAP7_75t_L`` and one ``BUFx6f_ASAP7_75t_L``. The inputs
+``dispatch_load_0_pc[1:0]``, ``dispatch_load_1_pc[1:0]`` and
+``train_pc[1:0]`` reach no logic and have no buffer.
+
 Routing layers and keep-outs
 ----------------------------
 
 Signals inside the block route on M2 to M7 and reach the cells on M1. M8 and
-M9 carry only power. Run 17 used these layers for signals (sign-off s4):
+M9 carry only power. Run 19 used these layers for signals (sign-off s5):
 
 =====  ===============  =====  ===============
 Layer  Wire (um)        Layer  Wire (um)
 =====  ===============  =====  ===============
-M2     75,883           M5     45,391
-M3     117,831          M6     56,777
-M4     101,244          M7     8,046
+M2     73,516           M5     47,196
+M3     117,904          M6     59,149
+M4     97,218           M7     9,141
 =====  ===============  =====  ===============
 
 The abstract obstructs M1 to M9 over the whole outline, so you must route
 nothing across the block, on any layer. You reach the signals at the pins on
 the edges and the supplies at the M9 pins (see Power). The implant and
 threshold layers are obstructed over the outline too, so no cell of yours may
-overlap the block. The block keeps its own keep-outs inside the outline: a
-2 um placement halo round every macro and no cells in the 2.16 um margin
-between outline and core.
+overlap the block. Inside the outline, the block keeps its own cells out of
+a halo round every macro and out of the 2.16 um margin between outline and
+core. The halo is 2 um wide at the east and west sides of a macro and
+0.54 um (two rows) above and below it.
 
 Clocks and modes
 ----------------
@@ -128,15 +143,16 @@ Ports                                                       Dir    Budget       
 ``commit_*``                                                in     389 ps       clk
 ``store_0_*``, ``store_1_*``                                in     500 ps       clk
 ``cancel_*``                                                in     722 ps       clk
-``verify_*``, ``train_valid``, ``train_pc``,                in     500 ps       clk
-``train_distance``
+``verify_*``, ``train_valid``                               in     500 ps       clk
+``train_pc``, ``train_distance``                            in     500 ps       clk
 ``grant_*``                                                 out    722 ps       clk
-``forward_*``, ``replay_*``, ``dispatch_ready``,            out    556 ps       clk
-``dispatch_status_*``, ``store_ready``, ``train_ready``
+``forward_*``, ``replay_*``                                 out    556 ps       clk
+``dispatch_ready``, ``dispatch_status_*``                   out    556 ps       clk
+``store_ready``, ``train_ready``                            out    556 ps       clk
 ``scan_in``, ``scan_enable``, ``scan_out``                  both   40% of the   clk
                                                                    clk period
-``ring_in``, ``ring_shift``, ``ring_capture``,              both   5 ns         ring_clk
-``ring_update``, ``ring_out``, ``ring_busy``
+``ring_in``, ``ring_shift``, ``ring_capture``               both   5 ns         ring_clk
+``ring_update``, ``ring_out``, ``ring_busy``                both   5 ns         ring_clk
 ``tms``, ``tdi``, ``tdo``                                   both   16 ns        tck
 ``rst_n``, ``ring_rst_n``, ``trst_n``                       in     1.111 ns to  none
                                                                    every flop
@@ -153,26 +169,27 @@ The block presents the insertion delay of its own trees. The budgets count
 from the mean arrivals below, so the registers on your side of a port
 should see their clock about as late as the block's registers do, and any
 difference comes out of your share of the cycle. The mean arrivals are
-sign-off's (s4, ``func``, midway between early and late arrival). Port skew
+sign-off's (s5, ``func``, midway between early and late arrival). Port skew
 is the largest distance of any register on a port path from that mean.
 
 ==========  ======  ============  ==============  ==========  ==============
 Clock       Corner  Mean arrival  Port registers  Port skew   Skew limit
                     (ps)                          (ps)        (ps)
 ==========  ======  ============  ==============  ==========  ==============
-clk         SS      265.8         1,426           21.3        55.6
-clk         TT      192.8         1,426           19.9        55.6
-clk         FF      151.9         1,426           19.3        55.6
-ring_clk    SS      125.2         237             5.9         500
-ring_clk    TT      90.0          237             4.2         500
-ring_clk    FF      70.6          237             4.0         500
-tck         SS      146.9         21              12.3        2,000
-tck         TT      106.8         21              7.5         2,000
-tck         FF      84.3          21              5.4         2,000
+clk         SS      314.0         1,425           53.8        55.6
+clk         TT      230.2         1,425           49.6        55.6
+clk         FF      183.9         1,425           47.6        55.6
+ring_clk    SS      112.1         237             5.0         500
+ring_clk    TT      81.4          237             4.0         500
+ring_clk    FF      64.0          237             3.5         500
+tck         SS      143.6         21              32.1        2,000
+tck         TT      105.4         21              26.0        2,000
+tck         FF      84.0          21              22.3        2,000
 ==========  ======  ============  ==============  ==========  ==============
 
-Over all registers of ``clk`` (6,834 pins), the late arrival at SS runs from
-269.9 to 326.4 ps, a skew of 56.5 ps (run 17, ``make targets``).
+Over the 6,833 register and macro clock pins of ``clk``, the late arrival at
+SS runs from 283.2 to 396.2 ps with a mean of 337.4 ps, a spread of 113.1 ps
+(run 19, ``make targets``).
 
 Resets
 ------
@@ -224,7 +241,8 @@ Power
 The block is fed from bumps over its outline. The grid assumes a bump field
 of 50 um pitch with VDD and VSS bumps in a checkerboard, each a 25 um pad,
 placed on a lattice centred on the outline. That puts four bumps of each
-rail over the block, one for every 5,000 um2 (run 17, flow/pdn.tcl):
+rail over the block, one for every 5,000 um2 (written by flow/pdn.tcl in
+run 19):
 
 =====  ==============================================================
 Rail   Bump centres (um)
@@ -254,14 +272,15 @@ wide, running north to south from 2.151 to 101.529 um. Connect your bumps to
 them over the block.
 
 ==================================================  ===================  =============
-Figure (sign-off s4, estimates)                     Value                Limit
+Figure (sign-off s5 and run 19, estimates)          Value                Limit
 ==================================================  ===================  =============
-Power in the sustained workload, TT, 0.7 V          39.23 mW
-Static drop at that power, VDD                      1.162% (8.14 mV)     2.4%
-Static drop at that power, VSS                      1.377% (9.64 mV)     2.4%
-Static drop at 1.25 times that power, VSS           1.72%                3%
+Power in the sustained workload, TT, 0.7 V (s5)     39.82 mW
+Static drop at that power, VDD (s5)                 1.030% (7.21 mV)     2.4%
+Static drop at that power, VSS (s5)                 1.469% (10.28 mV)    2.4%
+Static drop at 1.25 times that power, VSS (run 19)  1.84%                3%
 ==================================================  ===================  =============
 
+The last row is ``make targets``, which scales sign-off's worst drop by 1.25.
 Every figure rests on the 14 macros counted at 1.5 mW each, the
 specification's assumption, because the kit's macro views have no usable
 power data. The drop is computed with ideal sources at the M9 points under
@@ -274,9 +293,9 @@ Test
 Scan
 ~~~~
 
-Every flop except the TAP's own is a scan flop, in 16 chains of 440 or 441
-flops with 5 lockup latches (run 17). Chain k runs from ``scan_in[k]`` to
-``scan_out[k]``.
+Every flop except the TAP's own is a scan flop, 7,049 in all, in 16 chains
+of 440 or 441 flops with 4 lockup latches (run 19). Chain k runs from
+``scan_in[k]`` to ``scan_out[k]``.
 
 To shift, hold ``test_mode`` and ``scan_enable`` high and ``rst_n`` high,
 and run ``clk`` and ``ring_clk`` together at 100 MHz (10 ns), in phase. Each
@@ -348,7 +367,7 @@ Macro     Instance                                            Kit cell
 ========  ==================================================  ======================
 
 A BIST run through the TAP, with its status read back, took 13,533 ``clk``
-cycles in the simulation of the routed netlist of run 17, and every macro
+cycles in the simulation of the routed netlist of run 19, and every macro
 passed. The specification allows 40,000. A 64-word macro ignores the
 addresses above its depth.
 
@@ -364,7 +383,7 @@ You can point it at another database and sign-off report:
    make handoff HANDOFF_ODB=path/final.odb HANDOFF_GDS=path/final.gds \
        HANDOFF_SIGNOFF_REPORT=path/report.json
 
-It takes about 25 minutes on four threads.
+In run 19 it took about 18 minutes on four threads.
 
 ============================  ================================================================
 File                          Contents
@@ -372,14 +391,16 @@ File                          Contents
 bogor_mds.gds                 The layout, as streamed by the flow. The macro cells are empty.
 bogor_mds.lef                 Abstract: pins on their edges, VDD and VSS on M9, M1 to M9
                               obstructed over the outline
-bogor_mds_SS.lib,             Timing model of ``func`` at each corner, written in a session
-``_TT.lib``, ``_FF.lib``      that loads only that corner
-bogor_mds.v                   Netlist without taps and fillers
+bogor_mds_CORNER.lib          Timing model of ``func`` at SS, TT and FF, each written in a
+                              session that loads only that corner
+bogor_mds.v                   Netlist without taps, fillers and decaps
 bogor_mds_physical.v          Netlist with every cell
 bogor_mds.spef                Parasitics extracted from the routed layout with the kit's rules
-bogor_mds_func.sdc,           Constraints of each mode (see below)
-``_shift``, ``_capture``,
-``_mbist``
+bogor_mds_MODE.sdc            Constraints of ``func``, ``shift``, ``capture`` and ``mbist``
+                              (see below)
+bogor_mds.scandef             Scan chain definition (see Scan)
+bogor_mds_scan_chains.txt     The same chains as a listing, with the clock of every flop and
+                              the polarity of every ``scan_out``
 timing/MODE_CORNER.rpt        Setup, hold, recovery and removal of each mode at each corner,
                               with the ten worst paths of each side
 timing/summary.rpt            Those figures against the sign-off report
@@ -390,9 +411,9 @@ output pins carry the capacitance of the block's own output nets. They hold
 neither the 5% on-chip-variation derate nor the clock uncertainty, so you
 apply your own. They describe ``func`` only. Each output net is lumped into a
 load on its driver, so the views miss the resistive delay of the wire inside
-the block. Their setup arcs match the flat timing exactly, but an output with
-a long net reads early, by up to 6.7 ps (``dispatch_ready`` at FF, run 17),
-and with a sharper edge than the pin sees.
+the block. In run 19 every output is driven from a buffer beside its pin, and
+the views read the clock-to-output of the 7 checked outputs 0.3 to 0.4 ps
+early at every corner. Their setup arcs match the flat timing exactly.
 
 Each SDC is constraints/MODE.sdc (with constraints/shift/exceptions.sdc for
 ``shift``) as sign-off reads it. Each port budget counts from the clock pin
@@ -405,10 +426,16 @@ port's register. Set the Tcl variable ``bogor_mds_corner`` to SS, TT or FF
 before you read the file (SS if unset), and read one corner in each session.
 Read the netlist and its SPEF first. The file propagates the clocks and sets
 on-chip variation. Enable recovery and removal checks in your timer, as
-sign-off does. Read this way, the netlist gives sign-off's worst slacks to
-within 0.2 ps. An earlier form of the file resolved each budget into a fixed
-delay from the early or late arrival; it lost the reconvergence credit and
-read hold at SS 22.4 ps below the database on run 19 (1.6 against 24.0 ps).
+sign-off does. Read this way with run 19's netlist and SPEF, the ``func``
+file gives 24.8 ps of setup and 24.0 ps of hold at SS, and the ``shift`` file
+442.1 and 24.0 ps, as the database does. The ``capture`` and ``mbist`` files
+of this form have not been checked yet.
+
+The SDC files in run 19's own hand-off are of an earlier form, which resolved
+each budget into a fixed delay from the early or late arrival. That form
+loses the reconvergence credit and reads hold at SS 22.4 ps below the
+database (1.6 against 24.0 ps), so its check failed in every mode. Run
+``make handoff`` again at the current commit before you use the SDC files.
 
 Each view is checked once against its source, and each check was seen to
 fail on a bad view from tests/cases (``make handoff_cases``):
@@ -424,8 +451,8 @@ Liberty               Clock-to-output falls from SS to TT to FF on 12 outputs.  
                       the flat timing of the database within 3% or 2 ps
 LEF                   Every signal port has a pin of the same layer and shape, on  A pin moved off its edge
                       its edge. Supplies are on M9 only, and M1 to M7 obstructed
-Netlists              Same cells and connections, except taps and fillers, and     A buffer left out
-                      the database's cell counts
+Netlists              Same cells and connections, except taps, fillers and         A buffer left out
+                      decaps, and the database's cell counts
 SDC                   Read with the netlist and SPEF at SS without a warning,      A renamed port
                       ``check_setup`` clean, worst slacks as the database's
 ====================  ===========================================================  ===========================
@@ -436,26 +463,27 @@ only the checks.
 Timing of the hand-off
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff`` on the database of run 17 gave these worst slacks, in ps,
-with the number of failing endpoints in brackets where any fail. They agree
-with sign-off s4 to 0.1 ps, and so do the failing endpoint counts.
-``capture`` and ``mbist`` give the figures of ``func``.
+``make handoff`` on the database of run 19 gave these worst slacks, in ps.
+No endpoint fails in any mode or corner, and every figure agrees with
+sign-off s5 to 0.1 ps. ``capture`` and ``mbist`` give the figures of
+``func``.
 
 =======  ======  ============  ======  ==============
 Mode     Corner  Setup         Hold    Recovery
 =======  ======  ============  ======  ==============
-func     SS      -16.3 (1)     25.1    849.7
-func     TT      144.5         12.6    938.2
-func     FF      218.5         3.6     982.6
-shift    SS      433.4         25.1    849.7
-shift    TT      659.7         12.6    938.2
-shift    FF      782.1         3.6     982.6
+func     SS      24.8          24.0    791.5
+func     TT      179.1         14.4    896.0
+func     FF      214.7         4.6     947.0
+shift    SS      442.1         24.0    791.5
+shift    TT      629.3         14.4    896.0
+shift    FF      725.8         4.6     947.0
 =======  ======  ============  ======  ==============
 
 The recovery figures are those of ``trst_n`` into the TAP's flops against
 its 1.111 ns bound, not against ``tck``. No path is checked for removal,
-because every reset has its hold checks taken out. The one setup miss runs from ``store_0_tag[0]`` into
-``u_store_buffer.odd_write[80]``.
+because every reset has its hold checks taken out. The worst hold path at FF
+ends on a macro input (``u_store_buffer.u_data_q0_even.u_macro/wdata_in[12]``),
+so the hold figures at FF are estimates.
 
 Known limits
 ------------
@@ -464,11 +492,17 @@ Known limits
   timed at every corner from the typical view, with a 10% derate against 5%
   on the cells. Those paths, the power and the IR drop are estimates.
 * The kit's macros have no layout, so their cells are empty in the GDS, and
-  DRC and LVS judge them only by their abstracts.
-* Sign-off s4 is open on three items: setup misses by 16.3 ps at SS on one
-  endpoint (``func``, ``capture`` and ``mbist``), 28 of 7,211 clock pins
-  exceed the 60 ps clock slew limit at TT (99.1 ps worst), and 320 ports
-  meet logic with no buffer between.
+  DRC and LVS judge them only by their abstracts. Sign-off s5 ran the DRC
+  deck on 38 of the die's 187 windows, and did not judge the 16 rules that
+  stock blocks also break. ASAP7 has no LVS deck, so LVS traced the GDS metal
+  to the cells' pins and extracted no devices.
+* Sign-off s5 is open on one item. Clock slew at TT is 61.8 ps against the
+  60 ps limit on 3 of 7,210 clock pins, all TAP flops on the ``tck`` tree
+  (worst ``u_tap.data_shift[11]``). There the end buffer
+  ``clkbuf_4_12__f_tck`` drives 7 flops spread over 61 um, because the tree
+  builder clustered none of the 157 ``tck`` registers. Since commit 6efb848,
+  after run 19, the tree stage splits every clock leaf that spreads over
+  30 um and places the ``tck`` buffers among their loads.
 * Recovery and removal of ``trst_n`` against ``tck`` are not timed, only
   its 1.111 ns bound into every flop. The ``tms`` rule under Resets makes the
   release safe without them.
