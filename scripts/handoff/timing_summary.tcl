@@ -132,7 +132,7 @@ foreach mode $modes {
 # Write the table
 set header [format "%-8s %-6s" mode corner]
 foreach kind $kinds {
-    append header [format " %8s %4s %8s" $kind fail s4]
+    append header [format " %8s %4s %8s" $kind fail signoff]
 }
 set table [list \
     "Bogor-MDS timing in every mode against sign-off" \
