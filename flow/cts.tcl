@@ -329,15 +329,23 @@ while {$removed} {
 }
 puts "Removed $removed_buffers clock buffers left without loads"
 
-# Split the leaves that spread too far
+# Split the leaves of unclustered trees that spread too far
 # The builder clustered none of the tck tree's 157 registers, and its leaf
-# nets ran up to 104 um to their registers; sign-off run s5 read 61.8 ps
-# of clock slew at TT on one of them. Each leaf net whose sinks (registers,
-# clock gates, clock inverters) spread over more than 30 um is split into
-# groups within 24 um. The leaf buffer moves among its first group, and each
-# further group gets a copy of it, driven from the same net and placed among
-# its sinks, so the tree keeps its depth. Nets that drive a clock buffer are
-# not leaves and are left to the builder.
+# nets ran up to 104 um to their registers; sign-off run s5 read 61.8 ps of
+# clock slew at TT on one of them. In a tree with no clkbuf_leaf_ buffer,
+# each leaf net whose sinks spread over more than 30 um is split into groups
+# within 24 um. The leaf buffer moves among its first group, and each further
+# group gets a copy of it, driven from the same net and placed among its
+# sinks, so the tree keeps its depth. The clustered trees are left as built:
+# run 20 split their clock gates' leaves too, which took away the wire that
+# lines the gated registers up, and sign-off read port register skew of
+# 80.2 ps at SS against 55.6 ps.
+set clustered {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_* [$inst getName]]} {
+        dict set clustered [root_port [[$inst findITerm Y] getNet]] 1
+    }
+}
 set leaf_span [expr {30 * [$block getDbUnitsPerMicron]}]
 set split_leaves 0
 set leaf_copies 0
@@ -347,6 +355,10 @@ foreach inst [$block getInsts] {
     }
     set net [[$inst findITerm Y] getNet]
     if {$net eq "NULL" || [$net getBTerms] ne {}} {
+        continue
+    }
+    set root [root_port $net]
+    if {$root eq "" || [dict exists $clustered $root]} {
         continue
     }
     set sinks {}
@@ -410,10 +422,10 @@ puts "Split $split_leaves clock leaves, adding $leaf_copies leaf buffers"
 # wire onto its parent: on run 19's placement the parent then read 91 ps at
 # the new buffers' inputs, and 53.7 ps at the TAP state registers, whose
 # leaf buffer stood 57 um from them (placement parasitics at TT). For a
-# clock with no clkbuf_leaf_ buffer, each buffer
-# below the one at the port moves to the centroid of its loads, the leaves
-# first, so the wire is shared out along the tree's levels (34.5 ps at worst
-# on the same trial). The clustered trees keep the builder's placement.
+# clock with no clkbuf_leaf_ buffer, each buffer below the one at the port
+# moves to the centroid of its loads, the leaves first, so the wire is shared
+# out along the tree's levels (34.5 ps at worst on the same trial). The
+# clustered trees keep the builder's placement.
 proc buffer_depth {inst} {
     set depth 0
     while {1} {
@@ -429,17 +441,12 @@ proc buffer_depth {inst} {
         incr depth
     }
 }
-set clustered {}
 set tree_buffers {}
 foreach inst [$block getInsts] {
     if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_macro_* [$inst getName]]} {
         continue
     }
-    set root [root_port [[$inst findITerm Y] getNet]]
-    if {[string match clkbuf_leaf_* [$inst getName]]} {
-        dict set clustered $root 1
-    }
-    dict lappend tree_buffers $root $inst
+    dict lappend tree_buffers [root_port [[$inst findITerm Y] getNet]] $inst
 }
 set moved_buffers 0
 dict for {root buffers} $tree_buffers {
