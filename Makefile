@@ -61,7 +61,7 @@ eco_cases:
 	bash scripts/eco_cases.sh
 
 # Check clock slew at TT on the built trees before detailed routing, from a
-# placement estimate held to 55 ps (scripts/clock_slew.tcl says why)
+# placement estimate held to 53 ps (scripts/clock_slew.tcl says why)
 SLEW_ODB ?= build/flow/bogor_mds/5_global_route.odb
 clock_slew: views
 	@mkdir -p build/targets

@@ -8,16 +8,16 @@
 # view is missing.
 #
 # Sign-off holds clock slew at TT to 60 ps on the extracted database. The
-# placement estimate reads low: on run 19 it gave 56.5 ps at the pin where
-# sign-off then read 61.8 ps (run s5), 8.6% lower. The limit here is
-# therefore 55 ps, which that database fails.
+# placement estimate reads low: 56.5 ps on run 19 where sign-off then read
+# 61.8 ps (s5), and 34.5 ps on run 20 against 38.7 ps (s6), 8.6% and 11.0%
+# lower. The limit here is therefore 53 ps, which run 19 fails.
 
 set project_dir  [file normalize [file join [file dirname [info script]] ..]]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set views_dir    $project_dir/build/views
 set odb_file     $::env(SLEW_ODB)
 set out_file     $::env(SLEW_OUT)
-set limit        [expr {[info exists ::env(SLEW_LIMIT_PS)] ? $::env(SLEW_LIMIT_PS) : 55.0}]
+set limit        [expr {[info exists ::env(SLEW_LIMIT_PS)] ? $::env(SLEW_LIMIT_PS) : 53.0}]
 
 if {![file exists $odb_file]} {
     puts "slew: $odb_file does not exist"

@@ -120,7 +120,7 @@ of the ECO's verdict. CI runs it through `.ci/run`, in about 10 to 25 minutes.
 | `make model` | The two Murphi models, outside CI |
 | `make synth`, `make place`, `make route` | The flow stages, each redone only when its inputs' content changes; `route` ends with the GDS |
 | `make check` | Holds the placed design to the floorplan, port-buffer and scan targets |
-| `make clock_slew` | Clock slew at TT on the built trees before detailed routing, from a placement estimate held to 55 ps |
+| `make clock_slew` | Clock slew at TT on the built trees before detailed routing, from a placement estimate held to 53 ps |
 | `make eco_cases` | The ECO's verdict (flow/eco_verdict.sh) on a met round and on a missed, an unreadable, a missing and an unfinished check |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, an SDC for each mode, timing of every mode at every corner, and the scan chain definition, in build/handoff, each view checked against its source |
 | `make handoff_cases`, `make scan_shift_cases`, `make capture_cases` | Each check of the hand-off and scan scripts on a bad input, which must fail |
