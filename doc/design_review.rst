@@ -101,8 +101,9 @@ Closure of the first full pass
 Sign-off run s4 (run 17 in runs/runs.rst) was read against the requirements
 and the flow scripts, and each open class was traced to its cause. The fixes
 of F1 to F5 are in the flow scripts of run 18. F6 and F7 were found on run 19
-and sign-off s5, and their fixes are in run 20. runs/closure.rst records each
-one with its figures before and after.
+and sign-off s5, and their fixes are in run 20. F8 was found on run 20 and
+sign-off s6, and its fix is in run 21. runs/closure.rst records each one with
+its figures before and after.
 
 .. list-table::
    :header-rows: 1
@@ -171,8 +172,8 @@ one with its figures before and after.
        30 um is split by a copy of its leaf buffer for every 24 um group, and
        the buffers of a tree with no cluster buffers move to the centroid of
        their loads, leaves first.
-     - ``make clock_slew`` (55 ps on a placement estimate at TT; fails on run
-       19's global route) and sign-off ``clocks`` on run 20
+     - ``make clock_slew`` (53 ps on a placement estimate at TT; fails on run
+       19's global route) and sign-off ``clocks`` (``slew``) on runs 20 and 21
    * - F7
      - Minor
      - The hand-off SDC resolved each port budget into a fixed delay from the
@@ -183,3 +184,12 @@ one with its figures before and after.
      - The budgets keep ``-reference_pin`` on the reference register's clock
        pin, named for each corner.
      - ``make handoff`` (SDC check of every mode) on run 19 and run 20
+   * - F8
+     - Serious
+     - The first fix of F6 split every spread clock leaf, among them the
+       leaves that clock gates hang on for their wire delay. In run 20 the
+       gated registers then arrived up to 80 ps before the mean, and sign-off
+       s6 read port register skew of 80.2 ps at SS against 55.6 ps.
+     - Leaves are split, and buffers placed among their loads, only in a tree
+       rooted at a port that has no cluster buffer (``tck``).
+     - Sign-off ``clocks`` (``port_skew``) on run 21

@@ -223,8 +223,9 @@ drives. The ``clk`` and ``ring_clk`` trees have cluster buffers
 Three trials of the tree stage ran on run 19's placement, each through
 global route. ``make clock_slew`` times every register clock pin at TT on a
 placement estimate; on run 19 that estimate read 8.6% below sign-off (56.5
-against 61.8 ps at ``u_tap.data_shift[11]``), so it fails over 55 ps. It fails
-on run 19's global route, with 3 of 7,224 pins over.
+against 61.8 ps at ``u_tap.data_shift[11]``), so it failed over 55 ps, on run
+19's global route with 3 of 7,224 pins over. Run 20 then read 11.0% low (34.5
+against 38.7 ps), and the limit is now 53 ps.
 
 ========  ====================================================  =================  ================
 Trial     Tree stage                                            Worst clock slew   GR func setup
@@ -249,6 +250,19 @@ figures at global route move by some 13 ps between trials that change nothing
 on the ``clk`` paths, through the repair that follows the tree; the ECO on
 the routed database repairs what remains. 19c is the flow of run 20
 (6efb848).
+
+Run 20 fixed the clock slew (38.7 ps at worst in sign-off s6, on a ``clk``
+leaf) and broke port register skew instead: 80.2 ps at SS against 55.6 ps,
+on 57 of 1,425 port registers. The earliest, ``u_forward_lane_0.s4_data[15]``,
+arrived 80 ps before the mean. Its clock gate was one of those hung on
+``clknet_leaf_3_clk``, whose ten gates the split of trial 19b onward had
+divided into five groups. The tree stage hangs each gate at the end of a wire
+whose delay, at 0.5 ps a micron, is part of what lines its registers up with
+the rest, and the split took that wire away. The ``clk`` insertion delay
+spread at SS grew from 113.1 to 154.4 ps. The tree stage now splits leaves and
+moves buffers only in a tree rooted at a port that has no cluster buffer,
+which is ``tck`` alone, so ``clk`` and ``ring_clk`` are built as in run 19,
+which met port register skew at 53.8 ps. That is run 21 (f542435).
 
 Hand-off constraints
 --------------------

@@ -108,6 +108,9 @@ Run  Change                    Stage reached    GR setup / hold  Signed setup / 
      buffers are removed                        (0 / -14.2)                                                  measured
 19c  19b, tck buffers at       global route     +0.3 / -20.9     not run         0         not run   39,244  not       closure.rst
      their loads' centroid                      (0 / -423)                                                   measured
+20   19c from a fresh clone,   GDS, sign-off    +0.3 / -20.9     +14.2 / +0.2    0         0         40,238  61.4%     closure.rst,
+     ``make signoff`` at       s6               (0 / -423)                                                             signoff.rst
+     4b65ede
 ===  ========================  ===============  ===============  ==============  ========  ========  ======  ========  ============
 
 Run 18 was the working build of this pass's scripts. Its ECO was stopped by
@@ -123,6 +126,12 @@ detailed routing, and took 3 h 43 min (13,406 s) while other runs shared the mac
 Runs 19a to 19c are trials of the tree stage on run 19's placed database,
 through global route only, at four threads; closure.rst compares their clock
 slew. The tree stage of 19c is that of run 20.
+
+Run 20 is ``make signoff RECORD=--record`` in a fresh clone of 4b65ede with an
+empty build folder and an empty HOME. Its global route gave trial 19c's
+figures exactly, its ECO met every mode in one round (after the same
+DRT-1231 fallback to the whole-block route), and it took 2 h 38 min (9,509 s)
+at four threads a stage and twelve for detailed routing.
 
 Not run
 -------

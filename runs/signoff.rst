@@ -398,3 +398,48 @@ tck         157    147.2  153.8  188.6  41.5
 
 At TT the ``clk`` mean is 247.1 ps (203.5 to 301.4) and at FF 197.3 ps
 (157.8 to 249.4).
+
+Run s6, on the fresh-clone build of run 20
+------------------------------------------
+
+``make signoff RECORD=--record`` ran once, uninterrupted, in a fresh clone of
+4b65ede with an empty build folder and an empty HOME, in 2 h 38 min (9,509 s),
+at four threads a stage and twelve for detailed routing. The ECO met every
+mode in its first round. The sign-off ended::
+
+    SIGNOFF FAIL bogor_mds (not signed off): 27 passed; failed: clocks
+
+with signoff/pending empty. Clock slew at TT is fixed (38.7 ps at worst, on a
+``clk`` leaf, against 61.8 ps in s5), but port register skew of ``clk`` broke
+its limit of 55.6 ps: 80.2 ps at SS on 57 of 1,425 port registers, 65.5 ps at
+TT on 6 and 57.5 ps at FF on 1. The earliest is
+``u_forward_lane_0.s4_data[15]``, at 240.5 ps against a mean of 320.7 ps at
+SS. Its clock gate hung on ``clknet_leaf_3_clk``, one of the three clock gate
+leaves that run 20's tree stage split (runs/closure.rst).
+
+=======================================  =================  =================
+Figure                                   s5 (run 19)        s6 (run 20)
+=======================================  =================  =================
+Setup at SS, ``func``, ``capture``,       +24.8 ps           +14.2 ps
+``mbist``
+Setup at SS, ``shift``                   +442 ps            +459 ps
+Hold at FF, every mode                   +4.6 ps            +0.2 ps
+Clock slew at TT, worst                  61.8 ps, 3 over    38.7 ps, 0 over
+Port register skew, ``clk`` at SS        53.8 ps            80.2 ps, 57 over
+Data slew at SS, worst                   293.2 ps           317.3 ps
+Static IR drop at the workload           1.469%             1.466%
+Workload power (estimate)                39.82 mW           39.87 mW
+Cell area                                6,025.8 um2        6,038.4 um2
+Placed cells                             40,129             40,238
+Die area                                 17,199.3 um2       17,199.3 um2
+=======================================  =================  =================
+
+The project's own checks on the same database, from the same ``make
+signoff``, all pass: scan shift (16 chains, 4 lockup latches), capture (4
+patterns, 7,049 flops, 0 mismatches), BIST on the routed netlist (13,533
+``clk`` cycles, 14 of 14 macros, the stuck bit flagged in macro 9), the
+four-state reset (15 of 15 outputs known), the targets (SLVT 8.0%, hold
+buffers 3.63%, IR drop 1.83% at 1.25 times the workload, utilization 61.4%),
+and every hand-off view check, the SDC check included (``func`` 14.2 / 22.1 ps
+at SS, as the database). The ``clk`` insertion delay at SS runs from 257.3 to
+411.7 ps (mean 344.7 ps), a spread of 154.4 ps against 113.1 ps in run 19.
