@@ -24,76 +24,76 @@ report, a review or a failing test, given in its commit message.
 
 ## Targets and results
 
-Sign-off run s5 is the whole `signoff run signoff/bogor_mds.toml --record` on
-the database that `make signoff` rebuilt from a fresh clone of commit f285344
-with an empty build folder (run 19 in runs/runs.rst), repeated once on that
-database after the two pending rows that nothing failed under were removed
-(runs/signoff.rst). Figures through the SRAM macros, the power and the IR
-drop rest on the macros' typical-only views and are estimates. The later
-commits change documents and comments, and one change to the ECO (b969dbb,
-which stops a second round from replacing every tie cell again). That change
-has not run in a whole build yet, so `make signoff` at the head can differ from
-run 19 in the ECO's second round.
+Sign-off run s6 is the whole `signoff run signoff/bogor_mds.toml --record` on
+the database that `make signoff` rebuilt from a fresh clone of commit 4b65ede
+with an empty build folder (run 20 in runs/runs.rst, runs/signoff.rst).
+Figures through the SRAM macros, the power and the IR drop rest on the
+macros' typical-only views and are estimates. The flow changed after run 20
+in the tree stage only (f542435, runs/closure.rst), and run 21 rebuilds from
+that stage.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Forwarded loads per cycle, sustained workload | 2.0 | 2.000 | s5, f285344 |
-| Setup slack at SS, `func`, `capture`, `mbist` | 0 or more | +24.8 ps | s5, f285344 |
-| Setup slack at SS, `shift` | 0 or more | +442 ps | s5, f285344 |
-| Hold slack at FF, every mode | 0 or more | +4.6 ps (+24.0 ps at SS) | s5, f285344 |
-| Clock slew at TT | at most 60 ps | 61.8 ps on 3 of 7,210 clock pins, all on the `tck` tree | s5, f285344 |
-| Data slew at SS | at most 320 ps | 293.2 ps worst | s5, f285344 |
-| Port buffers | every switching port | every port buffered at its pin | s5, f285344 |
-| Port register skew, `clk` at SS | at most 55.6 ps | 53.8 ps | s5, f285344 |
-| Standard cells as placed | about 48,000 | 40,129 at `QUEUE_ENTRIES` = 48, the largest legal value | s5, f285344 |
-| Die area | at most 17,200 um2 | 17,199.3 um2 (165.888 x 103.680 um, 1.6 to 1) | s5, f285344 |
-| Starting utilization | 54% | 54.3% | run 19, f285344 |
-| Final utilization | | 61.3% | run 19, f285344 |
-| SLVT share | at most 28% of cells | 8.0% (3,222 of 40,129) | run 19, f285344 |
-| Hold buffers | under 10% of cell area | 3.48% (2,081 cells, 212.2 um2) | run 19, f285344 |
-| Static IR drop at the workload's power | at most 2.4% | 1.469% (10.28 mV, estimate) | s5, f285344 |
-| Static IR drop at 1.25 times the workload's power | under 3% | 1.84% (estimate) | run 19, f285344 |
-| Workload power | about 40 mW planned | 39.82 mW (estimate) | s5, f285344 |
-| Clock insertion delay and skew, `clk` at SS | | mean 337.4 ps, 283.2 to 396.2 ps over 6,833 register pins (run 17: mean 284.8 ps, 56.5 ps spread) | run 19, f285344 |
-| Global route overflow, router violations, DRC, LVS | none | 0, 0, 0 in judged rules, clean | s5, f285344 |
-| Scan chains | 16, within two flops, lockup latch at each clock change | 16 of 440 to 441 flops, 4 lockup latches, traced into a SCANDEF; shift simulation passes | run 19, f285344 |
-| At-speed capture, routed netlist | | 7,049 flops compared in each of 4 patterns, 0 mismatches | run 19, f285344 |
-| BIST through the TAP, routed netlist | under 40,000 `clk` cycles, every macro passing | 13,533 cycles, 14 of 14 pass, a stuck bit flagged with its macro and address | run 19, f285344 |
-| Control outputs after reset, four-state | none unknown | 15 of 15 known | run 19, f285344 |
-| Mutants caught | 85% of all, 70% in control | 30 of 30 (100%), 20 of 20 in control (100%) | s5, f285344 |
-| Coverage | 90% of lines and branches | 100% lines (747), 99.7% branches (348 of 349) | s5, f285344 |
-| Whole sign-off in four modes | SIGNOFF PASS | SIGNOFF OPEN: 27 passed; open: clocks | s5, f285344 |
+| Forwarded loads per cycle, sustained workload | 2.0 | 2.000 | s6, 4b65ede |
+| Setup slack at SS, `func`, `capture`, `mbist` | 0 or more | +14.2 ps | s6, 4b65ede |
+| Setup slack at SS, `shift` | 0 or more | +459 ps | s6, 4b65ede |
+| Hold slack at FF, every mode | 0 or more | +0.2 ps (+22.1 ps at SS) | s6, 4b65ede |
+| Clock slew at TT | at most 60 ps | 38.7 ps, 0 of 7,210 clock pins over | s6, 4b65ede |
+| Data slew at SS | at most 320 ps | 317.3 ps worst | s6, 4b65ede |
+| Port buffers | every switching port | every port buffered at its pin | s6, 4b65ede |
+| Port register skew, `clk` at SS | at most 55.6 ps | 80.2 ps, 57 of 1,425 port registers over | s6, 4b65ede |
+| Standard cells as placed | about 48,000 | 40,238 at `QUEUE_ENTRIES` = 48, the largest legal value | s6, 4b65ede |
+| Die area | at most 17,200 um2 | 17,199.3 um2 (165.888 x 103.680 um, 1.6 to 1) | s6, 4b65ede |
+| Starting utilization | 54% | 54.3% | run 20, 4b65ede |
+| Final utilization | | 61.4% | run 20, 4b65ede |
+| SLVT share | at most 28% of cells | 8.0% (3,221 of 40,238) | run 20, 4b65ede |
+| Hold buffers | under 10% of cell area | 3.63% (2,173 cells, 221.6 um2) | run 20, 4b65ede |
+| Static IR drop at the workload's power | at most 2.4% | 1.466% (10.26 mV, estimate) | s6, 4b65ede |
+| Static IR drop at 1.25 times the workload's power | under 3% | 1.83% (estimate) | run 20, 4b65ede |
+| Workload power | about 40 mW planned | 39.87 mW (estimate) | s6, 4b65ede |
+| Clock insertion delay and skew, `clk` at SS | | mean 344.7 ps, 257.3 to 411.7 ps over 6,833 register pins | run 20, 4b65ede |
+| Global route overflow, router violations, DRC, LVS | none | 0, 0, 0 in judged rules, clean | s6, 4b65ede |
+| Scan chains | 16, within two flops, lockup latch at each clock change | 16 of 440 to 441 flops, 4 lockup latches, traced into a SCANDEF; shift simulation passes | run 20, 4b65ede |
+| At-speed capture, routed netlist | | 7,049 flops compared in each of 4 patterns, 0 mismatches | run 20, 4b65ede |
+| BIST through the TAP, routed netlist | under 40,000 `clk` cycles, every macro passing | 13,533 cycles, 14 of 14 pass, a stuck bit flagged with its macro and address | run 20, 4b65ede |
+| Control outputs after reset, four-state | none unknown | 15 of 15 known | run 20, 4b65ede |
+| Hand-off views | each checked against its source | every check passes, the SDC check included | run 20, 4b65ede |
+| Mutants caught | 85% of all, 70% in control | 30 of 30 (100%), 20 of 20 in control (100%) | s6, 4b65ede |
+| Coverage | 90% of lines and branches | 100% lines (747), 99.7% branches (348 of 349) | s6, 4b65ede |
+| Whole sign-off in four modes | SIGNOFF PASS | SIGNOFF FAIL with signoff/pending empty: 27 passed; failed: clocks (port register skew) | s6, 4b65ede |
 
-The design is not signed off. The one open item, clock slew on the `tck`
-tree, stands in signoff/pending with its figure and cause.
+The design is not signed off. The one failing item, `clk` port register
+skew, stands in signoff/pending with its figure and cause.
 
 ## Closed and open
 
-Closed in this pass (runs/closure.rst): setup at SS and hold at FF in every
-mode, every port buffered at its pin, the clock slew of the `clk` tree (its
-clock gates are copied for each cluster of their registers and hung where
-their registers meet the tree), the ECO's correlation with sign-off (it
-times its own result in every mode as sign-off does, and repeats), and the
+Closed (runs/closure.rst): setup at SS and hold at FF in every mode, every
+port buffered at its pin, clock slew at TT on every tree (the `clk` clock
+gates are copied for each cluster of their registers, and the `tck` tree,
+which the builder left unclustered, has its spread leaves split and its
+buffers placed among their loads), the ECO's correlation with sign-off, the
 release of `trst_n`, which needs no timing because TMS is held high while it
-rises (the specification's reset section, and `test=resets`).
+rises (the specification's reset section, and `test=resets`), and the
+hand-off SDC, which keeps each port budget on its reference register's clock
+pin and now times as the database.
 
 Open:
 
-* Clock slew at TT is 61.8 ps on 3 TAP flops, where an end buffer of the
-  `tck` tree drives 7 flops over 61 um. A `tck` tree with leaves held to 30 um
-  at the tree stage is the next change; it needs a rebuild from the tree.
-* The ECO's incremental route still stops with DRT-1231 on run 19, on pins
-  that its access-point test does not catch, so both of its rounds took the
-  whole-block route that the ECO keeps as a fallback.
-* The `clk` tree's insertion delay rose from a mean of 284.8 ps (run 17) to
-  337.4 ps at SS, with registers from 283.2 to 396.2 ps, because each clock
-  gate now hangs on a register tree buffer late enough to line its registers
-  up with the rest. Setup and hold are met with it, and runs/closure.rst says
-  why the tree is seven buffers deep.
-* The hand-off SDC check (`make handoff`) fails on run 19 in every mode: the
-  netlist with the hand-off SDC reads 1.6 ps of hold at SS where the database
-  reads 24.0 ps. It passed on run 17, and the cause is not found yet. Every
-  other hand-off view and check passes.
+* Port register skew of `clk` is 80.2 ps at SS in s6. Run 20's tree stage
+  also split the `clk` leaves that clock gates hang on for their wire delay,
+  so the gated registers arrived up to 80 ps early. The tree stage now
+  changes only the unclustered `tck` tree (f542435), and run 21 rebuilds
+  from it.
+* The ECO's incremental route still stops with DRT-1231 on runs 19 and 20, on
+  `u_forward_lane_1.lane_mask[3]/D`, a pin that its access-point test does
+  not catch, so its rounds take the whole-block route that the ECO keeps as
+  a fallback.
+* Hold at FF is +0.2 ps in s6, and the worst data slew 317.3 ps against
+  320 ps. Both are met with little margin.
+* The `clk` tree's insertion delay is a mean of 344.7 ps at SS, with
+  registers from 257.3 to 411.7 ps, because each clock gate hangs on a
+  register tree buffer late enough to line its registers up with the rest.
+  runs/closure.rst says why the tree is seven buffers deep.
 * DRC judges the rules that the kit's deck holds, in the windows that sign-off
   samples; the macros are the kit's fake views without layout.
 
@@ -128,7 +128,7 @@ of the ECO's verdict. CI runs it through `.ci/run`, in about 10 to 25 minutes.
 | `make scan_shift_sim`, `make capture_sim`, `make bist_netlist_sim`, `make reset_sim` | Scan shift, at-speed capture and BIST simulations on the routed netlist, and the four-state reset simulation |
 | `make targets` | SLVT share, hold buffers, utilization, clock insertion delay and skew, and IR drop at 1.25 times the workload's power |
 | `make block_image` | The picture above, from the final database |
-| `make signoff` | Rebuilds everything from a clean checkout through GDS, runs the whole `signoff run` and every simulation, view and target above; about 3 h 43 min on this machine, outside CI. `RECORD=--record` writes runs/signoff.csv |
+| `make signoff` | Rebuilds everything from a clean checkout through GDS, runs the whole `signoff run` and every simulation, view and target above; about 2 h 40 min to 3 h 45 min on this machine, outside CI. `RECORD=--record` writes runs/signoff.csv |
 
 `build/` holds every generated file. Make it a link to a folder outside the
 checkout if you want results to outlive it.
