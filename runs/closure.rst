@@ -264,6 +264,24 @@ moves buffers only in a tree rooted at a port that has no cluster buffer,
 which is ``tck`` alone, so ``clk`` and ``ring_clk`` are built as in run 19,
 which met port register skew at 53.8 ps. That is run 21 (f542435).
 
+Run 21 gave the same clock slew estimate as 19c (34.5 ps), +5.3 ps of setup
+at SS and -16.7 ps of hold at FF at global route, and a clean detailed route.
+Its ECO stopped in round 1:
+
+::
+
+    flow: round 1, scan_enable low, slow setup -13.4 ps (TNS -13.4), hold 27.6 ps (TNS 0.0)
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+    Error: eco.tcl, 156 GRT-0703
+
+The setup repair had resized four cells and reached +21.1 ps, within its
+25 ps margin, when a move that reconnects a net (buffering, cloning, a pin
+swap or a buffer removal) broke the incremental global route that the ECO
+keeps open for its changed nets. The setup repairs of runs 19 and 20 resized
+cells only, so the ECO's setup repair now sizes cells and swaps thresholds
+and nothing else (0c9ddeb). Which move and which net raised GRT-0703 was not
+found.
+
 Hand-off constraints
 --------------------
 

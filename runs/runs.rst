@@ -111,6 +111,9 @@ Run  Change                    Stage reached    GR setup / hold  Signed setup / 
 20   19c from a fresh clone,   GDS, sign-off    +0.3 / -20.9     +14.2 / +0.2    0         0         40,238  61.4%     closure.rst,
      ``make signoff`` at       s6               (0 / -423)                                                             signoff.rst
      4b65ede
+21   Run 20, tree stage        ECO round 1,     +5.3 / -16.7     not run         0         0         39,274  not       closure.rst
+     changing only the tck     stopped          (0 / -38.0)                                                  measured
+     tree
 ===  ========================  ===============  ===============  ==============  ========  ========  ======  ========  ============
 
 Run 18 was the working build of this pass's scripts. Its ECO was stopped by
@@ -132,6 +135,12 @@ empty build folder and an empty HOME. Its global route gave trial 19c's
 figures exactly, its ECO met every mode in one round (after the same
 DRT-1231 fallback to the whole-block route), and it took 2 h 38 min (9,509 s)
 at four threads a stage and twelve for detailed routing.
+
+Run 21 is ``make signoff`` in a fresh clone of f542435 into whose build folder
+run 20's databases and stamps were copied. Every stage through placement and
+repair has the same inputs at both commits, so those stages were kept, and
+the run started at the tree stage. Its ECO stopped in the setup repair of
+round 1 with GRT-0703 (closure.rst).
 
 Not run
 -------
