@@ -102,8 +102,8 @@ Sign-off run s4 (run 17 in runs/runs.rst) was read against the requirements
 and the flow scripts, and each open class was traced to its cause. The fixes
 of F1 to F5 are in the flow scripts of run 18. F6 and F7 were found on run 19
 and sign-off s5, and their fixes are in run 20. F8 was found on run 20 and
-sign-off s6, and its fix is in run 21. runs/closure.rst records each one with
-its figures before and after.
+sign-off s6, and its fix is in runs 21 and 22, as is that of F9.
+runs/closure.rst records each one with its figures before and after.
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +173,7 @@ its figures before and after.
        the buffers of a tree with no cluster buffers move to the centroid of
        their loads, leaves first.
      - ``make clock_slew`` (53 ps on a placement estimate at TT; fails on run
-       19's global route) and sign-off ``clocks`` (``slew``) on runs 20 and 21
+       19's global route) and sign-off ``clocks`` (``slew``) in s6 and s7
    * - F7
      - Minor
      - The hand-off SDC resolved each port budget into a fixed delay from the
@@ -183,7 +183,7 @@ its figures before and after.
        below the database (run 19).
      - The budgets keep ``-reference_pin`` on the reference register's clock
        pin, named for each corner.
-     - ``make handoff`` (SDC check of every mode) on run 19 and run 20
+     - ``make handoff`` (SDC check of every mode) on runs 19, 20 and 22
    * - F8
      - Serious
      - The first fix of F6 split every spread clock leaf, among them the
@@ -192,4 +192,11 @@ its figures before and after.
        s6 read port register skew of 80.2 ps at SS against 55.6 ps.
      - Leaves are split, and buffers placed among their loads, only in a tree
        rooted at a port that has no cluster buffer (``tck``).
-     - Sign-off ``clocks`` (``port_skew``) on run 21
+     - Sign-off ``clocks`` (``port_skew``) in s7 (run 22)
+   * - F9
+     - Minor
+     - The ECO's setup repair on run 21 stopped with GRT-0703 in the
+       incremental global route, after a move that reconnects a net.
+     - The ECO's setup repair sizes cells and swaps thresholds only, as the
+       repairs of runs 19 and 20 did.
+     - ``make eco`` in run 22 (one round, incremental route clean)

@@ -299,31 +299,30 @@ register's clock pin for each corner and keeps ``-reference_pin``. On run
 Result
 ------
 
-Run 19 is ``make signoff`` on a fresh clone of f285344, and sign-off run s5
-judged its database (runs/signoff.rst): ``SIGNOFF OPEN``, 27 checks passed,
-and only clock slew open.
+Run 22 carries the last fixes (the ``tck``-only tree stage and the ECO's
+sizing-only setup repair), and sign-off run s7 on its database reads
+``SIGNOFF PASS`` in all four modes at SS, TT and FF (runs/signoff.rst).
 
-==========================================  ==================  ==================
-Class                                       s4 (run 17)         s5 (run 19)
-==========================================  ==================  ==================
-Setup at SS, ``func``                       -16.3 ps            +24.8 ps
-Hold at FF, every mode                      +3.6 ps             +4.6 ps
-Clock slew at TT, pins over 60 ps           28 (99.1 ps)        3 (61.8 ps)
-Ports meeting logic directly                320                 0
-``trst_n`` release                          untimed, open       settled, closed
-==========================================  ==================  ==================
+==========================================  ==================  ==================  ==================
+Class                                       s4 (run 17)         s5 (run 19)         s7 (run 22)
+==========================================  ==================  ==================  ==================
+Setup at SS, ``func``                       -16.3 ps            +24.8 ps            +3.6 ps
+Hold at FF, every mode                      +3.6 ps             +4.6 ps             +3.3 ps
+Clock slew at TT, pins over 60 ps           28 (99.1 ps)        3 (61.8 ps)         0 (36.4 ps)
+Port register skew, ``clk`` at SS           21.3 ps             53.8 ps             51.6 ps
+Ports meeting logic directly                320                 0                   0
+``trst_n`` release                          untimed, open       settled, closed     settled, closed
+==========================================  ==================  ==================  ==================
 
-The ECO of run 19 took two rounds. The first left -11.4 ps on one endpoint of
-the wake-up loop (``u_queue_bank_1.grant_slot[46]``, from
-``u_store_buffer.wake_1_odd_tag[3]``), and the second met every mode at SS
-and FF (setup +24.8 ps, hold +4.6 ps), as sign-off then read to the 0.1 ps.
-In both rounds the incremental route stopped with DRT-1231, on
-``u_forward_lane_1.lane_mask[3]/D`` and on ``u_store_buffer.even_write[36]/D``,
-pins that the access-point test had not listed, and the whole-block route ran
-instead. The cause of DRT-1231 is therefore only partly found.
+The ECO of run 19 took two rounds, each after the incremental route stopped
+with DRT-1231 on a pin that the access-point test had not listed
+(``u_forward_lane_1.lane_mask[3]/D`` and ``u_store_buffer.even_write[36]/D``),
+so the whole-block route ran instead. Run 20 met every mode in one round,
+again after the whole-block route. Run 22 met every mode in one round, and
+its incremental route finished clean. The cause of DRT-1231 is only partly
+found, and the whole-block route stays as the fallback.
 
-The clock slew left open is on the ``tck`` tree, where one end buffer drives
-seven TAP flops over 61 um, because the builder did not cluster its 157 sinks.
-The ``clk`` tree, whose gates are now copied by cluster, meets the limit. The
-fix is a ``tck`` tree with leaves held to 30 um, which needs a rebuild from
-the tree stage.
+Setup at SS has 3.6 ps to spare in s7, on ``commit_flush`` to
+``u_forward_lane_1.cancel_valid``. The setup repair on the routed database
+works to a 25 ps margin on the resizer's estimate, and the route took the
+rest.

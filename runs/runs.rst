@@ -76,7 +76,7 @@ with taps, utilization adds the macros.
    :alt: Routed block, M2 to M4. Macros are the white boxes.
 
 The picture is written by ``make routed_image`` (``flow/gds_image.py``) from
-the GDS and shows M2 (dark blue), M3 (green) and M4 (orange).
+the GDS of run 22 and shows M2 (dark blue), M3 (green) and M4 (orange).
 
 ===  ========================  ===============  ===============  ==============  ========  ========  ======  ========  ============
 Run  Change                    Stage reached    GR setup / hold  Signed setup /  Overflow  DRC       Cells   Util.     Record
@@ -114,6 +114,8 @@ Run  Change                    Stage reached    GR setup / hold  Signed setup / 
 21   Run 20, tree stage        ECO round 1,     +5.3 / -16.7     not run         0         0         39,274  not       closure.rst
      changing only the tck     stopped          (0 / -38.0)                                                  measured
      tree
+22   Run 21, ECO setup repair  GDS, sign-off    +5.3 / -16.7     +3.6 / +3.3     0         0         40,166  61.3%     closure.rst,
+     sizing cells only         s7               (0 / -38.0)                                                            signoff.rst
 ===  ========================  ===============  ===============  ==============  ========  ========  ======  ========  ============
 
 Run 18 was the working build of this pass's scripts. Its ECO was stopped by
@@ -141,6 +143,14 @@ run 20's databases and stamps were copied. Every stage through placement and
 repair has the same inputs at both commits, so those stages were kept, and
 the run started at the tree stage. Its ECO stopped in the setup repair of
 round 1 with GRT-0703 (closure.rst).
+
+Run 22 is ``make signoff RECORD=--record`` in the same clone, at 0c9ddeb with
+signoff/pending emptied (the content of d98c3fd). Every stage through the
+extraction of the routed database had the same inputs as in run 21 and was
+kept, so it ran the ECO, the final stage, the GDS, the whole sign-off and
+the project's own checks. Its ECO met every mode in one round, and its
+incremental route finished clean, so the whole-block route did not run. No single ``make signoff`` from a fresh clone with an empty
+build folder has run at this commit.
 
 Not run
 -------

@@ -443,3 +443,68 @@ buffers 3.63%, IR drop 1.83% at 1.25 times the workload, utilization 61.4%),
 and every hand-off view check, the SDC check included (``func`` 14.2 / 22.1 ps
 at SS, as the database). The ``clk`` insertion delay at SS runs from 257.3 to
 411.7 ps (mean 344.7 ps), a spread of 154.4 ps against 113.1 ps in run 19.
+
+Run s7, on run 22
+-----------------
+
+Run 22 is ``make signoff RECORD=--record`` on the routed database of run 21,
+whose stages through placement came from run 20 (runs.rst). Its whole
+sign-off ended::
+
+    SIGNOFF PASS bogor_mds: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with signoff/pending empty. runs/signoff.csv holds its figures.
+
+=======================================  =================  =================  =================
+Figure                                   s5 (run 19)        s6 (run 20)        s7 (run 22)
+=======================================  =================  =================  =================
+Setup at SS, ``func``, ``capture``,       +24.8 ps           +14.2 ps           +3.6 ps
+``mbist``
+Setup at SS, ``shift``                   +442 ps            +459 ps            +462 ps
+Hold at FF, every mode                   +4.6 ps            +0.2 ps            +3.3 ps
+Clock slew at TT, worst                  61.8 ps, 3 over    38.7 ps            36.4 ps
+Port register skew, ``clk`` at SS        53.8 ps            80.2 ps, 57 over   51.6 ps
+Data slew at SS, worst                   293.2 ps           317.3 ps           272.6 ps
+Static IR drop at the workload           1.469%             1.466%             1.395%
+Workload power (estimate)                39.82 mW           39.87 mW           39.81 mW
+Cell area                                6,025.8 um2        6,038.4 um2        6,029.4 um2
+Placed cells                             40,129             40,238             40,166
+Die area                                 17,199.3 um2       17,199.3 um2       17,199.3 um2
+=======================================  =================  =================  =================
+
+The worst setup path at SS runs from the ``commit_flush`` input to
+``u_forward_lane_1.cancel_valid``, as at global route, with 3.6 ps to spare.
+
+The project's own checks on the same database, from the same ``make
+signoff`` (1 h 8 min, 4,109 s, at four threads a stage and twelve for
+routing), all pass:
+
+======================================  =====================================================
+Check                                   Result
+======================================  =====================================================
+Scan definition and shift, routed       pass: 16 chains of 440 to 441 flops, 4 lockup latches
+netlist
+Capture at 1.111 ns, routed netlist     pass: 4 patterns, 7,049 flops each, 0 mismatches
+BIST, routed netlist                    pass: 13,533 ``clk`` cycles, 14 of 14 macros, the stuck
+                                        bit flagged in macro 9
+Four-state reset                        pass: 15 of 15 control outputs known
+Targets                                 pass: SLVT 8.0%, hold buffers 3.54%, IR drop 1.74% at
+                                        1.25 times the workload, utilization 61.3%
+Hand-off views                          pass: every view check, the SDC check of every mode
+                                        included
+======================================  =====================================================
+
+Clock insertion delay at SS (``make targets``), registers and macros, ps:
+
+==========  =====  =====  =====  =====  =====
+Clock       Sinks  Min    Mean   Max    Spread
+==========  =====  =====  =====  =====  =====
+clk         6833   282.3  340.9  397.3  115.0
+ring_clk    244    116.1  120.7  125.7  9.6
+tck         157    156.9  164.2  205.9  49.1
+==========  =====  =====  =====  =====  =====
+
+``signoff run signoff/bogor_mds.toml --release`` on the same database, at
+d98c3fd, then read::
+
+    SIGNOFF PASS bogor_mds: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

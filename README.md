@@ -22,48 +22,79 @@ that decided something, and the figures of the last whole sign-off run
 The RTL is frozen at commit b6c1cc7. A later RTL change needs a reason from a
 report, a review or a failing test, given in its commit message.
 
+## Release 1.0
+
+Release 1.0 is commit d98c3fd, tagged `v1.0`. Its layout is the database of
+run 22, which sign-off run s7 judged `SIGNOFF PASS` in `func`, `shift`,
+`capture` and `mbist` at SS, TT and FF, and `signoff run --release` passed on
+it with nothing open. The RTL is frozen at commit b6c1cc7.
+
+The block is the memory dependence scheduler described above, one flat level
+of 40,166 standard cells and 14 SRAM macros in a 165.888 x 103.680 um
+outline, clocked at 900 MHz (`clk`), with a 100 MHz register ring
+(`ring_clk`) and a 25 MHz TAP (`tck`). `make handoff` builds its views from
+the final database into build/handoff:
+
+| View | Files |
+|---|---|
+| Layout | bogor_mds.gds, bogor_mds.lef (pins on the edges, M8 and M9 power only) |
+| Timing models | bogor_mds_SS.lib, bogor_mds_TT.lib, bogor_mds_FF.lib |
+| Netlists | bogor_mds.v, and bogor_mds_physical.v with fill, taps and other physical cells |
+| Parasitics | bogor_mds.spef |
+| Constraints | bogor_mds_func.sdc, bogor_mds_shift.sdc, bogor_mds_capture.sdc, bogor_mds_mbist.sdc |
+| Timing reports | timing/MODE_CORNER.rpt for every mode at SS, TT and FF, and timing/summary.rpt |
+| Scan | bogor_mds.scandef and bogor_mds_scan_chains.txt (16 chains) |
+
+doc/integration.rst tells the chip team how to use them. Its figures come
+from run 19 and sign-off s5 and have not been refreshed to run 22.
+
+How the release was built: run 22 is `make signoff RECORD=--record` in a
+clone of 0c9ddeb (with signoff/pending emptied, the content of d98c3fd),
+whose build folder held the databases of runs 20 and 21. Every stage through
+the routed database had the same inputs as in those runs and was kept, so
+run 22 itself ran the ECO, the final stage, the GDS, the whole sign-off and
+the project's own checks. Run 20 was a single `make signoff` from a fresh
+clone of 4b65ede; since then only the tree stage (f542435) and the ECO
+(0c9ddeb) have changed. A single `make signoff` from a fresh clone at
+d98c3fd has not run yet.
+
+What stays open is listed under "Closed and open" below.
+
 ## Targets and results
 
-Sign-off run s6 is the whole `signoff run signoff/bogor_mds.toml --record` on
-the database that `make signoff` rebuilt from a fresh clone of commit 4b65ede
-with an empty build folder (run 20 in runs/runs.rst, runs/signoff.rst).
 Figures through the SRAM macros, the power and the IR drop rest on the
-macros' typical-only views and are estimates. The flow changed after run 20
-in the tree stage only (f542435, runs/closure.rst), and run 21 rebuilds from
-that stage.
+macros' typical-only views and are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Forwarded loads per cycle, sustained workload | 2.0 | 2.000 | s6, 4b65ede |
-| Setup slack at SS, `func`, `capture`, `mbist` | 0 or more | +14.2 ps | s6, 4b65ede |
-| Setup slack at SS, `shift` | 0 or more | +459 ps | s6, 4b65ede |
-| Hold slack at FF, every mode | 0 or more | +0.2 ps (+22.1 ps at SS) | s6, 4b65ede |
-| Clock slew at TT | at most 60 ps | 38.7 ps, 0 of 7,210 clock pins over | s6, 4b65ede |
-| Data slew at SS | at most 320 ps | 317.3 ps worst | s6, 4b65ede |
-| Port buffers | every switching port | every port buffered at its pin | s6, 4b65ede |
-| Port register skew, `clk` at SS | at most 55.6 ps | 80.2 ps, 57 of 1,425 port registers over | s6, 4b65ede |
-| Standard cells as placed | about 48,000 | 40,238 at `QUEUE_ENTRIES` = 48, the largest legal value | s6, 4b65ede |
-| Die area | at most 17,200 um2 | 17,199.3 um2 (165.888 x 103.680 um, 1.6 to 1) | s6, 4b65ede |
+| Forwarded loads per cycle, sustained workload | 2.0 | 2.000 | s7, d98c3fd |
+| Setup slack at SS, `func`, `capture`, `mbist` | 0 or more | +3.6 ps | s7, d98c3fd |
+| Setup slack at SS, `shift` | 0 or more | +462 ps | s7, d98c3fd |
+| Hold slack at FF, every mode | 0 or more | +3.3 ps (+26.2 ps at SS) | s7, d98c3fd |
+| Clock slew at TT | at most 60 ps | 36.4 ps, 0 of 7,210 clock pins over | s7, d98c3fd |
+| Data slew at SS | at most 320 ps | 272.6 ps worst | s7, d98c3fd |
+| Port buffers | every switching port | every port buffered at its pin | s7, d98c3fd |
+| Port register skew, `clk` at SS | at most 55.6 ps | 51.6 ps | s7, d98c3fd |
+| Standard cells as placed | about 48,000 | 40,166 at `QUEUE_ENTRIES` = 48, the largest legal value | s7, d98c3fd |
+| Die area | at most 17,200 um2 | 17,199.3 um2 (165.888 x 103.680 um, 1.6 to 1) | s7, d98c3fd |
 | Starting utilization | 54% | 54.3% | run 20, 4b65ede |
-| Final utilization | | 61.4% | run 20, 4b65ede |
-| SLVT share | at most 28% of cells | 8.0% (3,221 of 40,238) | run 20, 4b65ede |
-| Hold buffers | under 10% of cell area | 3.63% (2,173 cells, 221.6 um2) | run 20, 4b65ede |
-| Static IR drop at the workload's power | at most 2.4% | 1.466% (10.26 mV, estimate) | s6, 4b65ede |
-| Static IR drop at 1.25 times the workload's power | under 3% | 1.83% (estimate) | run 20, 4b65ede |
-| Workload power | about 40 mW planned | 39.87 mW (estimate) | s6, 4b65ede |
-| Clock insertion delay and skew, `clk` at SS | | mean 344.7 ps, 257.3 to 411.7 ps over 6,833 register pins | run 20, 4b65ede |
-| Global route overflow, router violations, DRC, LVS | none | 0, 0, 0 in judged rules, clean | s6, 4b65ede |
-| Scan chains | 16, within two flops, lockup latch at each clock change | 16 of 440 to 441 flops, 4 lockup latches, traced into a SCANDEF; shift simulation passes | run 20, 4b65ede |
-| At-speed capture, routed netlist | | 7,049 flops compared in each of 4 patterns, 0 mismatches | run 20, 4b65ede |
-| BIST through the TAP, routed netlist | under 40,000 `clk` cycles, every macro passing | 13,533 cycles, 14 of 14 pass, a stuck bit flagged with its macro and address | run 20, 4b65ede |
-| Control outputs after reset, four-state | none unknown | 15 of 15 known | run 20, 4b65ede |
-| Hand-off views | each checked against its source | every check passes, the SDC check included | run 20, 4b65ede |
-| Mutants caught | 85% of all, 70% in control | 30 of 30 (100%), 20 of 20 in control (100%) | s6, 4b65ede |
-| Coverage | 90% of lines and branches | 100% lines (747), 99.7% branches (348 of 349) | s6, 4b65ede |
-| Whole sign-off in four modes | SIGNOFF PASS | SIGNOFF FAIL with signoff/pending empty: 27 passed; failed: clocks (port register skew) | s6, 4b65ede |
-
-The design is not signed off. The one failing item, `clk` port register
-skew, stands in signoff/pending with its figure and cause.
+| Final utilization | | 61.3% | s7, d98c3fd |
+| SLVT share | at most 28% of cells | 8.0% (3,221 of 40,166) | run 22, d98c3fd |
+| Hold buffers | under 10% of cell area | 3.54% (2,119 cells, 216.1 um2) | run 22, d98c3fd |
+| Static IR drop at the workload's power | at most 2.4% | 1.395% (9.76 mV, estimate) | s7, d98c3fd |
+| Static IR drop at 1.25 times the workload's power | under 3% | 1.74% (estimate) | run 22, d98c3fd |
+| Workload power | about 40 mW planned | 39.81 mW (estimate) | s7, d98c3fd |
+| Clock insertion delay and skew, `clk` at SS | | mean 340.9 ps, 282.3 to 397.3 ps over 6,833 register pins | run 22, d98c3fd |
+| Global route overflow, router violations, DRC, LVS | none | 0, 0, 0 in judged rules, clean | s7, d98c3fd |
+| Scan chains | 16, within two flops, lockup latch at each clock change | 16 of 440 to 441 flops, 4 lockup latches, traced into a SCANDEF; shift simulation passes | run 22, d98c3fd |
+| At-speed capture, routed netlist | | 7,049 flops compared in each of 4 patterns, 0 mismatches | run 22, d98c3fd |
+| BIST through the TAP, routed netlist | under 40,000 `clk` cycles, every macro passing | 13,533 cycles, 14 of 14 pass, a stuck bit flagged with its macro and address | run 22, d98c3fd |
+| Control outputs after reset, four-state | none unknown | 15 of 15 known | run 22, d98c3fd |
+| Hand-off views | each checked against its source | every check passes, the SDC check of every mode included | run 22, d98c3fd |
+| Mutants caught | 85% of all, 70% in control | 30 of 30 (100%), 20 of 20 in control (100%) | s7, d98c3fd |
+| Coverage | 90% of lines and branches | 100% lines (747), 99.7% branches (348 of 349) | s7, d98c3fd |
+| Whole sign-off in four modes | SIGNOFF PASS | SIGNOFF PASS: 28 passed, signoff/pending empty | s7, d98c3fd |
+| Release bars | nothing open | `signoff run --release` passes, 29 checks | run 22, d98c3fd |
 
 ## Closed and open
 
@@ -71,29 +102,32 @@ Closed (runs/closure.rst): setup at SS and hold at FF in every mode, every
 port buffered at its pin, clock slew at TT on every tree (the `clk` clock
 gates are copied for each cluster of their registers, and the `tck` tree,
 which the builder left unclustered, has its spread leaves split and its
-buffers placed among their loads), the ECO's correlation with sign-off, the
-release of `trst_n`, which needs no timing because TMS is held high while it
-rises (the specification's reset section, and `test=resets`), and the
-hand-off SDC, which keeps each port budget on its reference register's clock
-pin and now times as the database.
+buffers placed among their loads), port register skew, the ECO's
+correlation with sign-off, the release of `trst_n`, which needs no timing
+because TMS is held high while it rises (the specification's reset section,
+and `test=resets`), and the hand-off SDC, which keeps each port budget on its
+reference register's clock pin and times as the database.
 
 Open:
 
-* Port register skew of `clk` is 80.2 ps at SS in s6. Run 20's tree stage
-  also split the `clk` leaves that clock gates hang on for their wire delay,
-  so the gated registers arrived up to 80 ps early. The tree stage now
-  changes only the unclustered `tck` tree (f542435), and run 21 rebuilds
-  from it.
-* The ECO's incremental route still stops with DRT-1231 on runs 19 and 20, on
-  `u_forward_lane_1.lane_mask[3]/D`, a pin that its access-point test does
-  not catch, so its rounds take the whole-block route that the ECO keeps as
-  a fallback.
-* Hold at FF is +0.2 ps in s6, and the worst data slew 317.3 ps against
-  320 ps. Both are met with little margin.
-* The `clk` tree's insertion delay is a mean of 344.7 ps at SS, with
-  registers from 257.3 to 411.7 ps, because each clock gate hangs on a
-  register tree buffer late enough to line its registers up with the rest.
-  runs/closure.rst says why the tree is seven buffers deep.
+* A single `make signoff` from a fresh clone at d98c3fd has not run. The
+  release was built as described under "Release 1.0".
+* Setup at SS has 3.6 ps to spare and hold at FF 3.3 ps. Both are met, with
+  little margin.
+* The ECO's incremental route stopped with DRT-1231 in runs 19 and 20, on
+  pins that its access-point test does not catch, and the ECO then routed the
+  whole block, which it keeps as a fallback. In run 22 the incremental route
+  finished clean. Its setup repair sizes cells only since it stopped with
+  GRT-0703 in run 21; which move raised that error was not found.
+* The `clk` tree's insertion delay is a mean of 340.9 ps at SS, because each
+  clock gate hangs on a register tree buffer late enough to line its
+  registers up with the rest. runs/closure.rst says why the tree is seven
+  buffers deep.
+* doc/integration.rst quotes run 19 and sign-off s5.
+* flow/pdn.tcl says that each rail has a strap every 10 um on M8 and M9,
+  where the straps stand at a 6 um pitch. The comment will be corrected with
+  the next change to the grid stage, since any change to that file reruns
+  the flow from the grid.
 * DRC judges the rules that the kit's deck holds, in the windows that sign-off
   samples; the macros are the kit's fake views without layout.
 
