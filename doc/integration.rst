@@ -3,29 +3,26 @@ Bogor-MDS integration notes
 
 Bogor-MDS is the memory dependence scheduler of one server core. It is one
 flat hard block, ``bogor_mds``, in ASAP7, timed at 900 MHz (``clk``,
-1.111 ns) at the SS corner. It holds 14 SRAM macros and 40,129 standard cells
-as placed in run 19, has full scan in 16 chains, and runs memory BIST behind
+1.111 ns) at the SS corner. It holds 14 SRAM macros and 40,166 standard cells
+as placed in run 22, has full scan in 16 chains, and runs memory BIST behind
 an IEEE 1149.1 TAP. The cycle-level behaviour of the ports is in the
 interface specification (Bogor-MDS interface).
 
-Every figure on this page comes from run 19 and its whole sign-off run s5
-unless the text names another source. Run 19 is ``make signoff`` on a fresh
-clone of commit f285344 with an empty build folder, and s5 is the sign-off of
-its database. The block is not signed off, because sign-off s5 ended
-``SIGNOFF OPEN`` with one open item, which is listed under Known limits.
-
-Two later changes to the scripts matter here. The hand-off SDC keeps each
-port budget on the reference register's clock pin (commit 2a8507d, see
-Hand-off views), and the tree stage splits spread clock leaves and places the
-``tck`` tree among its loads (commit 6efb848, see Known limits). Neither has
-been through a whole build yet, and run 20 is the first build with both.
+Release 1.0 (tag ``v1.0``, commit d98c3fd) is the database of run 22, and
+every figure on this page comes from run 22 and its sign-off run s7 unless
+the text names another source. Sign-off s7 gave ``SIGNOFF PASS`` in
+``func``, ``shift``, ``capture`` and ``mbist`` at SS, TT and FF with nothing
+open, and ``signoff run --release`` passed on the same database. Run 22 kept
+the databases of runs 20 and 21 for every stage whose inputs had not
+changed, and ran the ECO, the final stage, the GDS, sign-off and
+``make handoff`` itself.
 
 Outline and pins
 ----------------
 
 The block is a rectangle with its origin at the lower left corner, 1.6 times
 as wide as it is tall. The outline is fixed in flow/floorplan.tcl, and the
-sizes below are those of run 19 (sign-off s5 and the hand-off LEF).
+sizes below are those of run 22 (sign-off s7 and the hand-off LEF).
 
 ================  ======================  ======================================
 Item              Size (um)               Note
@@ -37,7 +34,7 @@ Signal pins       0.024 x 0.400           On a routing track, flush with the edg
 
 Each interface has its pins on one edge. The pins of an edge are spread
 evenly over the stretch given below, measured along the edge from the lower
-or left corner. There are 804 signal pins (run 19, hand-off LEF).
+or left corner. There are 804 signal pins (run 22, hand-off LEF).
 
 =====  =====  =====  ===================================  =============================================
 Edge   Layer  Pins   Ports                                Stretch (um)
@@ -58,10 +55,10 @@ South  M5     47     ``scan_in``, ``scan_out``,           ``scan_in[k]`` and ``s
 The exact location of every pin is in the hand-off LEF. Its check compares
 each pin with the database (see Hand-off views).
 
-Every port that reaches logic meets a buffer before it, and sign-off s5
+Every port that reaches logic meets a buffer before it, and sign-off s7
 found no port without one. Apart from the three clocks, that is one buffer at
 the core edge beside the pin, so an input loads your driver with one buffer
-input and a short wire. Run 19 has 795 of these buffers, 794 of them
+input and a short wire. Run 22 has 795 of these buffers, 794 of them
 ``BUFx4_ASAP7_75t_L`` and one ``BUFx6f_ASAP7_75t_L``. The inputs
 ``dispatch_load_0_pc[1:0]``, ``dispatch_load_1_pc[1:0]`` and
 ``train_pc[1:0]`` reach no logic and have no buffer.
@@ -70,14 +67,14 @@ Routing layers and keep-outs
 ----------------------------
 
 Signals inside the block route on M2 to M7 and reach the cells on M1. M8 and
-M9 carry only power. Run 19 used these layers for signals (sign-off s5):
+M9 carry only power. Run 22 used these layers for signals (sign-off s7):
 
 =====  ===============  =====  ===============
 Layer  Wire (um)        Layer  Wire (um)
 =====  ===============  =====  ===============
-M2     73,516           M5     47,196
-M3     117,904          M6     59,149
-M4     97,218           M7     9,141
+M2     72,274           M5     47,262
+M3     115,718          M6     61,452
+M4     95,966           M7     9,233
 =====  ===============  =====  ===============
 
 The abstract obstructs M1 to M9 over the whole outline, so you must route
@@ -169,27 +166,27 @@ The block presents the insertion delay of its own trees. The budgets count
 from the mean arrivals below, so the registers on your side of a port
 should see their clock about as late as the block's registers do, and any
 difference comes out of your share of the cycle. The mean arrivals are
-sign-off's (s5, ``func``, midway between early and late arrival). Port skew
+sign-off's (s7, ``func``, midway between early and late arrival). Port skew
 is the largest distance of any register on a port path from that mean.
 
 ==========  ======  ============  ==============  ==========  ==============
 Clock       Corner  Mean arrival  Port registers  Port skew   Skew limit
                     (ps)                          (ps)        (ps)
 ==========  ======  ============  ==============  ==========  ==============
-clk         SS      314.0         1,425           53.8        55.6
-clk         TT      230.2         1,425           49.6        55.6
-clk         FF      183.9         1,425           47.6        55.6
-ring_clk    SS      112.1         237             5.0         500
-ring_clk    TT      81.4          237             4.0         500
-ring_clk    FF      64.0          237             3.5         500
-tck         SS      143.6         21              32.1        2,000
-tck         TT      105.4         21              26.0        2,000
-tck         FF      84.0          21              22.3        2,000
+clk         SS      317.0         1,425           51.6        55.6
+clk         TT      234.2         1,425           47.7        55.6
+clk         FF      188.3         1,425           45.9        55.6
+ring_clk    SS      112.2         237             4.7         500
+ring_clk    TT      81.4          237             3.7         500
+ring_clk    FF      64.0          237             3.2         500
+tck         SS      153.8         21              38.2        2,000
+tck         TT      111.8         21              29.5        2,000
+tck         FF      88.4          21              24.5        2,000
 ==========  ======  ============  ==============  ==========  ==============
 
 Over the 6,833 register and macro clock pins of ``clk``, the late arrival at
-SS runs from 283.2 to 396.2 ps with a mean of 337.4 ps, a spread of 113.1 ps
-(run 19, ``make targets``).
+SS runs from 282.3 to 397.3 ps with a mean of 340.9 ps, a spread of 115.0 ps
+(run 22, ``make targets``).
 
 Resets
 ------
@@ -242,7 +239,7 @@ The block is fed from bumps over its outline. The grid assumes a bump field
 of 50 um pitch with VDD and VSS bumps in a checkerboard, each a 25 um pad,
 placed on a lattice centred on the outline. That puts four bumps of each
 rail over the block, one for every 5,000 um2 (written by flow/pdn.tcl in
-run 19):
+run 22):
 
 =====  ==============================================================
 Rail   Bump centres (um)
@@ -272,12 +269,12 @@ wide, running north to south from 2.151 to 101.529 um. Connect your bumps to
 them over the block.
 
 ==================================================  ===================  =============
-Figure (sign-off s5 and run 19, estimates)          Value                Limit
+Figure (sign-off s7 and run 22, estimates)          Value                Limit
 ==================================================  ===================  =============
-Power in the sustained workload, TT, 0.7 V (s5)     39.82 mW
-Static drop at that power, VDD (s5)                 1.030% (7.21 mV)     2.4%
-Static drop at that power, VSS (s5)                 1.469% (10.28 mV)    2.4%
-Static drop at 1.25 times that power, VSS (run 19)  1.84%                3%
+Power in the sustained workload, TT, 0.7 V (s7)     39.81 mW
+Static drop at that power, VDD (s7)                 1.032% (7.22 mV)     2.4%
+Static drop at that power, VSS (s7)                 1.395% (9.76 mV)     2.4%
+Static drop at 1.25 times that power, VSS (run 22)  1.74%                3%
 ==================================================  ===================  =============
 
 The last row is ``make targets``, which scales sign-off's worst drop by 1.25.
@@ -294,7 +291,7 @@ Scan
 ~~~~
 
 Every flop except the TAP's own is a scan flop, 7,049 in all, in 16 chains
-of 440 or 441 flops with 4 lockup latches (run 19). Chain k runs from
+of 440 or 441 flops with 4 lockup latches (run 22). Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]``.
 
 To shift, hold ``test_mode`` and ``scan_enable`` high and ``rst_n`` high,
@@ -367,9 +364,10 @@ Macro     Instance                                            Kit cell
 ========  ==================================================  ======================
 
 A BIST run through the TAP, with its status read back, took 13,533 ``clk``
-cycles in the simulation of the routed netlist of run 19, and every macro
-passed. The specification allows 40,000. A 64-word macro ignores the
-addresses above its depth.
+cycles in the simulation of the routed netlist of run 22, and every macro
+passed. The testbench run of sign-off s7 counted the same 13,533 cycles. The
+specification allows 40,000. A 64-word macro ignores the addresses above its
+depth.
 
 Hand-off views
 --------------
@@ -383,7 +381,7 @@ You can point it at another database and sign-off report:
    make handoff HANDOFF_ODB=path/final.odb HANDOFF_GDS=path/final.gds \
        HANDOFF_SIGNOFF_REPORT=path/report.json
 
-In run 19 it took about 18 minutes on four threads.
+In run 22 it took about 20 minutes on four threads.
 
 ============================  ================================================================
 File                          Contents
@@ -411,7 +409,7 @@ output pins carry the capacitance of the block's own output nets. They hold
 neither the 5% on-chip-variation derate nor the clock uncertainty, so you
 apply your own. They describe ``func`` only. Each output net is lumped into a
 load on its driver, so the views miss the resistive delay of the wire inside
-the block. In run 19 every output is driven from a buffer beside its pin, and
+the block. In run 22 every output is driven from a buffer beside its pin, and
 the views read the clock-to-output of the 7 checked outputs 0.3 to 0.4 ps
 early at every corner. Their setup arcs match the flat timing exactly.
 
@@ -426,16 +424,9 @@ port's register. Set the Tcl variable ``bogor_mds_corner`` to SS, TT or FF
 before you read the file (SS if unset), and read one corner in each session.
 Read the netlist and its SPEF first. The file propagates the clocks and sets
 on-chip variation. Enable recovery and removal checks in your timer, as
-sign-off does. Read this way with run 19's netlist and SPEF, the ``func``
-file gives 24.8 ps of setup and 24.0 ps of hold at SS, and the ``shift`` file
-442.1 and 24.0 ps, as the database does. The ``capture`` and ``mbist`` files
-of this form have not been checked yet.
-
-The SDC files in run 19's own hand-off are of an earlier form, which resolved
-each budget into a fixed delay from the early or late arrival. That form
-loses the reconvergence credit and reads hold at SS 22.4 ps below the
-database (1.6 against 24.0 ps), so its check failed in every mode. Run
-``make handoff`` again at the current commit before you use the SDC files.
+sign-off does. Read this way with run 22's netlist and SPEF, the ``func``,
+``capture`` and ``mbist`` files give 3.6 ps of setup and 26.2 ps of hold at
+SS, and the ``shift`` file 462.0 and 26.2 ps, as the database does.
 
 Each view is checked once against its source, and each check was seen to
 fail on a bad view from tests/cases (``make handoff_cases``):
@@ -463,27 +454,31 @@ only the checks.
 Timing of the hand-off
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff`` on the database of run 19 gave these worst slacks, in ps.
+``make handoff`` on the database of run 22 gave these worst slacks, in ps.
 No endpoint fails in any mode or corner, and every figure agrees with
-sign-off s5 to 0.1 ps. ``capture`` and ``mbist`` give the figures of
+sign-off s7 to 0.1 ps. ``capture`` and ``mbist`` give the figures of
 ``func``.
 
 =======  ======  ============  ======  ==============
 Mode     Corner  Setup         Hold    Recovery
 =======  ======  ============  ======  ==============
-func     SS      24.8          24.0    791.5
-func     TT      179.1         14.4    896.0
-func     FF      214.7         4.6     947.0
-shift    SS      442.1         24.0    791.5
-shift    TT      629.3         14.4    896.0
-shift    FF      725.8         4.6     947.0
+func     SS      3.6           26.2    791.0
+func     TT      126.5         15.6    895.0
+func     FF      164.6         3.3     945.7
+shift    SS      462.0         26.2    791.0
+shift    TT      655.7         15.6    895.0
+shift    FF      752.6         3.3     945.7
 =======  ======  ============  ======  ==============
 
 The recovery figures are those of ``trst_n`` into the TAP's flops against
 its 1.111 ns bound, not against ``tck``. No path is checked for removal,
-because every reset has its hold checks taken out. The worst hold path at FF
-ends on a macro input (``u_store_buffer.u_data_q0_even.u_macro/wdata_in[12]``),
-so the hold figures at FF are estimates.
+because every reset has its hold checks taken out. The worst setup path at
+SS runs from ``commit_flush`` to ``u_forward_lane_1.cancel_valid``. The worst
+hold path at FF ends on a flop
+(``u_predictor.u_training_queue.head_value[9]``), and the next, at 3.7 ps,
+ends on a macro input
+(``u_store_buffer.u_address_q0_even.u_macro/wdata_in[6]``), whose figure is
+an estimate.
 
 Known limits
 ------------
@@ -492,17 +487,14 @@ Known limits
   timed at every corner from the typical view, with a 10% derate against 5%
   on the cells. Those paths, the power and the IR drop are estimates.
 * The kit's macros have no layout, so their cells are empty in the GDS, and
-  DRC and LVS judge them only by their abstracts. Sign-off s5 ran the DRC
+  DRC and LVS judge them only by their abstracts. Sign-off s7 ran the DRC
   deck on 38 of the die's 187 windows, and did not judge the 16 rules that
   stock blocks also break. ASAP7 has no LVS deck, so LVS traced the GDS metal
   to the cells' pins and extracted no devices.
-* Sign-off s5 is open on one item. Clock slew at TT is 61.8 ps against the
-  60 ps limit on 3 of 7,210 clock pins, all TAP flops on the ``tck`` tree
-  (worst ``u_tap.data_shift[11]``). There the end buffer
-  ``clkbuf_4_12__f_tck`` drives 7 flops spread over 61 um, because the tree
-  builder clustered none of the 157 ``tck`` registers. Since commit 6efb848,
-  after run 19, the tree stage splits every clock leaf that spreads over
-  30 um and places the ``tck`` buffers among their loads.
+* Sign-off s7 has nothing open, but some margins are small. Setup at SS has
+  3.6 ps to spare and hold at FF 3.3 ps. Port register skew of ``clk`` at SS
+  is 51.6 ps against the 55.6 ps limit. Clock slew at TT is 36.4 ps at worst,
+  against 60 ps, on the 7,210 clock pins.
 * Recovery and removal of ``trst_n`` against ``tck`` are not timed, only
   its 1.111 ns bound into every flop. The ``tms`` rule under Resets makes the
   release safe without them.
