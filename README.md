@@ -45,8 +45,8 @@ the final database into build/handoff:
 | Timing reports | timing/MODE_CORNER.rpt for every mode at SS, TT and FF, and timing/summary.rpt |
 | Scan | bogor_mds.scandef and bogor_mds_scan_chains.txt (16 chains) |
 
-doc/integration.rst tells the chip team how to use them. Its figures come
-from run 19 and sign-off s5 and have not been refreshed to run 22.
+doc/integration.rst tells the chip team how to use them, with the figures of
+run 22 and sign-off s7.
 
 How the release was built: run 22 is `make signoff RECORD=--record` in a
 clone of 0c9ddeb (with signoff/pending emptied, the content of d98c3fd),
@@ -123,7 +123,6 @@ Open:
   clock gate hangs on a register tree buffer late enough to line its
   registers up with the rest. runs/closure.rst says why the tree is seven
   buffers deep.
-* doc/integration.rst quotes run 19 and sign-off s5.
 * flow/pdn.tcl says that each rail has a strap every 10 um on M8 and M9,
   where the straps stand at a 6 um pitch. The comment will be corrected with
   the next change to the grid stage, since any change to that file reruns
