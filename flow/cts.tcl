@@ -24,6 +24,27 @@ proc split_sinks {sinks span count} {
         [split_sinks [lrange $sorted $half end] $span $count]]
 }
 
+# Copy a clock cell to drive some of its sinks, placed among them
+# The copy is driven from the same nets as the original on its input pins,
+# and the sinks move from the original's output net to the copy's own.
+proc copy_clock_cell {original copy_name net_name input_pins output_pin sinks x y} {
+    set block [ord::get_db_block]
+    set copy [odb::dbInst_create $block [$original getMaster] $copy_name]
+    set copy_net [odb::dbNet_create $block $net_name]
+    $copy_net setSigType CLOCK
+    foreach pin $input_pins {
+        [$copy findITerm $pin] connect [[$original findITerm $pin] getNet]
+    }
+    [$copy findITerm $output_pin] connect $copy_net
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    return $copy
+}
+
 # Copy each clock gate for every cluster of its registers
 # A forward lane's gates clock registers from the queue bank to the east
 # edge, up to 113 um apart, and their subtrees drove leaves 70 um long, which
@@ -55,19 +76,8 @@ foreach gate [$block getInsts] {
             $gate setLocation $x $y
             continue
         }
-        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy_$index"]
-        foreach pin {CLK ENA SE} {
-            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-        }
-        set copy_net [odb::dbNet_create $block "[$gated_net getName]_copy_$index"]
-        $copy_net setSigType CLOCK
-        [$copy findITerm GCLK] connect $copy_net
-        foreach sink $group {
-            [lindex $sink 0] disconnect
-            [lindex $sink 0] connect $copy_net
-        }
-        $copy setLocation $x $y
-        $copy setPlacementStatus PLACED
+        copy_clock_cell $gate "[$gate getName]_copy_$index" "[$gated_net getName]_copy_$index" \
+            {CLK ENA SE} GCLK [lmap sink $group {lindex $sink 0}] $x $y
         incr gate_copies
     }
     puts [format "Clock gate %s: %d registers in %d clusters" [$gate getName] [llength $sinks] [llength $groups]]
@@ -189,14 +199,7 @@ foreach iterm $macro_clock_pins {
         }
     }
     set name "clkbuf_macro_$macro_buffers"
-    set copy [odb::dbInst_create $block [$best getMaster] $name]
-    set copy_net [odb::dbNet_create $block "${name}_net"]
-    $copy_net setSigType CLOCK
-    [$copy findITerm A] connect [[$best findITerm A] getNet]
-    [$copy findITerm Y] connect $copy_net
-    $iterm connect $copy_net
-    $copy setLocation $pin_x $pin_y
-    $copy setPlacementStatus PLACED
+    copy_clock_cell $best $name "${name}_net" A Y [list $iterm] $pin_x $pin_y
     incr macro_buffers
     puts [format "Buffered %s/%s by %s, a copy of %s %.1f um away" [[$iterm getInst] getName] \
         [[$iterm getMTerm] getName] $name [$best getName] [ord::dbu_to_microns $best_distance]]
@@ -386,7 +389,6 @@ foreach inst [$block getInsts] {
         continue
     }
     set groups [split_sinks $sinks $gate_span 64]
-    set input_net [[$inst findITerm A] getNet]
     foreach group $groups index [lsearch -all $groups *] {
         set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
         set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
@@ -395,17 +397,8 @@ foreach inst [$block getInsts] {
             $inst setPlacementStatus PLACED
             continue
         }
-        set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split_$index"]
-        set copy_net [odb::dbNet_create $block "[$net getName]_split_$index"]
-        $copy_net setSigType CLOCK
-        [$copy findITerm A] connect $input_net
-        [$copy findITerm Y] connect $copy_net
-        foreach sink $group {
-            [lindex $sink 0] disconnect
-            [lindex $sink 0] connect $copy_net
-        }
-        $copy setLocation $x $y
-        $copy setPlacementStatus PLACED
+        copy_clock_cell $inst "[$inst getName]_split_$index" "[$net getName]_split_$index" \
+            A Y [lmap sink $group {lindex $sink 0}] $x $y
         incr leaf_copies
     }
     incr split_leaves

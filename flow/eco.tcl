@@ -156,8 +156,9 @@ report_corner_slack "round $round, scan_enable low,"
 
 # Size cells only
 # On run 21 the repair stopped with GRT-0703 in the incremental global route
-# after four resizes, while it tried the moves that reconnect nets. Runs 19
-# and 20 met setup here by resizing alone.
+# after four resizes. Which move raised the error was not found; the moves
+# that add, remove or reconnect cells are left out. Runs 19 and 20 met setup
+# here by resizing alone.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -verbose \
     -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
 unset_case_analysis [get_ports scan_enable]

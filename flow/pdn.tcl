@@ -13,8 +13,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the core grid
 # M8 and M9 carry only power, from bumps at a 50 um pitch. Each rail has a
-# strap every 10 um on both, so every 25 um bump pad covers two or three
-# straps of its net.
+# 2 um strap every 6 um on both, so every 25 um bump pad lies over three to
+# five straps of its net (power_sources.toml lists them).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
