@@ -155,10 +155,11 @@ set_case_analysis 0 [get_ports scan_enable]
 report_corner_slack "round $round, scan_enable low,"
 
 # Size cells only
-# On run 21 the repair stopped with GRT-0703 in the incremental global route
-# after four resizes. Which move raised the error was not found; the moves
-# that add, remove or reconnect cells are left out. Runs 19 and 20 met setup
-# here by resizing alone.
+# A buffer removal stops the incremental global route with GRT-0703. On run
+# 21's routed database a trial that allowed that move alone stopped there,
+# and one that left that move alone out finished. Runs 19 and 20 met setup
+# here by sizing and threshold swaps alone, so the moves that add or
+# reconnect cells stay out too.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -verbose \
     -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
 unset_case_analysis [get_ports scan_enable]
