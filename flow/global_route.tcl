@@ -19,6 +19,8 @@ global_route -congestion_report_file $run_dir/reports/congestion.rpt -allow_cong
     -congestion_iterations 30 -verbose
 
 # Count overflowing gcells
+# The router writes its congestion report only when gcells overflow, so a
+# missing report means none.
 proc count_overflow {report} {
     set overflow 0
     if {[file exists $report]} {
@@ -32,7 +34,24 @@ proc count_overflow {report} {
     }
     return $overflow
 }
-puts "flow: global route overflow in [count_overflow $run_dir/reports/congestion.rpt] gcells"
+
+# Keep each route's congestion report
+# The router writes every report of the session to the file that its first
+# route named, incremental routes included. In run 23 the one gcell that the
+# repairs left over capacity went into congestion.rpt, and the count of the
+# file named at -end_incremental, which was never written, read 0.
+proc take_congestion_report {name} {
+    global run_dir
+    set written $run_dir/reports/congestion.rpt
+    set report $run_dir/reports/$name
+    file delete -force $report
+    if {![file exists $written]} {
+        return 0
+    }
+    file rename $written $report
+    return [count_overflow $report]
+}
+puts "flow: global route overflow in [take_congestion_report congestion_first.rpt] gcells"
 
 # Time the routes
 estimate_parasitics -global_routing
@@ -52,10 +71,8 @@ set_dont_use $dont_use_cells
 detailed_placement
 check_placement -verbose
 global_connect
-file delete -force $run_dir/reports/congestion_repair.rpt
-global_route -end_incremental -congestion_report_file $run_dir/reports/congestion_repair.rpt
-set overflow [count_overflow $run_dir/reports/congestion_repair.rpt]
-puts "flow: global route overflow after repair in $overflow gcells"
+global_route -end_incremental
+puts "flow: global route overflow after repair in [take_congestion_report congestion_repair.rpt] gcells"
 
 # Repair setup again on the new routes
 # The hold buffers and the legalization move wires, and the first round's
@@ -70,10 +87,8 @@ unset_case_analysis [get_ports scan_enable]
 detailed_placement
 check_placement -verbose
 global_connect
-file delete -force $run_dir/reports/congestion_repair.rpt
-global_route -end_incremental -congestion_report_file $run_dir/reports/congestion_repair.rpt
-set overflow [count_overflow $run_dir/reports/congestion_repair.rpt]
-puts "flow: global route overflow after the second repair in $overflow gcells"
+global_route -end_incremental
+puts "flow: global route overflow after the second repair in [take_congestion_report congestion_final.rpt] gcells"
 grt::write_segments $run_dir/5_global_route.segments
 
 # Report

@@ -58,8 +58,8 @@ foreach key [array names cell_area] {
         [ord::dbu_to_microns [expr {$x + $bin}]] [ord::dbu_to_microns [expr {$y + $bin}]] \
         [expr {$cell_area($key) / double($bin * $bin)}] [expr {$flops / $cell_area($key)}]]
 }
-# Add the gcells that overflow in the global route
-set congestion $run_dir/reports/congestion.rpt
+# Add the gcells that overflow after the last repair
+set congestion $run_dir/reports/congestion_final.rpt
 if {$stage eq "5_global_route" && [file exists $congestion]} {
     set channel [open $congestion]
     while {[gets $channel line] >= 0} {
