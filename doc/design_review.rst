@@ -196,7 +196,8 @@ runs/closure.rst records each one with its figures before and after.
    * - F9
      - Minor
      - The ECO's setup repair on run 21 stopped with GRT-0703 in the
-       incremental global route, after a move that reconnects a net.
+       incremental global route, on a buffer removal (closure.rst, three
+       trials on run 21's routed database).
      - The ECO's setup repair sizes cells and swaps thresholds only, as the
        repairs of runs 19 and 20 did.
      - ``make eco`` in run 22 (one round, incremental route clean)

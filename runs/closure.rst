@@ -274,13 +274,28 @@ Its ECO stopped in round 1:
     [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
     Error: eco.tcl, 156 GRT-0703
 
-The setup repair had resized four cells and reached +21.1 ps, within its
-25 ps margin, when a move that reconnects a net (buffering, cloning, a pin
-swap or a buffer removal) broke the incremental global route that the ECO
-keeps open for its changed nets. The setup repairs of runs 19 and 20 resized
-cells only, so the ECO's setup repair now sizes cells and swaps thresholds
-and nothing else (0c9ddeb). Which move and which net raised GRT-0703 was not
-found.
+The setup repair had swapped the threshold voltage of four cells and reached
++21.1 ps, within its 25 ps margin, when its next move, on the path into
+``u_predictor.u_training_queue.request_index[8]`` (through the hold cells
+``hold7218`` and ``hold7219``), broke the incremental global route that the
+ECO keeps open for its changed nets. The setup repairs of runs 19 and 20
+sized cells and swapped thresholds only, so the ECO's setup repair now does
+that and nothing else (0c9ddeb).
+
+Three trials then ran round 1 of the ECO on run 21's routed database, up to
+the end of the setup repair, with the repair's debug messages on:
+
+============================================  ==========================================
+Setup repair moves                            Result
+============================================  ==========================================
+Every move                                    GRT-0703 on the ``request_index[8]`` path
+Sizing and buffer removal                     GRT-0703 on the same path
+Every move but buffer removal                 +26.2 ps, five threshold swaps, as in run 22
+============================================  ==========================================
+
+So a buffer removal raised the error. The log does not name the buffer that
+it removed. The ECO keeps the narrower command, since the third trial used
+none of the other moves.
 
 Hand-off constraints
 --------------------
