@@ -201,3 +201,13 @@ runs/closure.rst records each one with its figures before and after.
      - The ECO's setup repair sizes cells and swaps thresholds only, as the
        repairs of runs 19 and 20 did.
      - ``make eco`` in run 22 (one round, incremental route clean)
+   * - F10
+     - Minor
+     - The global route stage counted the overflow after its repairs from
+       the file named at ``global_route -end_incremental``, which the router
+       ignores, so runs 21 to 23 printed 0 where one gcell was one track
+       over its capacity.
+     - Each count takes the report that the router writes and keeps it
+       under its own name; the layout picture draws the overflow after the
+       last repair.
+     - Run 24 (runs.rst), and the stage run on run 23's tree database

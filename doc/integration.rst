@@ -4,25 +4,23 @@ Bogor-MDS integration notes
 Bogor-MDS is the memory dependence scheduler of one server core. It is one
 flat hard block, ``bogor_mds``, in ASAP7, timed at 900 MHz (``clk``,
 1.111 ns) at the SS corner. It holds 14 SRAM macros and 40,166 standard cells
-as placed in run 22, has full scan in 16 chains, and runs memory BIST behind
+as placed in run 24, has full scan in 16 chains, and runs memory BIST behind
 an IEEE 1149.1 TAP. The cycle-level behaviour of the ports is in the
 interface specification (Bogor-MDS interface).
 
-Release 1.0 (tag ``v1.0``, commit d98c3fd) is the database of run 22, and
-every figure on this page comes from run 22 and its sign-off run s7 unless
-the text names another source. Sign-off s7 gave ``SIGNOFF PASS`` in
-``func``, ``shift``, ``capture`` and ``mbist`` at SS, TT and FF with nothing
-open, and ``signoff run --release`` passed on the same database. Run 22 kept
-the databases of runs 20 and 21 for every stage whose inputs had not
-changed, and ran the ECO, the final stage, the GDS, sign-off and
-``make handoff`` itself.
+Release 1.0 (tag ``v1.0``, commit 00b2cb9) is the database of run 24, one
+``make signoff`` from a fresh clone of that commit, and every figure on this
+page comes from run 24 and its sign-off run s9 unless the text names another
+source. Sign-off s9 gave ``SIGNOFF PASS`` in ``func``, ``shift``,
+``capture`` and ``mbist`` at SS, TT and FF with nothing open, and ``signoff
+run --release`` passed on the same database.
 
 Outline and pins
 ----------------
 
 The block is a rectangle with its origin at the lower left corner, 1.6 times
 as wide as it is tall. The outline is fixed in flow/floorplan.tcl, and the
-sizes below are those of run 22 (sign-off s7 and the hand-off LEF).
+sizes below are those of run 24 (sign-off s9 and the hand-off LEF).
 
 ================  ======================  ======================================
 Item              Size (um)               Note
@@ -34,7 +32,7 @@ Signal pins       0.024 x 0.400           On a routing track, flush with the edg
 
 Each interface has its pins on one edge. The pins of an edge are spread
 evenly over the stretch given below, measured along the edge from the lower
-or left corner. There are 804 signal pins (run 22, hand-off LEF).
+or left corner. There are 804 signal pins (run 24, hand-off LEF).
 
 =====  =====  =====  ===================================  =============================================
 Edge   Layer  Pins   Ports                                Stretch (um)
@@ -55,10 +53,10 @@ South  M5     47     ``scan_in``, ``scan_out``,           ``scan_in[k]`` and ``s
 The exact location of every pin is in the hand-off LEF. Its check compares
 each pin with the database (see Hand-off views).
 
-Every port that reaches logic meets a buffer before it, and sign-off s7
+Every port that reaches logic meets a buffer before it, and sign-off s9
 found no port without one. Apart from the three clocks, that is one buffer at
 the core edge beside the pin, so an input loads your driver with one buffer
-input and a short wire. Run 22 has 795 of these buffers, 794 of them
+input and a short wire. Run 24 has 795 of these buffers, 794 of them
 ``BUFx4_ASAP7_75t_L`` and one ``BUFx6f_ASAP7_75t_L``. The inputs
 ``dispatch_load_0_pc[1:0]``, ``dispatch_load_1_pc[1:0]`` and
 ``train_pc[1:0]`` reach no logic and have no buffer.
@@ -67,7 +65,7 @@ Routing layers and keep-outs
 ----------------------------
 
 Signals inside the block route on M2 to M7 and reach the cells on M1. M8 and
-M9 carry only power. Run 22 used these layers for signals (sign-off s7):
+M9 carry only power. Run 24 used these layers for signals (sign-off s9):
 
 =====  ===============  =====  ===============
 Layer  Wire (um)        Layer  Wire (um)
@@ -166,7 +164,7 @@ The block presents the insertion delay of its own trees. The budgets count
 from the mean arrivals below, so the registers on your side of a port
 should see their clock about as late as the block's registers do, and any
 difference comes out of your share of the cycle. The mean arrivals are
-sign-off's (s7, ``func``, midway between early and late arrival). Port skew
+sign-off's (s9, ``func``, midway between early and late arrival). Port skew
 is the largest distance of any register on a port path from that mean.
 
 ==========  ======  ============  ==============  ==========  ==============
@@ -186,7 +184,7 @@ tck         FF      88.4          21              24.5        2,000
 
 Over the 6,833 register and macro clock pins of ``clk``, the late arrival at
 SS runs from 282.3 to 397.3 ps with a mean of 340.9 ps, a spread of 115.0 ps
-(run 22, ``make targets``).
+(run 24, ``make targets``).
 
 Resets
 ------
@@ -239,7 +237,7 @@ The block is fed from bumps over its outline. The grid assumes a bump field
 of 50 um pitch with VDD and VSS bumps in a checkerboard, each a 25 um pad,
 placed on a lattice centred on the outline. That puts four bumps of each
 rail over the block, one for every 5,000 um2 (written by flow/pdn.tcl in
-run 22):
+run 24):
 
 =====  ==============================================================
 Rail   Bump centres (um)
@@ -269,12 +267,12 @@ wide, running north to south from 2.151 to 101.529 um. Connect your bumps to
 them over the block.
 
 ==================================================  ===================  =============
-Figure (sign-off s7 and run 22, estimates)          Value                Limit
+Figure (sign-off s9 and run 24, estimates)          Value                Limit
 ==================================================  ===================  =============
-Power in the sustained workload, TT, 0.7 V (s7)     39.81 mW
-Static drop at that power, VDD (s7)                 1.032% (7.22 mV)     2.4%
-Static drop at that power, VSS (s7)                 1.395% (9.76 mV)     2.4%
-Static drop at 1.25 times that power, VSS (run 22)  1.74%                3%
+Power in the sustained workload, TT, 0.7 V (s9)     39.81 mW
+Static drop at that power, VDD (s9)                 1.032% (7.22 mV)     2.4%
+Static drop at that power, VSS (s9)                 1.395% (9.76 mV)     2.4%
+Static drop at 1.25 times that power, VSS (run 24)  1.74%                3%
 ==================================================  ===================  =============
 
 The last row is ``make targets``, which scales sign-off's worst drop by 1.25.
@@ -291,7 +289,7 @@ Scan
 ~~~~
 
 Every flop except the TAP's own is a scan flop, 7,049 in all, in 16 chains
-of 440 or 441 flops with 4 lockup latches (run 22). Chain k runs from
+of 440 or 441 flops with 4 lockup latches (run 24). Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]``.
 
 To shift, hold ``test_mode`` and ``scan_enable`` high and ``rst_n`` high,
@@ -364,8 +362,8 @@ Macro     Instance                                            Kit cell
 ========  ==================================================  ======================
 
 A BIST run through the TAP, with its status read back, took 13,533 ``clk``
-cycles in the simulation of the routed netlist of run 22, and every macro
-passed. The testbench run of sign-off s7 counted the same 13,533 cycles. The
+cycles in the simulation of the routed netlist of run 24, and every macro
+passed. The testbench run of sign-off s9 counted the same 13,533 cycles. The
 specification allows 40,000. A 64-word macro ignores the addresses above its
 depth.
 
@@ -381,7 +379,7 @@ You can point it at another database and sign-off report:
    make handoff HANDOFF_ODB=path/final.odb HANDOFF_GDS=path/final.gds \
        HANDOFF_SIGNOFF_REPORT=path/report.json
 
-In run 22 it took about 20 minutes on four threads.
+In run 24 it took about 15 minutes on four threads.
 
 ============================  ================================================================
 File                          Contents
@@ -409,7 +407,7 @@ output pins carry the capacitance of the block's own output nets. They hold
 neither the 5% on-chip-variation derate nor the clock uncertainty, so you
 apply your own. They describe ``func`` only. Each output net is lumped into a
 load on its driver, so the views miss the resistive delay of the wire inside
-the block. In run 22 every output is driven from a buffer beside its pin, and
+the block. In run 24 every output is driven from a buffer beside its pin, and
 the views read the clock-to-output of the 7 checked outputs 0.3 to 0.4 ps
 early at every corner. Their setup arcs match the flat timing exactly.
 
@@ -424,7 +422,7 @@ port's register. Set the Tcl variable ``bogor_mds_corner`` to SS, TT or FF
 before you read the file (SS if unset), and read one corner in each session.
 Read the netlist and its SPEF first. The file propagates the clocks and sets
 on-chip variation. Enable recovery and removal checks in your timer, as
-sign-off does. Read this way with run 22's netlist and SPEF, the ``func``,
+sign-off does. Read this way with run 24's netlist and SPEF, the ``func``,
 ``capture`` and ``mbist`` files give 3.6 ps of setup and 26.2 ps of hold at
 SS, and the ``shift`` file 462.0 and 26.2 ps, as the database does.
 
@@ -454,9 +452,9 @@ only the checks.
 Timing of the hand-off
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff`` on the database of run 22 gave these worst slacks, in ps.
+``make handoff`` on the database of run 24 gave these worst slacks, in ps.
 No endpoint fails in any mode or corner, and every figure agrees with
-sign-off s7 to 0.1 ps. ``capture`` and ``mbist`` give the figures of
+sign-off s9 to 0.1 ps. ``capture`` and ``mbist`` give the figures of
 ``func``.
 
 =======  ======  ============  ======  ==============
@@ -487,11 +485,11 @@ Known limits
   timed at every corner from the typical view, with a 10% derate against 5%
   on the cells. Those paths, the power and the IR drop are estimates.
 * The kit's macros have no layout, so their cells are empty in the GDS, and
-  DRC and LVS judge them only by their abstracts. Sign-off s7 ran the DRC
+  DRC and LVS judge them only by their abstracts. Sign-off s9 ran the DRC
   deck on 38 of the die's 187 windows, and did not judge the 16 rules that
   stock blocks also break. ASAP7 has no LVS deck, so LVS traced the GDS metal
   to the cells' pins and extracted no devices.
-* Sign-off s7 has nothing open, but some margins are small. Setup at SS has
+* Sign-off s9 has nothing open, but some margins are small. Setup at SS has
   3.6 ps to spare and hold at FF 3.3 ps. Port register skew of ``clk`` at SS
   is 51.6 ps against the 55.6 ps limit. Clock slew at TT is 36.4 ps at worst,
   against 60 ps, on the 7,210 clock pins.

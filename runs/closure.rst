@@ -341,3 +341,6 @@ Setup at SS has 3.6 ps to spare in s7, on ``commit_flush`` to
 ``u_forward_lane_1.cancel_valid``. The setup repair on the routed database
 works to a 25 ps margin on the resizer's estimate, and the route took the
 rest.
+
+Runs 23 and 24 rebuilt the same database from fresh clones, and sign-off
+runs s8 and s9 read every figure of s7 again (runs.rst, signoff.rst).

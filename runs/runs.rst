@@ -13,8 +13,9 @@ in the last column says what the run decided.
    :alt: Placed block after global route. Macros in orange, cell density in blue.
 
 The picture is written by ``make layout_image`` (``flow/layout_image.tcl``
-and ``flow/layout_image.py``) from the latest run. Darker blue is denser, and
-gcells that overflow in the global route would show in red.
+and ``flow/layout_image.py``) from the global route of run 24. Darker blue
+is denser, and the gcells that overflow after the route's last repair show
+in red (one, at the north-east corner of the westmost pair of store macros).
 
 ====  ==========================  ===============  ===============  ===============  ========  ======  ========  ======================
 Run   Change                      Stage reached    Placed flow /    Routed func      Overflow  Cells   Util.     Record
@@ -76,7 +77,7 @@ with taps, utilization adds the macros.
    :alt: Routed block, M2 to M4. Macros are the white boxes.
 
 The picture is written by ``make routed_image`` (``flow/gds_image.py``) from
-the GDS of run 22 and shows M2 (dark blue), M3 (green) and M4 (orange).
+the GDS of run 24 and shows M2 (dark blue), M3 (green) and M4 (orange).
 
 ===  ========================  ===============  ===============  ==============  ========  ========  ======  ========  ============
 Run  Change                    Stage reached    GR setup / hold  Signed setup /  Overflow  DRC       Cells   Util.     Record
@@ -111,11 +112,18 @@ Run  Change                    Stage reached    GR setup / hold  Signed setup / 
 20   19c from a fresh clone,   GDS, sign-off    +0.3 / -20.9     +14.2 / +0.2    0         0         40,238  61.4%     closure.rst,
      ``make signoff`` at       s6               (0 / -423)                                                             signoff.rst
      4b65ede
-21   Run 20, tree stage        ECO round 1,     +5.3 / -16.7     not run         0         0         39,274  not       closure.rst
+21   Run 20, tree stage        ECO round 1,     +5.3 / -16.7     not run         0 (1)     0         39,274  not       closure.rst
      changing only the tck     stopped          (0 / -38.0)                                                  measured
      tree
-22   Run 21, ECO setup repair  GDS, sign-off    +5.3 / -16.7     +3.6 / +3.3     0         0         40,166  61.3%     closure.rst,
+22   Run 21, ECO setup repair  GDS, sign-off    +5.3 / -16.7     +3.6 / +3.3     0 (1)     0         40,166  61.3%     closure.rst,
      sizing cells only         s7               (0 / -38.0)                                                            signoff.rst
+23   Run 22 from a fresh       GDS, sign-off    +5.3 / -16.7     +3.6 / +3.3     0 (1)     0         40,166  61.3%     signoff.rst
+     clone, ``make signoff``   s8               (0 / -38.0)
+     at 680ec20 and 8476866
+24   Run 23 from a fresh       GDS, sign-off    +5.3 / -16.7     +3.6 / +3.3     0 (1)     0         40,166  61.3%     signoff.rst
+     clone, ``make signoff``   s9               (0 / -38.0)
+     at 00b2cb9, overflow
+     counted after repair
 ===  ========================  ===============  ===============  ==============  ========  ========  ======  ========  ============
 
 Run 18 was the working build of this pass's scripts. Its ECO was stopped by
@@ -149,8 +157,41 @@ signoff/pending emptied (the content of d98c3fd). Every stage through the
 extraction of the routed database had the same inputs as in run 21 and was
 kept, so it ran the ECO, the final stage, the GDS, the whole sign-off and
 the project's own checks. Its ECO met every mode in one round, and its
-incremental route finished clean, so the whole-block route did not run. No single ``make signoff`` from a fresh clone with an empty
-build folder has run at this commit.
+incremental route finished clean, so the whole-block route did not run.
+
+Overflow is counted in gcells after the first global route and, in
+brackets, after the repairs that follow it. Until run 24 the flow counted
+the repairs' overflow from the file that it named at ``global_route
+-end_incremental``, which the router ignores: it writes every report of a
+session to the file of the session's first route. So runs 21 to 23 printed
+0 where one gcell was left one track over its capacity (capacity 16, usage
+17, on the horizontal layers at x 81.5 um, y 88.9 um), as their
+congestion.rpt shows. Runs 19 and 20 left no such report. Detailed routing
+cleared the gcell in every run. From 586895f the stage keeps each report
+under its own name, and on run 23's tree database it counted 0, 1 and 1
+gcells, with a global route database byte for byte equal to run 23's.
+
+Run 23 is ``make signoff RECORD=--record`` in a fresh clone with an empty
+build folder and an empty HOME. It was cloned at 680ec20, whose flow
+differs from run 22's in comments and in a proc that the tree stage's three
+cell copies now share. Run on run 22's placed database, that tree stage
+wrote a database byte for byte equal to run 22's. While detailed routing
+ran, the clone was moved to 8476866, which changes only a comment in
+flow/eco.tcl, so the ECO and the stages after it ran at 8476866 and every
+stage before had the same inputs at both commits. Every figure of sign-off
+s8 and of the project's own checks equals that of run 22 and s7. It took
+1 h 53 min (6,794 s) at four threads a stage and twelve for detailed
+routing. The layout picture of its global route showed the gcell described
+above, which its log had counted as 0.
+
+Run 24 is ``make signoff RECORD=--record`` in a fresh clone of 00b2cb9 with
+an empty build folder and an empty HOME, from synthesis to the project's own
+checks in one command. Its global route counted 0, 1 and 1 gcells of
+overflow after the route and its two repairs, where run 23's log had read 0
+for each. Every figure of sign-off s9 and of the project's own checks equals
+that of runs 22 and 23, and ``signoff run --release`` passed on its
+database. It took 1 h 41 min (6,091 s) at four threads a stage and twelve
+for detailed routing. It is the build of release 1.0.
 
 Not run
 -------

@@ -508,3 +508,52 @@ tck         157    156.9  164.2  205.9  49.1
 d98c3fd, then read::
 
     SIGNOFF PASS bogor_mds: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Run s8, on the fresh-clone build of run 23
+------------------------------------------
+
+Run 23 is ``make signoff RECORD=--record`` from a fresh clone with an empty
+build folder (runs.rst). Its whole sign-off ended::
+
+    SIGNOFF PASS bogor_mds: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every figure that it wrote to runs/signoff.csv equals s7's, and so do the
+figures of the table above and the project's own checks: scan shift,
+capture (0 mismatches), BIST on the routed netlist (13,533 cycles), the
+four-state reset (15 of 15), the targets and the hand-off checks. ``signoff
+run signoff/bogor_mds.toml --release`` on the same database read::
+
+    SIGNOFF PASS bogor_mds: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Run s9, on the fresh-clone build of run 24
+------------------------------------------
+
+Run 24 is ``make signoff RECORD=--record`` from a fresh clone of 00b2cb9
+with an empty build folder, the build of release 1.0 (runs.rst). Its whole
+sign-off ended::
+
+    SIGNOFF PASS bogor_mds: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with signoff/pending empty. Every figure that it wrote to runs/signoff.csv
+equals s7's and s8's, as do the project's own checks from the same ``make
+signoff`` and the figures below, which are also those of the s7 table above.
+
+======================================  =====================================================
+Figure or check                         s9 (run 24)
+======================================  =====================================================
+Setup at SS, ``func``, ``capture``,     +3.6 ps (``commit_flush`` to
+``mbist``                               ``u_forward_lane_1.cancel_valid``)
+Hold at FF, every mode                  +3.3 ps
+Clock slew at TT, worst                 36.4 ps
+Port register skew, ``clk`` at SS       51.6 ps
+Static IR drop at the workload          1.395% (estimate)
+Workload power                          39.81 mW (estimate)
+Placed cells, utilization               40,166, 61.3%
+Scan shift, capture, BIST, reset        pass: 16 chains, 0 mismatches, 13,533 cycles,
+                                        15 of 15 outputs known
+Targets, hand-off views                 pass
+======================================  =====================================================
+
+``signoff run signoff/bogor_mds.toml --release`` on the same database read::
+
+    SIGNOFF PASS bogor_mds: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

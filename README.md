@@ -24,10 +24,13 @@ report, a review or a failing test, given in its commit message.
 
 ## Release 1.0
 
-Release 1.0 is commit d98c3fd, tagged `v1.0`. Its layout is the database of
-run 22, which sign-off run s7 judged `SIGNOFF PASS` in `func`, `shift`,
-`capture` and `mbist` at SS, TT and FF, and `signoff run --release` passed on
-it with nothing open. The RTL is frozen at commit b6c1cc7.
+Release 1.0 is commit 00b2cb9, tagged `v1.0`. Its figures come from run 24,
+one `make signoff RECORD=--record` from a fresh clone of that commit with an
+empty build folder and an empty HOME, which took 1 h 41 min. Sign-off run s9
+on its database judged `SIGNOFF PASS` in `func`, `shift`, `capture` and
+`mbist` at SS, TT and FF, every check of the project's own passed, and
+`signoff run --release` passed on it with nothing open. The RTL is frozen at
+commit b6c1cc7.
 
 The block is the memory dependence scheduler described above, one flat level
 of 40,166 standard cells and 14 SRAM macros in a 165.888 x 103.680 um
@@ -46,17 +49,14 @@ the final database into build/handoff:
 | Scan | bogor_mds.scandef and bogor_mds_scan_chains.txt (16 chains) |
 
 doc/integration.rst tells the chip team how to use them, with the figures of
-run 22 and sign-off s7.
+run 24 and sign-off s9.
 
-How the release was built: run 22 is `make signoff RECORD=--record` in a
-clone of 0c9ddeb (with signoff/pending emptied, the content of d98c3fd),
-whose build folder held the databases of runs 20 and 21. Every stage through
-the routed database had the same inputs as in those runs and was kept, so
-run 22 itself ran the ECO, the final stage, the GDS, the whole sign-off and
-the project's own checks. Run 20 was a single `make signoff` from a fresh
-clone of 4b65ede; since then only the tree stage (f542435) and the ECO
-(0c9ddeb) have changed. A single `make signoff` from a fresh clone at
-d98c3fd has not run yet.
+How the release was built: run 24 ran every stage from synthesis to GDS,
+the whole sign-off and the project's own checks in that one command
+(runs/runs.rst). Runs 22 and 23 built the same database before it, run 22
+from stages kept from runs 20 and 21, and run 23 from a fresh clone of
+680ec20 that moved to 8476866 before its ECO. The tag first stood on
+d98c3fd, whose figures came from run 22, and moved to 00b2cb9 after run 24.
 
 What stays open is listed under "Closed and open" below.
 
@@ -67,34 +67,34 @@ macros' typical-only views and are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Forwarded loads per cycle, sustained workload | 2.0 | 2.000 | s7, d98c3fd |
-| Setup slack at SS, `func`, `capture`, `mbist` | 0 or more | +3.6 ps | s7, d98c3fd |
-| Setup slack at SS, `shift` | 0 or more | +462 ps | s7, d98c3fd |
-| Hold slack at FF, every mode | 0 or more | +3.3 ps (+26.2 ps at SS) | s7, d98c3fd |
-| Clock slew at TT | at most 60 ps | 36.4 ps, 0 of 7,210 clock pins over | s7, d98c3fd |
-| Data slew at SS | at most 320 ps | 272.6 ps worst | s7, d98c3fd |
-| Port buffers | every switching port | every port buffered at its pin | s7, d98c3fd |
-| Port register skew, `clk` at SS | at most 55.6 ps | 51.6 ps | s7, d98c3fd |
-| Standard cells as placed | about 48,000 | 40,166 at `QUEUE_ENTRIES` = 48, the largest legal value | s7, d98c3fd |
-| Die area | at most 17,200 um2 | 17,199.3 um2 (165.888 x 103.680 um, 1.6 to 1) | s7, d98c3fd |
+| Forwarded loads per cycle, sustained workload | 2.0 | 2.000 | s9, 00b2cb9 |
+| Setup slack at SS, `func`, `capture`, `mbist` | 0 or more | +3.6 ps | s9, 00b2cb9 |
+| Setup slack at SS, `shift` | 0 or more | +462 ps | s9, 00b2cb9 |
+| Hold slack at FF, every mode | 0 or more | +3.3 ps (+26.2 ps at SS) | s9, 00b2cb9 |
+| Clock slew at TT | at most 60 ps | 36.4 ps, 0 of 7,210 clock pins over | s9, 00b2cb9 |
+| Data slew at SS | at most 320 ps | 272.6 ps worst | s9, 00b2cb9 |
+| Port buffers | every switching port | every port buffered at its pin | s9, 00b2cb9 |
+| Port register skew, `clk` at SS | at most 55.6 ps | 51.6 ps | s9, 00b2cb9 |
+| Standard cells as placed | about 48,000 | 40,166 at `QUEUE_ENTRIES` = 48, the largest legal value | s9, 00b2cb9 |
+| Die area | at most 17,200 um2 | 17,199.3 um2 (165.888 x 103.680 um, 1.6 to 1) | s9, 00b2cb9 |
 | Starting utilization | 54% | 54.3% | run 20, 4b65ede |
-| Final utilization | | 61.3% | s7, d98c3fd |
-| SLVT share | at most 28% of cells | 8.0% (3,221 of 40,166) | run 22, d98c3fd |
-| Hold buffers | under 10% of cell area | 3.54% (2,119 cells, 216.1 um2) | run 22, d98c3fd |
-| Static IR drop at the workload's power | at most 2.4% | 1.395% (9.76 mV, estimate) | s7, d98c3fd |
-| Static IR drop at 1.25 times the workload's power | under 3% | 1.74% (estimate) | run 22, d98c3fd |
-| Workload power | about 40 mW planned | 39.81 mW (estimate) | s7, d98c3fd |
-| Clock insertion delay and skew, `clk` at SS | | mean 340.9 ps, 282.3 to 397.3 ps over 6,833 register pins | run 22, d98c3fd |
-| Global route overflow, router violations, DRC, LVS | none | 0, 0, 0 in judged rules, clean | s7, d98c3fd |
-| Scan chains | 16, within two flops, lockup latch at each clock change | 16 of 440 to 441 flops, 4 lockup latches, traced into a SCANDEF; shift simulation passes | run 22, d98c3fd |
-| At-speed capture, routed netlist | | 7,049 flops compared in each of 4 patterns, 0 mismatches | run 22, d98c3fd |
-| BIST through the TAP, routed netlist | under 40,000 `clk` cycles, every macro passing | 13,533 cycles, 14 of 14 pass, a stuck bit flagged with its macro and address | run 22, d98c3fd |
-| Control outputs after reset, four-state | none unknown | 15 of 15 known | run 22, d98c3fd |
-| Hand-off views | each checked against its source | every check passes, the SDC check of every mode included | run 22, d98c3fd |
-| Mutants caught | 85% of all, 70% in control | 30 of 30 (100%), 20 of 20 in control (100%) | s7, d98c3fd |
-| Coverage | 90% of lines and branches | 100% lines (747), 99.7% branches (348 of 349) | s7, d98c3fd |
-| Whole sign-off in four modes | SIGNOFF PASS | SIGNOFF PASS: 28 passed, signoff/pending empty | s7, d98c3fd |
-| Release bars | nothing open | `signoff run --release` passes, 29 checks | run 22, d98c3fd |
+| Final utilization | | 61.3% | s9, 00b2cb9 |
+| SLVT share | at most 28% of cells | 8.0% (3,221 of 40,166) | run 24, 00b2cb9 |
+| Hold buffers | under 10% of cell area | 3.54% (2,119 cells, 216.1 um2) | run 24, 00b2cb9 |
+| Static IR drop at the workload's power | at most 2.4% | 1.395% (9.76 mV, estimate) | s9, 00b2cb9 |
+| Static IR drop at 1.25 times the workload's power | under 3% | 1.74% (estimate) | run 24, 00b2cb9 |
+| Workload power | about 40 mW planned | 39.81 mW (estimate) | s9, 00b2cb9 |
+| Clock insertion delay and skew, `clk` at SS | | mean 340.9 ps, 282.3 to 397.3 ps over 6,833 register pins | run 24, 00b2cb9 |
+| Global route overflow, router violations, DRC, LVS | none | 0, 0, 0 in judged rules, clean | s9, 00b2cb9 |
+| Scan chains | 16, within two flops, lockup latch at each clock change | 16 of 440 to 441 flops, 4 lockup latches, traced into a SCANDEF; shift simulation passes | run 24, 00b2cb9 |
+| At-speed capture, routed netlist | | 7,049 flops compared in each of 4 patterns, 0 mismatches | run 24, 00b2cb9 |
+| BIST through the TAP, routed netlist | under 40,000 `clk` cycles, every macro passing | 13,533 cycles, 14 of 14 pass, a stuck bit flagged with its macro and address | run 24, 00b2cb9 |
+| Control outputs after reset, four-state | none unknown | 15 of 15 known | run 24, 00b2cb9 |
+| Hand-off views | each checked against its source | every check passes, the SDC check of every mode included | run 24, 00b2cb9 |
+| Mutants caught | 85% of all, 70% in control | 30 of 30 (100%), 20 of 20 in control (100%) | s9, 00b2cb9 |
+| Coverage | 90% of lines and branches | 100% lines (747), 99.7% branches (348 of 349) | s9, 00b2cb9 |
+| Whole sign-off in four modes | SIGNOFF PASS | SIGNOFF PASS: 28 passed, signoff/pending empty | s9, 00b2cb9 |
+| Release bars | nothing open | `signoff run --release` passes, 29 checks | run 24, 00b2cb9 |
 
 ## Closed and open
 
@@ -110,23 +110,24 @@ reference register's clock pin and times as the database.
 
 Open:
 
-* A single `make signoff` from a fresh clone at d98c3fd has not run. The
-  release was built as described under "Release 1.0".
 * Setup at SS has 3.6 ps to spare and hold at FF 3.3 ps. Both are met, with
   little margin.
 * The ECO's incremental route stopped with DRT-1231 in runs 19 and 20, on
   pins that its access-point test does not catch, and the ECO then routed the
-  whole block, which it keeps as a fallback. In run 22 the incremental route
-  finished clean. Its setup repair sizes cells only since it stopped with
-  GRT-0703 in run 21; which move raised that error was not found.
+  whole block, which it keeps as a fallback. In runs 22 to 24 the
+  incremental route finished clean. Its setup repair sizes cells and swaps
+  thresholds only, because a buffer removal stopped it with GRT-0703 in run
+  21 (runs/closure.rst).
+* The global route leaves one gcell one track over its capacity after its
+  repairs (runs 21 to 24), which detailed routing clears. Runs 21 to 23
+  counted it as 0 (runs/runs.rst). The ECO names its congestion report at
+  `-end_incremental` too, where the global route stage showed that the
+  router ignores it, so the ECO's overflow is not counted. Its detailed
+  route's violation count (0 in runs 22 to 24) stands in.
 * The `clk` tree's insertion delay is a mean of 340.9 ps at SS, because each
   clock gate hangs on a register tree buffer late enough to line its
   registers up with the rest. runs/closure.rst says why the tree is seven
   buffers deep.
-* flow/pdn.tcl says that each rail has a strap every 10 um on M8 and M9,
-  where the straps stand at a 6 um pitch. The comment will be corrected with
-  the next change to the grid stage, since any change to that file reruns
-  the flow from the grid.
 * DRC judges the rules that the kit's deck holds, in the windows that sign-off
   samples; the macros are the kit's fake views without layout.
 
@@ -161,7 +162,7 @@ of the ECO's verdict. CI runs it through `.ci/run`, in about 10 to 25 minutes.
 | `make scan_shift_sim`, `make capture_sim`, `make bist_netlist_sim`, `make reset_sim` | Scan shift, at-speed capture and BIST simulations on the routed netlist, and the four-state reset simulation |
 | `make targets` | SLVT share, hold buffers, utilization, clock insertion delay and skew, and IR drop at 1.25 times the workload's power |
 | `make block_image` | The picture above, from the final database |
-| `make signoff` | Rebuilds everything from a clean checkout through GDS, runs the whole `signoff run` and every simulation, view and target above; about 2 h 40 min to 3 h 45 min on this machine, outside CI. `RECORD=--record` writes runs/signoff.csv |
+| `make signoff` | Rebuilds everything from a clean checkout through GDS, runs the whole `signoff run` and every simulation, view and target above; about 1 h 40 min to 3 h 45 min on this machine, outside CI. `RECORD=--record` writes runs/signoff.csv |
 
 `build/` holds every generated file. Make it a link to a folder outside the
 checkout if you want results to outlive it.
