@@ -2,7 +2,11 @@
 
 # Clocks
 create_clock -name clk -period $clk_period [get_ports clk]
-create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+# The flow gives ring_clk nine core periods in place of 10 ns. OpenSTA times no
+# path between two clocks without a common period, and the flow's hold repair
+# must see the ring-to-core paths that shift times edge on edge.
+set ring_period [expr {$mode eq "flow" ? 9 * $clk_period : 10000}]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 create_clock -name tck -period 40000 [get_ports tck]
 set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -21,6 +25,12 @@ set_timing_derate -late 1.05 -net_delay
 set macro_cells [get_lib_cells {*/fakeram7_256x32 */fakeregfile_64x64}]
 set_timing_derate -early 0.90 -cell_delay $macro_cells
 set_timing_derate -late 1.10 -cell_delay $macro_cells
+
+# Add the same 10% to the macros' setup and hold checks
+# OpenSTA applies the late factor to setup checks and the early factor to
+# hold checks, so both are above 1.
+set_timing_derate -late 1.10 -cell_check $macro_cells
+set_timing_derate -early 1.10 -cell_check $macro_cells
 
 # Measure budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
@@ -108,10 +118,13 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 # shift, where the tester runs clk and ring_clk in phase and they are timed
 # together. ring_clk is otherwise asynchronous to clk, request and acknowledge
 # pass two-flop synchronizers, and the configuration and counter copies are
-# held steady while they cross.
+# held steady while they cross. The flow keeps hold between the two clocks,
+# so that its hold repair sees the paths that shift times.
 if {$mode ne "shift"} {
     set_max_delay 1111 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-    set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
     set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+}
+if {$mode ni {shift flow}} {
+    set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
     set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 }
