@@ -56,7 +56,8 @@ targets: views
 	    FLOW_HOME=$(FLOW_HOME) openroad -threads 4 -no_init -exit scripts/check_targets.tcl
 
 # Show the ECO's verdict passing a met round and failing a missed, an
-# unreadable, a missing and an unfinished check (scripts/eco_cases.sh)
+# unreadable, a missing and an unfinished check, and the ECO stage failing
+# when its last round or an unchanged round misses (scripts/eco_cases.sh)
 eco_cases:
 	bash scripts/eco_cases.sh
 

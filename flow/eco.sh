@@ -86,5 +86,9 @@ for round in $(seq 1 $rounds); do
     mv "$run_dir/5_eco.spef" "$run_dir/$source.spef"
 done
 
-# Keep the last round's database for the final stage and report what is left
+# Report what is left and fail the stage
+# The last round's 5_eco.odb stays in place for inspection. The non-zero exit
+# leaves the stage without its stamp, and the final stage does not start.
 echo "flow: ECO left $failed after round $round"
+echo "flow: ECO stage failed with timing left in $run_dir/5_eco.odb"
+exit 1
