@@ -39,8 +39,9 @@ include scripts/handoff/handoff.mk
 synth: views
 
 # Measure the targets that sign-off does not: SLVT share, hold buffers,
-# utilization, insertion delay and skew at each corner, and IR drop at 1.25
-# times the workload's power from the whole sign-off run
+# utilization, insertion delay and skew at each corner, the settling time of
+# scan_enable in shift, and IR drop at 1.25 times the workload's power from
+# the whole sign-off run
 TARGETS_ODB ?= build/flow/bogor_mds/final.odb
 TARGETS_REPORT ?= $(OUT)/bogor_mds/report.json
 targets: views
@@ -52,6 +53,11 @@ targets: views
 	        > build/targets/latency_$$corner.log 2>&1 || { tail -n 5 build/targets/latency_$$corner.log; exit 1; }; \
 	    grep '^latency:' build/targets/latency_$$corner.log; \
 	done
+	@echo "targets: scan_enable settling in shift at SS"
+	@SETTLE_ODB=$(TARGETS_ODB) SETTLE_SPEF=build/targets/latency_SS.spef SETTLE_OUT=build/targets/scan_enable.txt \
+	    FLOW_HOME=$(FLOW_HOME) openroad -threads 4 -no_init -exit scripts/scan_enable_timing.tcl \
+	    > build/targets/scan_enable.log 2>&1 || { tail -n 5 build/targets/scan_enable.log; exit 1; }; \
+	grep '^scan_enable:' build/targets/scan_enable.log
 	TARGETS_ODB=$(TARGETS_ODB) TARGETS_REPORT=$(TARGETS_REPORT) TARGETS_OUT=build/targets/targets.txt \
 	    FLOW_HOME=$(FLOW_HOME) openroad -threads 4 -no_init -exit scripts/check_targets.tcl
 

@@ -121,7 +121,8 @@ such a read (see the design review, second review case 4).
 
 The macros' Liberty views are typical-only. Every timing figure through a
 macro is therefore an estimate, timed with a 10% derate on the macros against
-5% on the standard cells.
+5% on the standard cells. The same 10% is added to the macros' setup and hold
+checks in every mode.
 
 Sizes and margins
 -----------------
@@ -183,7 +184,9 @@ in reset, so a gated register group is reset like any other. The macros'
 clock pins hang on the register tree of ``clk``.
 
 In shift mode ``clk`` and ``ring_clk`` run at 10 ns in phase from the tester
-and are timed together, and ``tck`` keeps its own period.
+and are timed together, and ``tck`` keeps its own period. The ``ring_clk``
+tree is delayed at its root to the mean arrival of ``clk``, so the paths
+between the two clocks hold in shift.
 
 Resets
 ------
@@ -290,22 +293,42 @@ in length. The ``ring_clk`` flops of each chain sit at its tail, and a
 every change of clock along a chain. No chain ends on the first stage of a
 synchronizer, and no chain segment crosses the macro field.
 
-============  ============  ============  ============  ====================================
+============  ============  ============  ============  ==============================================
 Mode          test_mode     scan_enable   clk period    Checks
-============  ============  ============  ============  ====================================
+============  ============  ============  ============  ==============================================
 func          0             0             1.111 ns      Every functional path and port budget
-shift         1             1             10 ns         Chains, lockup latches, hold at FF
+shift         1             free          10 ns         Chains, lockup latches, ``scan_enable``, hold
 capture       1             0             1.111 ns      At-speed capture, reset bypass
 mbist         0             0             1.111 ns      Collars, sequencer, TAP handshakes
-============  ============  ============  ============  ====================================
+============  ============  ============  ============  ==============================================
 
 The flow's own SDC leaves ``scan_enable`` and ``test_mode`` free, so that shift
 paths and the branches behind clock gates get hold repair. Only the sign-off
-mode SDCs set them. In shift the tester holds ``rst_n`` high, and
+mode SDCs set them. Shift leaves ``scan_enable`` free, so that its paths to
+every scan flop and clock gate are timed from 4 ns after a ``clk`` edge (40%
+of the shift period) to the next edge, together with the functional paths
+that it selects. In shift the tester holds ``rst_n`` high, and
 constraints/shift/exceptions.sdc says so by case analysis, because with
 ``test_mode`` high the reset bypass would carry ``rst_n`` straight to the
-ready outputs. The same file takes the D inputs of the ring handshake's
-``clk`` flops out of hold in shift, since those flops load SI there.
+ready outputs.
+
+A test runs as follows, with ``test_mode`` high throughout:
+
+#. Shift. ``scan_enable`` is high, and ``clk`` and ``ring_clk`` pulse
+   together at 10 ns, in phase.
+#. Capture. After the last shift edge, ``scan_enable`` falls no later than
+   4 ns after that edge, and no clock pulses for the rest of that 10 ns
+   period, so ``scan_enable`` settles before the launch edge. ``clk`` then
+   pulses twice, 1.111 ns apart (launch and capture), while ``ring_clk``
+   stays low.
+#. ``scan_enable`` rises no later than 4 ns after the capture edge, and the
+   first shift edge comes no earlier than 10 ns after the capture edge.
+
+The ``ring_clk`` flops are captured in a procedure of their own, in which
+``ring_clk`` pulses once with ``clk`` low, in place of the two ``clk``
+pulses. No capture launches on one clock and captures on the other, so the
+capture mode keeps the functional bound of 1.111 ns on paths between
+``clk`` and ``ring_clk`` and checks no hold between them.
 
 Memory BIST runs March C- on all 14 macros in parallel, one operation a cycle,
 with one address counter for 256 words. A 64-word macro ignores the addresses
@@ -391,38 +414,55 @@ from the queue bank to the east edge, up to 113 um apart. Before the tree is
 built, each gate is copied for every cluster of its registers that fits in
 24 um and holds at most 64 registers. A copy shares the gate's enable and test
 enable and stands among its registers, so each gated subtree stays local and
-its leaves meet the clock slew limit. The tree builder puts the gates on a
-short tree of their own and does not balance it against the register tree,
-which left the gated registers about 165 ps early. Once the trees are built,
-each gate's clock pin therefore moves to the register tree buffer whose
-arrival brings the mean arrival of its registers to that of the ungated
-registers, and the gates' own buffers are removed.
+its leaves meet the clock slew limit. The tree builder does not balance the
+gated registers against the others, which left them about 165 ps early.
+Once the trees are built, each gate is therefore given the register tree
+buffer whose arrival brings the mean arrival of its registers to that of the
+ungated registers, and the gates of one such buffer are driven by one copy of
+it, fed from the same net and placed among them. Hung on the buffer itself,
+the gates' wires slowed every register below it.
+
+The tree builder's delay buffers and dummy loads are left out. They balanced
+the gates' branch against the registers', which the step above does in their
+place, and release 1.0 carried a delay buffer and a register and macro split
+pair on the ``clk`` trunk that every register paid for. Without them the mean
+``clk`` insertion delay at SS falls by about 78 ps on the placement estimate
+(run 25).
+
+The ``ring_clk`` tree reaches its registers in about a third of the ``clk``
+tree's insertion delay. In shift the two clocks run in phase, so a chain of
+``BUFx2`` buffers between the ``ring_clk`` port and its tree brings the ring's
+mean arrival to within half a buffer of the ``clk`` mean, and the crossings
+between the two clocks then hold in shift like any other path. The ring is
+asynchronous to ``clk`` in every other mode and its ports have 5 ns budgets,
+so the delay costs nothing there.
 
 Once the trees are built, the flow reads its SDC again with
 ``clock_tree_built`` set, so every port budget counts from the mean arrival of
 its clock at the registers. Setup is then repaired at SS with ``scan_enable``
 low, and hold at SS and FF together with ``scan_enable`` and ``test_mode``
-free (design review R13). No mode times the ``scan_enable`` tree at the
-1.111 ns period, because shift runs ``clk`` at 10 ns and every other mode holds
-it low, so setup repair leaves that tree alone.
+free (design review R13). The ``scan_enable`` tree is timed in shift against
+the 10 ns shift cycle and held low in every other mode, so setup repair at
+the 1.111 ns period leaves it alone. The flow's SDC gives ``ring_clk`` nine
+``clk`` periods (9.999 ns) in place of 10 ns and keeps hold between the two
+clocks, because OpenSTA times no path between clocks without a common period,
+and hold repair must see the paths that cross between them in shift.
 Hold repair may use the kit's ``HB1xp67`` to ``HB4xp67`` delay cells, which
 serve nothing else and are barred elsewhere. The hold margin is 15 ps after the
-trees, 10 ps at global route and 5 ps in the ECO on the routed database, so
-that each later stage only mends what the routes moved.
+trees and 10 ps at global route and in the ECO on the routed database.
 
 Signals route on M2 to M7 and reach the cells' pins on M1, while M8 and M9
 carry only power. The flow repairs setup and hold again on the global routes,
 routes in detail, extracts the routed nets in a session of its own and repairs
 what is left in an ECO on the routed database, which legalizes only the new
-and resized cells and then routes the whole block again in detail on the kept
-guides, because an incremental detailed route stopped on a pin of an untouched
-cell (DRT-1231). Setup is repaired twice on the global routes, because the
-hold buffers and legalization of the first round move wires. The ECO gives
-every tied input a tie cell of its own, puts two delay cells beside each
-``scan_out`` that a ring flop drives (in shift the ring tree is about 145 ps
-shorter than the core tree, which would break the port's output hold), and
-splits every clock leaf with two or more sinks that read more than 65 ps of
-slew at SS between its buffer and a copy driven from the same net. Only plain
+and resized cells and routes their nets again. Where that incremental route
+stops or leaves violations, the ECO routes the whole block again in detail on
+the kept guides, because an incremental detailed route once stopped on a pin
+of an untouched cell (DRT-1231). Setup is repaired twice on the global
+routes, because the hold buffers and legalization of the first round move
+wires. The ECO gives every tied input a tie cell of its own and sizes cells
+for setup, and it fails the stage when its last round still misses a mode at
+SS or FF, so that no later stage runs on a database that misses. Only plain
 fillers go in after routing, because decap cells placed over routed wires can
 break M1 spacing. The GDS is streamed with the platform's KLayout technology.
 The fake macros have no layout, so their cells stay empty in it.

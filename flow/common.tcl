@@ -148,6 +148,23 @@ proc check_constraints {stage} {
     puts "check_setup: clean"
 }
 
+# Count overflowing gcells
+# The router writes its congestion report only when gcells overflow, so a
+# missing report means none.
+proc count_overflow {report} {
+    set overflow 0
+    if {[file exists $report]} {
+        set channel [open $report]
+        while {[gets $channel line] >= 0} {
+            if {[string match *congestion* $line]} {
+                incr overflow
+            }
+        }
+        close $channel
+    }
+    return $overflow
+}
+
 # Count placed cells
 proc is_physical_only {inst} {
     set master [[$inst getMaster] getName]

@@ -113,7 +113,9 @@ puts "Detached [llength $macro_clock_pins] macro clock pins from clk"
 # Clock wires are estimated on M5, which carries the upper levels of the tree.
 # LVT buffers keep the insertion delay short without adding SLVT cells. The
 # builder counts clock gates as macro sinks, so their clusters are held to
-# the same 30 um as the registers' leaves.
+# the same 30 um as the registers' leaves. The gates are hung on the register
+# tree below, so the builder's delay buffers and dummy loads, which balance
+# the gates' tree against the registers', are left out.
 clock_tree_synthesis \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -root_buf BUFx12_ASAP7_75t_L \
@@ -123,7 +125,45 @@ clock_tree_synthesis \
     -macro_clustering_size 8 \
     -macro_clustering_max_diameter 30 \
     -balance_levels \
+    -no_insertion_delay \
+    -dont_use_dummy_load \
     -repair_clock_nets
+
+# Remove the clock buffers that only drive another buffer
+# The builder joins the register tree to the clock through a buffer that
+# drives the register tree's root alone (clkbuf_regs_0_clk beside
+# clkbuf_0_clk_regs). Such a buffer adds insertion delay and balances
+# nothing, so its load takes its input net.
+set trimmed {}
+set found 1
+while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]] || [[$inst findITerm Y] getNet] eq "NULL"} {
+            continue
+        }
+        set input_net [[$inst findITerm A] getNet]
+        set output_net [[$inst findITerm Y] getNet]
+        if {$input_net eq "NULL" || [$output_net getSigType] ne "CLOCK" || [$output_net getBTerms] ne {}} {
+            continue
+        }
+        set loads [lmap iterm [$output_net getITerms] {
+            expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}
+        }]
+        if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+            continue
+        }
+        set load [lindex $loads 0]
+        $load disconnect
+        $load connect $input_net
+        lappend trimmed [$inst getName]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output_net
+        set found 1
+        break
+    }
+}
+puts "Removed [llength $trimmed] clock buffers that drove one buffer alone: [join $trimmed {, }]"
 
 # Find the leaf buffers of the core clock tree
 # A leaf buffer drives a register's clock pin and traces back through buffers
@@ -229,7 +269,8 @@ proc clock_arrival {pin_name} {
 }
 
 # Average the arrival at the register pins under a clock net, through buffers
-proc mean_sink_arrival {net} {
+# and, if asked, through clock gates
+proc mean_sink_arrival {net {through_gates 0}} {
     set total 0.0
     set count 0
     set nets [list $net]
@@ -244,8 +285,11 @@ proc mean_sink_arrival {net} {
                 continue
             }
             set inst [$iterm getInst]
-            if {[string match BUF* [[$inst getMaster] getName]]} {
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
                 lappend nets [[$inst findITerm Y] getNet]
+            } elseif {$through_gates && [string match ICG* $master]} {
+                lappend nets [[$inst findITerm GCLK] getNet]
             } else {
                 set total [expr {$total + [clock_arrival "[$inst getName]/[[$iterm getMTerm] getName]"]}]
                 incr count
@@ -256,12 +300,17 @@ proc mean_sink_arrival {net} {
 }
 
 # Hang each clock gate where its registers meet the others
-# The builder treats the clock gates as macro sinks on a short tree of their
-# own and does not balance it against the registers' tree, which left the
-# gated registers about 165 ps early. Each gate's clock pin moves to the
-# output of the register tree buffer whose arrival makes its registers' mean
-# arrival equal to that of the ungated registers, taking wire length into
-# account at 0.5 ps a micron. The gates' own tree is then removed.
+# The builder treats the clock gates as macro sinks and does not balance
+# their registers against the ungated ones, which left the gated registers
+# about 165 ps early. Each gate is given the register tree buffer whose
+# arrival makes its registers' mean arrival equal to that of the ungated
+# registers, taking wire length into account at 0.5 ps a micron. The gates
+# of one such buffer are driven by one copy of it, placed among them and
+# driven from the same net. The gates' wires hung on the buffer itself
+# delayed every register below it by about 40 ps, and one copy for each
+# cluster of gates within 24 um loaded the root's net with 18 copies and
+# delayed every register by about 48 ps (trials on run 24's placement). The
+# root buffer is no tap, since a copy of it hangs on the port's own net.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 sta::worst_slack_cmd max
@@ -276,7 +325,7 @@ set register_mean [expr {$register_total / $register_count}]
 set taps {}
 foreach inst [$block getInsts] {
     if {[string match clkbuf_* [$inst getName]] && ![string match clkbuf_macro_* [$inst getName]]
-        && [root_port [[$inst findITerm Y] getNet]] eq "clk"} {
+        && [root_port [[$inst findITerm Y] getNet]] eq "clk" && [[[$inst findITerm A] getNet] getBTerms] eq {}} {
         lappend taps [list $inst [clock_arrival "[$inst getName]/Y"]]
     }
 }
@@ -288,6 +337,7 @@ foreach inst [$block getInsts] {
 }
 set moved_gates 0
 set worst_offset 0.0
+set tap_gates {}
 foreach gate $gates {
     lassign [mean_sink_arrival [[$gate findITerm GCLK] getNet]] gated_mean count
     set wanted [expr {[clock_arrival "[$gate getName]/CLK"] + $register_mean - $gated_mean}]
@@ -303,14 +353,20 @@ foreach gate $gates {
         }
     }
     lassign $best cost buffer
-    set clock_pin [$gate findITerm CLK]
-    $clock_pin disconnect
-    $clock_pin connect [[$buffer findITerm Y] getNet]
+    dict lappend tap_gates $buffer $gate
     set worst_offset [expr {max($worst_offset, $cost)}]
     incr moved_gates
 }
-puts [format "Hung %d clock gates on the register tree, registers at a mean of %.1f ps, worst expected offset %.1f ps" \
-    $moved_gates $register_mean $worst_offset]
+set tap_copies 0
+dict for {buffer tapped} $tap_gates {
+    set x [expr {[tcl::mathop::+ {*}[lmap gate $tapped {lindex [$gate getLocation] 0}]] / [llength $tapped]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap gate $tapped {lindex [$gate getLocation] 1}]] / [llength $tapped]}]
+    copy_clock_cell $buffer "clkbuf_gates_$tap_copies" "clknet_gates_$tap_copies" A Y \
+        [lmap gate $tapped {$gate findITerm CLK}] $x $y
+    incr tap_copies
+}
+puts [format "Hung %d clock gates on %d copies of register tree buffers, registers at a mean of %.1f ps, worst expected offset %.1f ps" \
+    $moved_gates $tap_copies $register_mean $worst_offset]
 
 # Remove the clock buffers that drive nothing
 set removed 1
@@ -474,6 +530,70 @@ dict for {root buffers} $tree_buffers {
     puts "Placed the $root tree's buffers among their loads"
 }
 puts "Moved $moved_buffers buffers of unclustered trees"
+
+# Delay the ring_clk tree to the clk tree's mean arrival
+# In shift the tester runs both clocks in phase, and the chains and the
+# configuration copy cross between them. The ring tree reaches its 244
+# registers in about a third of the clk tree's insertion delay, and those
+# crossings then miss hold. A chain of buffers between the ring_clk port and
+# its tree makes up the difference. ring_clk is asynchronous to clk in every
+# other mode, and its ports have 5 ns budgets, so the delay costs nothing
+# there.
+global_connect
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set clk_net [[$block findBTerm clk] getNet]
+set ring_net [[$block findBTerm ring_clk] getNet]
+set clk_mean [lindex [mean_sink_arrival $clk_net 1] 0]
+set ring_start [lindex [mean_sink_arrival $ring_net 1] 0]
+set ring_mean $ring_start
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set ring_pin [lindex [[$block findBTerm ring_clk] getBPins] 0]
+set ring_box [$ring_pin getBBox]
+set ring_x [expr {([$ring_box xMin] + [$ring_box xMax]) / 2}]
+set ring_y [[$block getCoreArea] yMin]
+set ring_delays 0
+
+# Insert buffers between the port and its loads
+proc insert_ring_delays {count} {
+    global block delay_master ring_delays ring_x ring_y
+    for {set index 0} {$index < $count} {incr index} {
+        set port_net [[$block findBTerm ring_clk] getNet]
+        set buffer [odb::dbInst_create $block $delay_master "clkbuf_ring_delay_$ring_delays"]
+        set delayed_net [odb::dbNet_create $block "clknet_ring_delay_$ring_delays"]
+        $delayed_net setSigType CLOCK
+        foreach iterm [$port_net getITerms] {
+            $iterm disconnect
+            $iterm connect $delayed_net
+        }
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm Y] connect $delayed_net
+        $buffer setLocation $ring_x $ring_y
+        $buffer setPlacementStatus PLACED
+        incr ring_delays
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+}
+# Grow the chain in steps of up to four buffers
+# Each step measures the delay of its own buffers and takes about two thirds
+# of what is left, so the chain stops within half a buffer of the clk mean.
+# The first buffer adds less delay than the others.
+set stage_delay 0.0
+while {$ring_mean + $stage_delay / 2 < $clk_mean} {
+    if {$ring_delays >= 24} {
+        error [format "24 buffers brought ring_clk to %.1f ps, short of clk at %.1f ps" $ring_mean $clk_mean]
+    }
+    set count [expr {$stage_delay > 0 ? max(1, min(4, int(0.67 * ($clk_mean - $ring_mean) / $stage_delay))) : 1}]
+    insert_ring_delays $count
+    set previous $ring_mean
+    set ring_mean [lindex [mean_sink_arrival $ring_net 1] 0]
+    set stage_delay [expr {($ring_mean - $previous) / $count}]
+    puts [format "Ring delay: %d buffers added, %.1f ps each, ring_clk at %.1f ps" $count $stage_delay $ring_mean]
+}
+puts [format "Delayed ring_clk by %d buffers from a mean of %.1f ps to %.1f ps, clk at %.1f ps" \
+    $ring_delays $ring_start $ring_mean $clk_mean]
+
 global_connect
 detailed_placement
 check_placement -verbose

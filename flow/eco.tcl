@@ -47,12 +47,18 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# Start the incremental route
+# The router writes an incremental route's congestion report to the file
+# that the session's first global_route names, so it is named here.
+set congestion_report $run_dir/reports/congestion_eco.rpt
+file delete -force $congestion_report
+global_route -start_incremental -congestion_report_file $congestion_report
+
 # Give every tied input a tie cell of its own
 # One TIEHI drove about 800 pins (the TAP flops' unused set inputs and the
 # macros' write masks), and sign-off reads a 9.5 ns slew on that net. The
 # repair replaces every tie cell of the master, even those that drive one pin
 # already, so it runs only where a tie cell is still shared.
-global_route -start_incremental
 foreach {master output} {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L} {
     set shared 0
     foreach inst [$block getInsts] {
@@ -67,66 +73,12 @@ foreach {master output} {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L} {
         repair_tie_fanout $master/$output
     }
 }
-
-# Delay the scan outputs that ring flops drive
-# In shift clk and ring_clk run in phase from the tester, and the ring tree
-# is about 160 ps shorter than the core tree, so such a scan_out changes
-# before the core clock's mean arrival and misses its output hold by up to
-# 30 ps. The flow SDC leaves ring_clk to clk hold false, so hold repair can't
-# see it. Two delay cells stand in front of each such port, placed beside it,
-# because a delay cell that drove the long wire to the pin broke the slew
-# limit.
-set hold_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
-set channel [open $run_dir/scan_chains.txt]
-set last_clock {}
-while {[gets $channel line] >= 0} {
-    if {[regexp {^chain (\d+) } $line -> chain]} {
-        continue
-    }
-    if {[regexp {^\s+\d+ \S+ (\S+)$} $line -> clock]} {
-        dict set last_clock $chain $clock
-    }
-}
-close $channel
-if {[dict size $last_clock] != $scan_chains} {
-    error "scan_chains.txt gave the last clock of [dict size $last_clock] chains, not $scan_chains"
-}
-dict for {chain clock} $last_clock {
-    if {$clock ne "ring_clk" || [$block findInst "scan_out_hold_${chain}_0"] ne "NULL"} {
-        continue
-    }
-    set sink [$block findBTerm "scan_out\[$chain\]"]
-    set net [$sink getNet]
-    set driver [[$net getFirstOutput] getInst]
-
-    # Put them ahead of the port buffer where the port has one
-    if {[string match port_buffer_* [$driver getName]]} {
-        set sink [$driver findITerm A]
-        set net [$sink getNet]
-        set driver [[$net getFirstOutput] getInst]
-    }
-    set box [$sink getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    foreach stage {0 1} {
-        set cell [odb::dbInst_create $block $hold_master "scan_out_hold_${chain}_$stage"]
-        set next [odb::dbNet_create $block "scan_out_hold_${chain}_${stage}_net"]
-        $cell setLocation $x $y
-        $cell setPlacementStatus PLACED
-        $sink disconnect
-        [$cell findITerm A] connect $net
-        [$cell findITerm Y] connect $next
-        $sink connect $next
-        set net $next
-    }
-    puts "ECO: two delay cells ahead of scan_out\[$chain\], which [$driver getName] drives"
-}
 global_connect
 
 # Time the edited netlist
-# The ties and delay cells go in before any parasitics are read, because the
-# resizer refuses to start while nets that were edited outside it wait for
-# an estimate.
+# The tie cells go in before any parasitics are read, because the resizer
+# refuses to start while nets that were edited outside it wait for an
+# estimate.
 read_parasitics $source
 set ::clock_tree_built 1
 read_constraints
@@ -144,9 +96,9 @@ set_propagated_clock [all_clocks]
 report_budget_references "repaired"
 
 # Repair setup with scan_enable low, with a margin
-# The functional, capture and mbist modes hold scan_enable low. Shift runs clk
-# at 10 ns, and the flow SDC's 1.111 ns bound from scan_enable into the ring
-# flops is a path that no mode times. The margin covers the nets that the ECO
+# The functional, capture and mbist modes hold scan_enable low, and shift
+# times it against the 10 ns shift cycle, so the flow SDC's 1.111 ns bound
+# from scan_enable would only draw buffers. The margin covers the nets that the ECO
 # builds, which are timed on placement estimates until they are routed. On
 # run 17 the estimate read 23.5 ps more slack than the route gave, on the
 # path from store_0_tag[0] through the new wire buffer wire8218.
@@ -156,8 +108,8 @@ report_corner_slack "round $round, scan_enable low,"
 
 # Size cells only
 # A buffer removal stops the incremental global route with GRT-0703. On run
-# 21's routed database a trial that allowed that move alone stopped there,
-# and one that left that move alone out finished. Runs 19 and 20 met setup
+# 21's routed database a trial that allowed sizing and that move stopped
+# there, and one that allowed every move but that one finished. Runs 19 and 20 met setup
 # here by sizing and threshold swaps alone, so the moves that add or
 # reconnect cells stay out too.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -verbose \
@@ -170,7 +122,7 @@ unset_case_analysis [get_ports scan_enable]
 # HB4 delay cell on the segment that the store_0_tag[0] path shares with a
 # short path into u_store_buffer.odd_write[80] cost 16.3 ps of setup.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 5 -setup_margin $setup_margin -max_buffer_percent 30 -verbose
+repair_timing -hold -hold_margin 10 -setup_margin $setup_margin -max_buffer_percent 30 -verbose
 set_dont_use $dont_use_cells
 
 # List the hold cells that sit on a setup path within the margin
@@ -309,7 +261,8 @@ dict for {name net} $nets {
         odb::dbWire_destroy [$net getWire]
     }
 }
-global_route -end_incremental -congestion_report_file $run_dir/reports/congestion_eco.rpt
+global_route -end_incremental
+puts "flow: ECO round $round global route overflow in [count_overflow $congestion_report] gcells"
 save_stage 5_eco_unrouted
 
 # Route the changed nets

@@ -47,7 +47,7 @@ define flow_stage
 	    rm -f $$stamp; \
 	    ( $(4) ) > $(FLOW_RUN_DIR)/logs/$(1).log 2>&1; \
 	    status=$$?; \
-	    grep -E '^(Error|\[ERROR)|^flow:|worst static|standard cells|^(Die|Bands|Removed|Swapped|Chains|Saved|Buffered|Clustered|Added)' $(FLOW_RUN_DIR)/logs/$(1).log; \
+	    grep -E '^(Error|\[ERROR)|^flow:|worst static|standard cells|^(Die|Bands|Removed|Swapped|Chains|Saved|Buffered|Clustered|Added|Hung|Delayed)' $(FLOW_RUN_DIR)/logs/$(1).log; \
 	    if [ $$status -ne 0 ]; then echo "flow: $(1) failed"; tail -n 20 $(FLOW_RUN_DIR)/logs/$(1).log; exit 1; fi; \
 	    echo $$hash > $$stamp; \
 	    echo "flow: $(1) done"; \

@@ -18,23 +18,6 @@ file delete -force $run_dir/reports/congestion.rpt
 global_route -congestion_report_file $run_dir/reports/congestion.rpt -allow_congestion \
     -congestion_iterations 30 -verbose
 
-# Count overflowing gcells
-# The router writes its congestion report only when gcells overflow, so a
-# missing report means none.
-proc count_overflow {report} {
-    set overflow 0
-    if {[file exists $report]} {
-        set channel [open $report]
-        while {[gets $channel line] >= 0} {
-            if {[string match *congestion* $line]} {
-                incr overflow
-            }
-        }
-        close $channel
-    }
-    return $overflow
-}
-
 # Keep each route's congestion report
 # The router writes every report of the session to the file that its first
 # route named, incremental routes included. In run 23 the one gcell that the
