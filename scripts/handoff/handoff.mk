@@ -23,8 +23,13 @@ HANDOFF_PRODUCTS := bogor_mds.lef $(foreach corner,$(HANDOFF_CORNERS),bogor_mds_
                     bogor_mds.v bogor_mds_physical.v bogor_mds.spef \
                     $(foreach mode,$(HANDOFF_MODES),bogor_mds_$(mode).sdc)
 
+# Read the kit's own sequential Liberty (kit), or a copy without the clock
+# gates' falling-arc condition (edited), as sign-off's timer reads it
+HANDOFF_SEQ_LIBRARY ?= edited
+
 HANDOFF_ENV := FLOW_HOME=$(FLOW_HOME) VIEWS_DIR=$(HANDOFF_VIEWS) HANDOFF_DIR=$(HANDOFF_DIR) \
-               HANDOFF_ODB=$(abspath $(HANDOFF_ODB)) HANDOFF_PARASITICS=$(HANDOFF_PARASITICS)
+               HANDOFF_ODB=$(abspath $(HANDOFF_ODB)) HANDOFF_PARASITICS=$(HANDOFF_PARASITICS) \
+               HANDOFF_SEQ_LIBRARY=$(HANDOFF_SEQ_LIBRARY)
 
 # The checks read these views, so a bad one can be given on the command line
 HANDOFF_LIBERTY_SS ?= $(HANDOFF_DIR)/bogor_mds_SS.lib

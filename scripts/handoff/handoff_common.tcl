@@ -6,6 +6,7 @@ set views_dir    $::env(VIEWS_DIR)
 set handoff_dir  $::env(HANDOFF_DIR)
 set handoff_odb  $::env(HANDOFF_ODB)
 set design       bogor_mds
+set seq_library  $::env(HANDOFF_SEQ_LIBRARY)
 
 file mkdir $handoff_dir/work
 
@@ -38,9 +39,12 @@ proc open_clock_gates {library} {
 # The macros have only typical views, so every corner's model is an estimate
 # for paths through them.
 proc read_corner {corner} {
-    global platform_dir views_dir
+    global platform_dir views_dir seq_library
     if {[info commands suppress_message] ne ""} {
         suppress_message STA 1212
+    }
+    if {$seq_library ni {kit edited}} {
+        error "HANDOFF_SEQ_LIBRARY must be kit or edited, not '$seq_library'"
     }
     foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
         foreach vt {LVT RVT SLVT} {
@@ -49,7 +53,7 @@ proc read_corner {corner} {
                 error "expected one $corner library for $group $vt, found [llength $files]"
             }
             set library [lindex $files 0]
-            if {$group eq "SEQ"} {
+            if {$group eq "SEQ" && $seq_library eq "edited"} {
                 set library [open_clock_gates $library]
             }
             read_liberty $library
@@ -57,7 +61,7 @@ proc read_corner {corner} {
     }
     read_liberty $views_dir/fakeram7_256x32.lib
     read_liberty $views_dir/fakeregfile_64x64.lib
-    puts "handoff: read the $corner libraries and the typical macro views"
+    puts "handoff: read the $corner libraries, the $seq_library sequential ones, and the typical macro views"
 }
 
 # Load the final database

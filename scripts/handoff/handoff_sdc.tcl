@@ -6,11 +6,20 @@ set mode $::env(HANDOFF_MODE)
 set corners {SS TT FF}
 cd $project_dir
 
-set mode_files [concat [list constraints/$mode.sdc] [lsort [glob -nocomplain constraints/$mode/*.sdc]]]
+# Take the mode's files from constraints/, or from another folder laid out
+# the same way, such as a case under tests/cases
+set constraints_dir constraints
+if {[info exists ::env(HANDOFF_CONSTRAINTS)]} {
+    set constraints_dir $::env(HANDOFF_CONSTRAINTS)
+}
+set mode_files [concat [list $constraints_dir/$mode.sdc] [lsort [glob -nocomplain $constraints_dir/$mode/*.sdc]]]
 if {![file exists [lindex $mode_files 0]]} {
     error "no constraints for mode '$mode' at [lindex $mode_files 0]"
 }
 set sdc $handoff_dir/bogor_mds_$mode.sdc
+if {[info exists ::env(HANDOFF_SDC_OUT)]} {
+    set sdc $::env(HANDOFF_SDC_OUT)
+}
 file delete $sdc
 
 # Read the reference registers' arrivals at each corner
