@@ -422,9 +422,10 @@ port's register. Set the Tcl variable ``bogor_mds_corner`` to SS, TT or FF
 before you read the file (SS if unset), and read one corner in each session.
 Read the netlist and its SPEF first. The file propagates the clocks and sets
 on-chip variation. Enable recovery and removal checks in your timer, as
-sign-off does. Read this way with run 24's netlist and SPEF, the ``func``,
-``capture`` and ``mbist`` files give 3.6 ps of setup and 26.2 ps of hold at
-SS, and the ``shift`` file 462.0 and 26.2 ps, as the database does.
+sign-off does. Read the kit's own Liberty files with it. No edit of them is
+needed (see Clock gates and the kit's Liberty). Read this way with run 24's
+netlist and SPEF, each file gives the worst slacks of the database timed
+with the mode's constraints.
 
 Each view is checked once against its source, and each check was seen to
 fail on a bad view from tests/cases (``make handoff_cases``):
@@ -442,8 +443,10 @@ LEF                   Every signal port has a pin of the same layer and shape, o
                       its edge. Supplies are on M9 only, and M1 to M7 obstructed
 Netlists              Same cells and connections, except taps, fillers and         A buffer left out
                       decaps, and the database's cell counts
-SDC                   Read with the netlist and SPEF at SS without a warning,      A renamed port
-                      ``check_setup`` clean, worst slacks as the database's
+SDC                   Read with the netlist, the SPEF and the kit's Liberty at     A renamed port, and
+                      SS without a warning, both clock edges at every register     release 1.0's ``shift``
+                      clock pin, ``check_setup`` clean, worst slacks as the        constraints
+                      database's
 ====================  ===========================================================  ===========================
 
 ``make handoff_timing`` repeats only the timing, and ``make handoff_check``
@@ -477,6 +480,62 @@ hold path at FF ends on a flop
 ends on a macro input
 (``u_store_buffer.u_address_q0_even.u_macro/wdata_in[6]``), whose figure is
 an estimate.
+
+These figures come from release 1.0's own constraints. The constraints of
+9bebb17 time ``scan_enable`` in ``shift`` and add 10% to the macros' setup
+and hold checks. ``make handoff`` with them on run 24's database gives the
+same setup, and the same hold at SS and TT in ``func``, ``capture`` and
+``mbist``, but the hold checks below fail, so its timing check fails against
+sign-off s9:
+
+=======================  ======  ==========  =========  =======================================================
+Mode                     Corner  Hold (ps)   Failing    Endpoints
+=======================  ======  ==========  =========  =======================================================
+func, capture, mbist     FF      -1.3        4          Inputs of three store address macros, whose hold check
+                                                        grew by 10%
+shift                    SS      -158.5      7          ``u_register_ring.u_request_sync.first_stage`` and
+                                                        ``core_config[5:0]`` from ``ring_clk``
+shift                    TT      -122.9      7          The same
+shift                    FF      -103.2      11         The same, and the four macro inputs
+=======================  ======  ==========  =========  =======================================================
+
+Release 1.0's ``shift`` constraints cut hold on the seven ``ring_clk`` to
+``clk`` paths, because with ``scan_enable`` held at 1 those flops load SI. The
+``clk`` tree arrives about 220 ps after the ``ring_clk`` tree at SS, and run
+24's hold repair did not see these paths. From 9bebb17 on, the flow's view
+of the constraints keeps hold between the two clocks, so that its hold
+repair sees them. No database has been built with it yet.
+
+Clock gates and the kit's Liberty
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block has 45 clock gates (``ICGx1_ASAP7_75t_R``), the ``clk`` gates of
+the forward lanes and the store buffer and their copies. Each takes its
+enable, ORed with its unit's reset, on ENA, and ``scan_enable`` on SE. The
+kit's Liberty gives the falling CLK to GCLK arc the condition
+``(ENA) + (!ENA * SE)`` and leaves the rising arc unconditioned. OpenSTA
+drops an unconditioned arc whenever a conditioned arc between the same pins
+holds, so a gate whose ENA or SE is held at 1 by case analysis passes only
+the falling edge, and the registers behind it are left untimed.
+``check_setup`` still counts them as clocked.
+
+The SDCs from 9bebb17 on hold neither pin at 1, so you read them with the
+kit's own Liberty, without any edit. ``func``, ``capture`` and ``mbist``
+hold ``scan_enable`` at 0, and ``shift`` holds only ``test_mode`` at 1 and
+leaves ``scan_enable`` free. ENA is never held at 1 either, because no
+constraint sets the enables and ``shift`` holds the reset released. Both
+conditions then stay unknown, both arcs stand, and every gate passes both
+edges of ``clk``. The SDC check requires both edges at every register clock
+pin. With the kit's Liberty on run 24's netlist, all 7,224 register clock
+pins see both edges and all 45 gates pass both in every mode, and the timing
+of every mode and corner is the same as with the edited copy that sign-off
+reads (``make handoff`` with the constraints of 9bebb17).
+
+Release 1.0's ``shift`` SDC held ``scan_enable`` at 1. Read with the kit's
+Liberty, it leaves the 1,054 registers behind the 45 gates with the falling
+edge only. Its constraints are kept in tests/cases/shift_release_1_0, and
+``make handoff_cases`` writes them as a hand-off SDC and requires the SDC
+check to fail on them.
 
 Known limits
 ------------

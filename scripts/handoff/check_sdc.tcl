@@ -28,8 +28,9 @@ puts "check: $sdc read without warnings"
 
 # Find the registers that no clock edge reaches
 # A register counts as clocked when both edges of its clock reach its clock
-# pin. The kit's clock gates lose their rising CLK to GCLK arc when ENA or SE
-# is held at 1, and their registers then see only the falling edge, which
+# pin. OpenSTA drops the kit's unconditioned rising CLK to GCLK arc of a
+# clock gate whose ENA or SE is held at 1, because the conditioned falling
+# arc then holds. Its registers see only the falling edge, which
 # check_setup still counts as clocked.
 proc clock_edges {pin} {
     set edges {}
@@ -43,6 +44,9 @@ proc clock_edges {pin} {
 
 set failures 0
 set register_pins [all_registers -clock_pins]
+if {[llength $register_pins] == 0} {
+    error "$netlist has no register clock pins"
+}
 set unclocked {}
 foreach pin $register_pins {
     if {[llength [clock_edges $pin]] < 2} {
@@ -115,6 +119,6 @@ foreach side {max min} kinds {{setup recovery} {hold removal}} {
     puts [format "check: worst %s slack %.1f ps, %.1f ps on the database%s" $side $measured $expected $verdict]
 }
 if {$failures > 0} {
-    error "$sdc fails $failures of 4 checks with the $seq_library sequential library"
+    error "$sdc fails $failures of 4 checks"
 }
 puts "check: PASS, $sdc reads cleanly, clocks every register and times as the database"

@@ -23,13 +23,8 @@ HANDOFF_PRODUCTS := bogor_mds.lef $(foreach corner,$(HANDOFF_CORNERS),bogor_mds_
                     bogor_mds.v bogor_mds_physical.v bogor_mds.spef \
                     $(foreach mode,$(HANDOFF_MODES),bogor_mds_$(mode).sdc)
 
-# Read the kit's own sequential Liberty (kit), or a copy without the clock
-# gates' falling-arc condition (edited), as sign-off's timer reads it
-HANDOFF_SEQ_LIBRARY ?= edited
-
 HANDOFF_ENV := FLOW_HOME=$(FLOW_HOME) VIEWS_DIR=$(HANDOFF_VIEWS) HANDOFF_DIR=$(HANDOFF_DIR) \
-               HANDOFF_ODB=$(abspath $(HANDOFF_ODB)) HANDOFF_PARASITICS=$(HANDOFF_PARASITICS) \
-               HANDOFF_SEQ_LIBRARY=$(HANDOFF_SEQ_LIBRARY)
+               HANDOFF_ODB=$(abspath $(HANDOFF_ODB)) HANDOFF_PARASITICS=$(HANDOFF_PARASITICS)
 
 # The checks read these views, so a bad one can be given on the command line
 HANDOFF_LIBERTY_SS ?= $(HANDOFF_DIR)/bogor_mds_SS.lib
@@ -185,4 +180,7 @@ handoff_cases:
 	  $(call handoff_netlist_check,$(HANDOFF_CASES)/bogor_mds.v,$(HANDOFF_CHECK_PHYSICAL)),is missing from the logical netlist)
 	$(call handoff_case,sdc,sed -f tests/cases/sdc_renamed_port.sed $(HANDOFF_DIR)/bogor_mds_func.sdc > $(HANDOFF_CASES)/bogor_mds_func.sdc,\
 	  $(call handoff_sdc_check,func,$(HANDOFF_CASES)/bogor_mds_func.sdc),port 'load_cancel_\*' not found)
+	$(call handoff_case,sdc_release_1_0,HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=shift HANDOFF_CONSTRAINTS=tests/cases/shift_release_1_0 \
+	  HANDOFF_SDC_OUT=$(HANDOFF_CASES)/bogor_mds_shift.sdc tclsh $(HANDOFF_SCRIPTS)/handoff_sdc.tcl,\
+	  $(call handoff_sdc_check,shift,$(HANDOFF_CASES)/bogor_mds_shift.sdc),registers unclocked)
 	@echo "handoff cases: every check failed on its bad view"

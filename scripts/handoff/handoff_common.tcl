@@ -6,45 +6,21 @@ set views_dir    $::env(VIEWS_DIR)
 set handoff_dir  $::env(HANDOFF_DIR)
 set handoff_odb  $::env(HANDOFF_ODB)
 set design       bogor_mds
-set seq_library  $::env(HANDOFF_SEQ_LIBRARY)
 
 file mkdir $handoff_dir/work
 
-# Copy a sequential library with the clock gates' falling arc unconditioned
-# The kit's ICG cells give the falling CLK to GCLK arc the condition
-# "ENA + !ENA SE". With ENA or SE held at 1, OpenSTA then passes no rising
-# edge through the gate and leaves its registers untimed, so the copy drops
-# the condition, as sign-off's timer does.
-proc open_clock_gates {library} {
-    global handoff_dir
-    set channel [open $library r]
-    set text [read $channel]
-    close $channel
-    set mended [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
-    if {$mended == 0} {
-        return $library
-    }
-    file mkdir $handoff_dir/work/liberty
-    set copy $handoff_dir/work/liberty/[file tail $library]
-    set channel [open $copy.[pid] w]
-    puts -nonewline $channel $text
-    close $channel
-    file rename -force $copy.[pid] $copy
-    return $copy
-}
-
 # Read one corner's libraries
+# These are the kit's own files. A clock gate whose ENA or SE is held at 1
+# passes only the falling edge of its clock with them, so check_sdc.tcl
+# requires both edges at every register.
 # SIMPLE_RVT at FF ships twice under two dates with the same content, so each
 # group is named with the date that ORFS reads.
 # The macros have only typical views, so every corner's model is an estimate
 # for paths through them.
 proc read_corner {corner} {
-    global platform_dir views_dir seq_library
+    global platform_dir views_dir
     if {[info commands suppress_message] ne ""} {
         suppress_message STA 1212
-    }
-    if {$seq_library ni {kit edited}} {
-        error "HANDOFF_SEQ_LIBRARY must be kit or edited, not '$seq_library'"
     }
     foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
         foreach vt {LVT RVT SLVT} {
@@ -52,16 +28,12 @@ proc read_corner {corner} {
             if {[llength $files] != 1} {
                 error "expected one $corner library for $group $vt, found [llength $files]"
             }
-            set library [lindex $files 0]
-            if {$group eq "SEQ" && $seq_library eq "edited"} {
-                set library [open_clock_gates $library]
-            }
-            read_liberty $library
+            read_liberty [lindex $files 0]
         }
     }
     read_liberty $views_dir/fakeram7_256x32.lib
     read_liberty $views_dir/fakeregfile_64x64.lib
-    puts "handoff: read the $corner libraries, the $seq_library sequential ones, and the typical macro views"
+    puts "handoff: read the kit's $corner libraries and the typical macro views"
 }
 
 # Load the final database
