@@ -407,9 +407,12 @@ output pins carry the capacitance of the block's own output nets. They hold
 neither the 5% on-chip-variation derate nor the clock uncertainty, so you
 apply your own. They describe ``func`` only. Each output net is lumped into a
 load on its driver, so the views miss the resistive delay of the wire inside
-the block. In run 24 every output is driven from a buffer beside its pin, and
-the views read the clock-to-output of the 7 checked outputs 0.3 to 0.4 ps
-early at every corner. Their setup arcs match the flat timing exactly.
+the block. In run 24 every output is driven from a buffer beside its pin.
+Against the flat timing of run 24's database, the views read the
+clock-to-output of all 233 outputs 0.2 to 0.5 ps early at every corner, and
+their 562 setup and 557 hold arcs agree within 0.05 ps (``make handoff`` on
+run 24's database with the constraints of 9bebb17). The setup and hold of an
+input are compared for the worse of its rising and falling data.
 
 Each SDC is constraints/MODE.sdc (with constraints/shift/exceptions.sdc for
 ``shift``) as sign-off reads it. Each port budget counts from the clock pin
@@ -437,8 +440,10 @@ Timing                Worst slack and failing endpoints of every mode and corner
                       against the sign-off report, within its record tolerance     higher
                       (2% of 1.111 ns)
 Liberty               Clock-to-output falls from SS to TT to FF on 12 outputs.     SS view named FF, and one
-                      Clock-to-output of 7 outputs and setup of 8 inputs match     table 10% slower
-                      the flat timing of the database within 3% or 2 ps
+                      The clock-to-output of every output, and the setup and       output's table 10% slower
+                      hold of every input, for each clock edge that reaches it,
+                      match the flat timing of the database within 3% or 2 ps,
+                      and neither side has an arc that the other lacks
 LEF                   Every signal port has a pin of the same layer and shape, on  A pin moved off its edge
                       its edge. Supplies are on M9 only, and M1 to M7 obstructed
 Netlists              Same cells and connections, except taps, fillers and         A buffer left out
