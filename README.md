@@ -87,7 +87,7 @@ macros' typical-only views and are estimates.
 | Clock insertion delay and skew, `clk` at SS | | mean 340.9 ps, 282.3 to 397.3 ps over 6,833 register pins | run 24, 00b2cb9 |
 | Global route overflow, router violations, DRC, LVS | none | 0, 0, 0 in judged rules, clean | s9, 00b2cb9 |
 | Scan chains | 16, within two flops, lockup latch at each clock change | 16 of 440 to 441 flops, 4 lockup latches, traced into a SCANDEF; shift simulation passes | run 24, 00b2cb9 |
-| At-speed capture, routed netlist | | 7,049 flops compared in each of 4 patterns, 0 mismatches | run 24, 00b2cb9 |
+| Scan load, capture and unload, routed netlist without delays (the capture's timing is the `capture` mode's static timing) | | 7,049 flops compared in each of 4 patterns, 0 mismatches | run 24, 00b2cb9 |
 | BIST through the TAP, routed netlist | under 40,000 `clk` cycles, every macro passing | 13,533 cycles, 14 of 14 pass, a stuck bit flagged with its macro and address | run 24, 00b2cb9 |
 | Control outputs after reset, four-state | none unknown | 15 of 15 known | run 24, 00b2cb9 |
 | Hand-off views | each checked against its source | every check passes, the SDC check of every mode included | run 24, 00b2cb9 |
@@ -159,7 +159,7 @@ of the ECO's verdict. CI runs it through `.ci/run`, in about 10 to 25 minutes.
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, an SDC for each mode, timing of every mode at every corner, and the scan chain definition, in build/handoff, each view checked against its source |
 | `make handoff_cases`, `make scan_shift_cases`, `make capture_cases` | Each check of the hand-off and scan scripts on a bad input, which must fail |
 | `make scan_definition` | The SCANDEF and chain listing traced from the final database |
-| `make scan_shift_sim`, `make capture_sim`, `make bist_netlist_sim`, `make reset_sim` | Scan shift, at-speed capture and BIST simulations on the routed netlist, and the four-state reset simulation |
+| `make scan_shift_sim`, `make capture_sim`, `make bist_netlist_sim`, `make reset_sim` | Scan shift, scan capture and BIST simulations on the routed netlist, and the four-state reset simulation. The capture simulation checks the load, the capture and the unload, and the capture's timing is the `capture` mode's static timing |
 | `make targets` | SLVT share, hold buffers, utilization, clock insertion delay and skew, and IR drop at 1.25 times the workload's power |
 | `make block_image` | The picture above, from the final database |
 | `make signoff` | Rebuilds everything from a clean checkout through GDS, runs the whole `signoff run` and every simulation, view and target above; about 1 h 40 min to 3 h 45 min on this machine, outside CI. `RECORD=--record` writes runs/signoff.csv |
