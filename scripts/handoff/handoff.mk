@@ -180,4 +180,7 @@ handoff_cases:
 	  $(call handoff_netlist_check,$(HANDOFF_CASES)/bogor_mds.v,$(HANDOFF_CHECK_PHYSICAL)),is missing from the logical netlist)
 	$(call handoff_case,sdc,sed -f tests/cases/sdc_renamed_port.sed $(HANDOFF_DIR)/bogor_mds_func.sdc > $(HANDOFF_CASES)/bogor_mds_func.sdc,\
 	  $(call handoff_sdc_check,func,$(HANDOFF_CASES)/bogor_mds_func.sdc),port 'load_cancel_\*' not found)
+	$(call handoff_case,sdc_release_1_0,HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=shift HANDOFF_CONSTRAINTS=tests/cases/shift_release_1_0 \
+	  HANDOFF_SDC_OUT=$(HANDOFF_CASES)/bogor_mds_shift.sdc tclsh $(HANDOFF_SCRIPTS)/handoff_sdc.tcl,\
+	  $(call handoff_sdc_check,shift,$(HANDOFF_CASES)/bogor_mds_shift.sdc),registers unclocked)
 	@echo "handoff cases: every check failed on its bad view"

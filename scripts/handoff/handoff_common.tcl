@@ -9,30 +9,10 @@ set design       bogor_mds
 
 file mkdir $handoff_dir/work
 
-# Copy a sequential library with the clock gates' falling arc unconditioned
-# The kit's ICG cells give the falling CLK to GCLK arc the condition
-# "ENA + !ENA SE". With ENA or SE held at 1, OpenSTA then passes no rising
-# edge through the gate and leaves its registers untimed, so the copy drops
-# the condition, as sign-off's timer does.
-proc open_clock_gates {library} {
-    global handoff_dir
-    set channel [open $library r]
-    set text [read $channel]
-    close $channel
-    set mended [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
-    if {$mended == 0} {
-        return $library
-    }
-    file mkdir $handoff_dir/work/liberty
-    set copy $handoff_dir/work/liberty/[file tail $library]
-    set channel [open $copy.[pid] w]
-    puts -nonewline $channel $text
-    close $channel
-    file rename -force $copy.[pid] $copy
-    return $copy
-}
-
 # Read one corner's libraries
+# These are the kit's own files. A clock gate whose ENA or SE is held at 1
+# passes only the falling edge of its clock with them, so check_sdc.tcl
+# requires both edges at every register.
 # SIMPLE_RVT at FF ships twice under two dates with the same content, so each
 # group is named with the date that ORFS reads.
 # The macros have only typical views, so every corner's model is an estimate
@@ -48,16 +28,12 @@ proc read_corner {corner} {
             if {[llength $files] != 1} {
                 error "expected one $corner library for $group $vt, found [llength $files]"
             }
-            set library [lindex $files 0]
-            if {$group eq "SEQ"} {
-                set library [open_clock_gates $library]
-            }
-            read_liberty $library
+            read_liberty [lindex $files 0]
         }
     }
     read_liberty $views_dir/fakeram7_256x32.lib
     read_liberty $views_dir/fakeregfile_64x64.lib
-    puts "handoff: read the $corner libraries and the typical macro views"
+    puts "handoff: read the kit's $corner libraries and the typical macro views"
 }
 
 # Load the final database
