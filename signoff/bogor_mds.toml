@@ -60,9 +60,9 @@ reason = "each reset enters its clock domain through its own two-flop reset sync
 # Scan outputs
 [[crossing]]
 scheme = "other"
-from = ["u_register_ring.*"]
+from = ["u_register_ring.*", "u_ring_reset.second_stage"]
 to = ["scan_out"]
-reason = "a chain that ends on ring flops drives scan_out from ring_clk, and the tester reads scan_out only in shift, where clk and ring_clk run in phase"
+reason = "a chain that ends on ring_clk flops (the ring's own or the last stage of its reset synchronizer) drives scan_out from ring_clk, and the tester reads scan_out only in shift, where clk and ring_clk run in phase"
 
 # Register ring handshake
 [[crossing]]
