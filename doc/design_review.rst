@@ -211,3 +211,93 @@ runs/closure.rst records each one with its figures before and after.
        under its own name; the layout picture draws the overflow after the
        last repair.
      - Run 24 (runs.rst), and the stage run on run 23's tree database
+
+Review of release 1.0
+---------------------
+
+Release 1.0 (sign-off s9, run 24) was read as a chip team reads a hand-off:
+the constraints, the flow scripts, the run records and the views. No flow was
+run for the reading. The fixes are in the flow of run 27, the build of
+release 1.1, and runs/release_1_1.rst records each one with its figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - Serious
+     - Every mode held ``scan_enable`` by case analysis, so its paths to the
+       7,049 scan flops and the 45 clock gates were timed nowhere. Run 3 had
+       missed the 1.111 ns bound on it by 57.1 ps through 18 buffers.
+     - ``shift`` leaves ``scan_enable`` free with ``test_mode`` high, so its
+       rise and fall are timed from 4 ns after a ``clk`` edge to the next.
+       ``make targets`` measures how long it takes to settle
+       (scripts/scan_enable_timing.tcl, which fails on release 1.0's
+       ``shift`` SDC). The specification states the tester's procedure and
+       the clocks of a capture.
+     - Sign-off ``shift`` in s11 (run 27), and ``make targets`` in run 27
+   * - H2
+     - Serious
+     - The flow's SDC made ``clk`` and ``ring_clk`` asynchronous with no
+       hold check, so hold repair never saw a ``ring_clk`` to ``clk`` path,
+       and the ring tree arrived 220 ps before ``clk``. With ``scan_enable``
+       free, run 24's database missed ``shift`` hold by 158.5 ps at SS and
+       103.2 ps at FF on the ring handshake's ``clk`` flops, which a false
+       path on their D pins had hidden. Four ``HB4`` cells stood at
+       ``scan_out`` ports by rule.
+     - A chain of ``BUFx2`` buffers at the ``ring_clk`` root brings the ring
+       tree's mean arrival to ``clk``'s. The flow's SDC gives ``ring_clk``
+       nine ``clk`` periods and keeps hold between the two clocks, in every
+       stage and the ECO. The false path and the rule-placed cells are
+       removed.
+     - Sign-off ``shift`` hold at SS and FF in s11 (run 27)
+   * - H3
+     - Serious
+     - The ``clk`` tree kept the builder's delay buffer and a register and
+       macro split pair on its trunk, and its insertion delay at SS ran from
+       282.3 to 397.3 ps (mean 340.9 ps, run 24). Every port path pays 5%
+       OCV on each side's unshared tree.
+     - The builder makes no delay buffers or dummy loads. Each gate hangs on
+       a copy of the register tree buffer that lines its registers up with
+       the ungated ones. The latency per corner and its cost are in
+       doc/integration.rst.
+     - ``make targets`` (latency) in run 27, sign-off ``clocks`` in s11 (run 27)
+   * - H4
+     - Serious
+     - flow/eco.sh exited 0 after a last round that missed, so the stage was
+       stamped and the final database, GDS and views were built from it.
+       The ECO's own overflow was not counted.
+     - The stage fails without a stamp when its last round, or a round that
+       changed nothing, still misses. The ECO names its congestion report
+       at its first global route and counts it.
+     - ``make eco_cases``, whose stage cases fail on the eco.sh of 9bebb17
+   * - H5
+     - Minor
+     - The hand-off SDC check read a copy of the kit's sequential Liberty
+       without the clock gates' arc condition, which the chip team did not
+       get. With the kit's own library, release 1.0's ``shift`` SDC leaves
+       1,054 registers behind the 45 gates with one clock edge. The Liberty
+       check compared 7 outputs and 8 inputs.
+     - No SDC holds a gate's ENA or SE at 1, so the hand-off reads the kit's
+       own Liberty, and the SDC check requires both clock edges at every
+       register. The Liberty check compares every port.
+     - ``make handoff`` in run 27, and ``make handoff_cases`` with release
+       1.0's ``shift`` SDC
+   * - H6
+     - Minor
+     - The macros' check arcs carried no derate, though their views are
+       typical only (run 24 then missed hold at FF by 1.3 ps on four macro
+       inputs). The ECO's hold margin was 5 ps, and setup at SS had 3.6 ps
+       on ``commit_flush`` to ``u_forward_lane_1.cancel_valid``, a register
+       clocked 70 ps before the mean. Global placement is stock.
+     - The macros' setup and hold checks get 10% in every mode, and the ECO's
+       hold margin is 10 ps. The ``commit_flush`` path's capture register
+       lost its 70 ps to the spread of the tree, which H3 narrows, and the
+       pin stays where it is. Three region trials for the queue banks
+       failed in global placement and are not kept.
+     - Sign-off s11 (run 27), and runs/release_1_1.rst for the region trials

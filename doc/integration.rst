@@ -3,24 +3,25 @@ Bogor-MDS integration notes
 
 Bogor-MDS is the memory dependence scheduler of one server core. It is one
 flat hard block, ``bogor_mds``, in ASAP7, timed at 900 MHz (``clk``,
-1.111 ns) at the SS corner. It holds 14 SRAM macros and 40,166 standard cells
-as placed in run 24, has full scan in 16 chains, and runs memory BIST behind
+1.111 ns) at the SS corner. It holds 14 SRAM macros and 39,993 standard cells
+as placed in run 27, has full scan in 16 chains, and runs memory BIST behind
 an IEEE 1149.1 TAP. The cycle-level behaviour of the ports is in the
 interface specification (Bogor-MDS interface).
 
-Release 1.0 (tag ``v1.0``, commit 00b2cb9) is the database of run 24, one
+Release 1.1 (tag ``v1.1``, commit 6e6907a) is the database of run 27, one
 ``make signoff`` from a fresh clone of that commit, and every figure on this
-page comes from run 24 and its sign-off run s9 unless the text names another
-source. Sign-off s9 gave ``SIGNOFF PASS`` in ``func``, ``shift``,
+page comes from run 27 and its sign-off run s11 unless the text names another
+source. Sign-off s11 gave ``SIGNOFF PASS`` in ``func``, ``shift``,
 ``capture`` and ``mbist`` at SS, TT and FF with nothing open, and ``signoff
-run --release`` passed on the same database.
+run --release`` passed on the same database. Release 1.0 (tag ``v1.0``, run
+24) differs from it in the points listed at the end of this page.
 
 Outline and pins
 ----------------
 
 The block is a rectangle with its origin at the lower left corner, 1.6 times
 as wide as it is tall. The outline is fixed in flow/floorplan.tcl, and the
-sizes below are those of run 24 (sign-off s9 and the hand-off LEF).
+sizes below are those of run 27 (sign-off s11 and the hand-off LEF).
 
 ================  ======================  ======================================
 Item              Size (um)               Note
@@ -32,7 +33,7 @@ Signal pins       0.024 x 0.400           On a routing track, flush with the edg
 
 Each interface has its pins on one edge. The pins of an edge are spread
 evenly over the stretch given below, measured along the edge from the lower
-or left corner. There are 804 signal pins (run 24, hand-off LEF).
+or left corner. There are 804 signal pins (run 27, hand-off LEF).
 
 =====  =====  =====  ===================================  =============================================
 Edge   Layer  Pins   Ports                                Stretch (um)
@@ -53,10 +54,10 @@ South  M5     47     ``scan_in``, ``scan_out``,           ``scan_in[k]`` and ``s
 The exact location of every pin is in the hand-off LEF. Its check compares
 each pin with the database (see Hand-off views).
 
-Every port that reaches logic meets a buffer before it, and sign-off s9
+Every port that reaches logic meets a buffer before it, and sign-off s11
 found no port without one. Apart from the three clocks, that is one buffer at
 the core edge beside the pin, so an input loads your driver with one buffer
-input and a short wire. Run 24 has 795 of these buffers, 794 of them
+input and a short wire. Run 27 has 795 of these buffers, 794 of them
 ``BUFx4_ASAP7_75t_L`` and one ``BUFx6f_ASAP7_75t_L``. The inputs
 ``dispatch_load_0_pc[1:0]``, ``dispatch_load_1_pc[1:0]`` and
 ``train_pc[1:0]`` reach no logic and have no buffer.
@@ -65,14 +66,14 @@ Routing layers and keep-outs
 ----------------------------
 
 Signals inside the block route on M2 to M7 and reach the cells on M1. M8 and
-M9 carry only power. Run 24 used these layers for signals (sign-off s9):
+M9 carry only power. Run 27 used these layers for signals (sign-off s11):
 
 =====  ===============  =====  ===============
 Layer  Wire (um)        Layer  Wire (um)
 =====  ===============  =====  ===============
-M2     72,274           M5     47,262
-M3     115,718          M6     61,452
-M4     95,966           M7     9,233
+M2     73,429           M5     46,061
+M3     117,447          M6     59,338
+M4     96,096           M7     9,109
 =====  ===============  =====  ===============
 
 The abstract obstructs M1 to M9 over the whole outline, so you must route
@@ -105,7 +106,7 @@ You select the mode with ``test_mode`` and ``scan_enable``.
 Mode     ``test_mode``  ``scan_enable``  clk         Clock relations
 =======  =============  ===============  ==========  ==============================================
 func     0              0                1.111 ns    All three clocks asynchronous
-shift    1              1                10 ns       ``clk`` and ``ring_clk`` at 10 ns in phase
+shift    1              free             10 ns       ``clk`` and ``ring_clk`` at 10 ns in phase
                                                      from the tester and timed together, ``tck``
                                                      asynchronous
 capture  1              0                1.111 ns    All three asynchronous, resets straight from
@@ -161,30 +162,51 @@ Clock latency and skew at the ports
 -----------------------------------
 
 The block presents the insertion delay of its own trees. The budgets count
-from the mean arrivals below, so the registers on your side of a port
-should see their clock about as late as the block's registers do, and any
-difference comes out of your share of the cycle. The mean arrivals are
-sign-off's (s9, ``func``, midway between early and late arrival). Port skew
-is the largest distance of any register on a port path from that mean.
+from the mean arrivals below, so the registers on your side of a port must
+see their clock as late as the block's registers do at every corner. The mean
+arrivals are sign-off's (s11, ``func``, midway between early and late
+arrival). Port skew is the largest distance of any register on a port path
+from that mean.
 
 ==========  ======  ============  ==============  ==========  ==============
 Clock       Corner  Mean arrival  Port registers  Port skew   Skew limit
                     (ps)                          (ps)        (ps)
 ==========  ======  ============  ==============  ==========  ==============
-clk         SS      317.0         1,425           51.6        55.6
-clk         TT      234.2         1,425           47.7        55.6
-clk         FF      188.3         1,425           45.9        55.6
-ring_clk    SS      112.2         237             4.7         500
-ring_clk    TT      81.4          237             3.7         500
-ring_clk    FF      64.0          237             3.2         500
-tck         SS      153.8         21              38.2        2,000
-tck         TT      111.8         21              29.5        2,000
-tck         FF      88.4          21              24.5        2,000
+clk         SS      242.0         1,428           29.4        55.6
+clk         TT      178.9         1,428           24.0        55.6
+clk         FF      143.4         1,428           23.3        55.6
+ring_clk    SS      255.4         237             4.9         500
+ring_clk    TT      185.2         237             4.6         500
+ring_clk    FF      144.2         237             4.5         500
+tck         SS      144.6         21              27.9        2,000
+tck         TT      106.2         21              19.5        2,000
+tck         FF      84.8          21              15.1        2,000
 ==========  ======  ============  ==============  ==========  ==============
 
-Over the 6,833 register and macro clock pins of ``clk``, the late arrival at
-SS runs from 282.3 to 397.3 ps with a mean of 340.9 ps, a spread of 115.0 ps
-(run 24, ``make targets``).
+A mismatch costs you in two ways. A register on your side that is clocked
+later than the mean by some amount takes that amount from your share of an
+input's budget and gives it to an output's, and one clocked earlier does the
+reverse. Independently of the match, the two trees of a port path share
+nothing inside the block, so the 5% on-chip variation falls on both whole
+latencies. With your tree matched to the mean, a port path loses about 10%
+of the mean in setup: 24 ps at SS, 18 ps at TT and 14 ps at FF, against
+32 ps at SS in release 1.0. Each 10 ps of latency on your side also costs
+0.5 ps of on-chip variation.
+
+Over the 6,833 register and macro clock pins of ``clk``, the late arrival
+(with the 5% derate) runs as follows (run 27, ``make targets``):
+
+======  =============  ============  =============  ===========
+Corner  Earliest (ps)  Mean (ps)     Latest (ps)    Spread (ps)
+======  =============  ============  =============  ===========
+SS      228.8          260.1         297.3          68.5
+TT      167.4          192.0         218.7          51.2
+FF      131.4          153.8         178.8          47.4
+======  =============  ============  =============  ===========
+
+In release 1.0 the same figures at SS were 282.3, 340.9, 397.3 and 115.0 ps.
+The ``ring_clk`` tree is delayed at its root to the ``clk`` mean, so that the
+two clocks shift together (273.3 ps at SS over its 244 registers).
 
 Resets
 ------
@@ -237,7 +259,7 @@ The block is fed from bumps over its outline. The grid assumes a bump field
 of 50 um pitch with VDD and VSS bumps in a checkerboard, each a 25 um pad,
 placed on a lattice centred on the outline. That puts four bumps of each
 rail over the block, one for every 5,000 um2 (written by flow/pdn.tcl in
-run 24):
+run 27):
 
 =====  ==============================================================
 Rail   Bump centres (um)
@@ -266,14 +288,14 @@ The supply pins of the abstract are the M9 straps, 27 for each rail, 2 um
 wide, running north to south from 2.151 to 101.529 um. Connect your bumps to
 them over the block.
 
-==================================================  ===================  =============
-Figure (sign-off s9 and run 24, estimates)          Value                Limit
-==================================================  ===================  =============
-Power in the sustained workload, TT, 0.7 V (s9)     39.81 mW
-Static drop at that power, VDD (s9)                 1.032% (7.22 mV)     2.4%
-Static drop at that power, VSS (s9)                 1.395% (9.76 mV)     2.4%
-Static drop at 1.25 times that power, VSS (run 24)  1.74%                3%
-==================================================  ===================  =============
+===================================================  ===================  =============
+Figure (sign-off s11 and run 27, estimates)          Value                Limit
+===================================================  ===================  =============
+Power in the sustained workload, TT, 0.7 V (s11)     39.49 mW
+Static drop at that power, VDD (s11)                 0.965% (6.75 mV)     2.4%
+Static drop at that power, VSS (s11)                 1.657% (11.6 mV)     2.4%
+Static drop at 1.25 times that power, VSS (run 27)   2.07%                3%
+===================================================  ===================  =============
 
 The last row is ``make targets``, which scales sign-off's worst drop by 1.25.
 Every figure rests on the 14 macros counted at 1.5 mW each, the
@@ -289,15 +311,35 @@ Scan
 ~~~~
 
 Every flop except the TAP's own is a scan flop, 7,049 in all, in 16 chains
-of 440 or 441 flops with 4 lockup latches (run 24). Chain k runs from
+of 440 or 441 flops with 4 lockup latches (run 27). Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]``.
 
-To shift, hold ``test_mode`` and ``scan_enable`` high and ``rst_n`` high,
-and run ``clk`` and ``ring_clk`` together at 100 MHz (10 ns), in phase. Each
-chain's ``ring_clk`` flops stand at its tail, and a lockup latch stands at
-every change of clock. For at-speed capture, drop ``scan_enable`` and pulse
-``clk`` at 1.111 ns with ``test_mode`` still high, so that the resets come
-straight from the pins. ``scan_enable`` also opens every clock gate.
+To shift, hold ``test_mode``, ``scan_enable`` and ``rst_n`` high, and run
+``clk`` and ``ring_clk`` together at 100 MHz (10 ns), in phase. Each chain's
+``ring_clk`` flops stand at its tail, and a lockup latch stands at every
+change of clock. ``scan_enable`` also opens every clock gate.
+
+``scan_enable`` is timed in ``shift`` against the 10 ns cycle, changing up
+to 4 ns after a ``clk`` edge. It reaches the last of its 7,094 scan flop and
+clock gate pins 457.8 ps after its port buffer at SS, with 5,292.9 ps of
+setup slack, so it must be steady 707.1 ps before the next ``clk`` edge (run
+27, ``make targets``). Give it a whole shift period without a clock edge
+before the launch edge of a capture and before the first shift edge after
+it:
+
+#. After the last shift edge, drop ``scan_enable`` within 4 ns and pulse no
+   clock for the rest of that 10 ns period.
+#. Pulse ``clk`` twice, 1.111 ns apart, with ``ring_clk`` low and
+   ``test_mode`` still high, so that the resets come straight from the pins.
+   The first pulse launches and the second captures. The ``capture`` SDC
+   times these paths.
+#. Raise ``scan_enable`` within 4 ns of the capture edge, and give the first
+   shift edge no earlier than 10 ns after the capture edge.
+
+The ``ring_clk`` flops are captured in a procedure of their own, in which
+``ring_clk`` pulses once with ``clk`` low. No capture launches on one clock
+and captures on the other, so the ``capture`` SDC keeps the functional
+1.111 ns bound between ``clk`` and ``ring_clk`` and no hold check there.
 
 The chain definition is the hand-off's scan chain definition,
 build/handoff/bogor_mds.scandef. It is a DEF ``SCANCHAINS`` section that
@@ -362,8 +404,8 @@ Macro     Instance                                            Kit cell
 ========  ==================================================  ======================
 
 A BIST run through the TAP, with its status read back, took 13,533 ``clk``
-cycles in the simulation of the routed netlist of run 24, and every macro
-passed. The testbench run of sign-off s9 counted the same 13,533 cycles. The
+cycles in the simulation of the routed netlist of run 27, and every macro
+passed. The testbench run of sign-off s11 counted the same 13,533 cycles. The
 specification allows 40,000. A 64-word macro ignores the addresses above its
 depth.
 
@@ -407,12 +449,12 @@ output pins carry the capacitance of the block's own output nets. They hold
 neither the 5% on-chip-variation derate nor the clock uncertainty, so you
 apply your own. They describe ``func`` only. Each output net is lumped into a
 load on its driver, so the views miss the resistive delay of the wire inside
-the block. In run 24 every output is driven from a buffer beside its pin.
-Against the flat timing of run 24's database, the views read the
-clock-to-output of all 233 outputs 0.2 to 0.5 ps early at every corner, and
-their 562 setup and 557 hold arcs agree within 0.05 ps (``make handoff`` on
-run 24's database with the constraints of 9bebb17). The setup and hold of an
-input are compared for the worse of its rising and falling data.
+the block. In run 27 every output is driven from a buffer beside its pin.
+Against the flat timing of run 27's database, the views read the
+clock-to-output of all 233 outputs up to 0.4 ps early at every corner, and
+their 562 setup and 557 hold arcs agree within 0.05 ps (``make handoff`` in
+run 27). The setup and hold of an input are compared for the worse of its
+rising and falling data.
 
 Each SDC is constraints/MODE.sdc (with constraints/shift/exceptions.sdc for
 ``shift``) as sign-off reads it. Each port budget counts from the clock pin
@@ -426,9 +468,9 @@ before you read the file (SS if unset), and read one corner in each session.
 Read the netlist and its SPEF first. The file propagates the clocks and sets
 on-chip variation. Enable recovery and removal checks in your timer, as
 sign-off does. Read the kit's own Liberty files with it. No edit of them is
-needed (see Clock gates and the kit's Liberty). Read this way with run 24's
-netlist and SPEF, each file gives the worst slacks of the database timed
-with the mode's constraints.
+needed (see Clock gates and the kit's Liberty). Read this way with run 27's
+netlist and SPEF, each file gives the worst slacks of the database (see
+Timing of the hand-off).
 
 Each view is checked once against its source, and each check was seen to
 fail on a bad view from tests/cases (``make handoff_cases``):
@@ -460,56 +502,33 @@ only the checks.
 Timing of the hand-off
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff`` on the database of run 24 gave these worst slacks, in ps.
+``make handoff`` on the database of run 27 gave these worst slacks, in ps.
 No endpoint fails in any mode or corner, and every figure agrees with
-sign-off s9 to 0.1 ps. ``capture`` and ``mbist`` give the figures of
+sign-off s11 to 0.1 ps. ``capture`` and ``mbist`` give the figures of
 ``func``.
 
 =======  ======  ============  ======  ==============
 Mode     Corner  Setup         Hold    Recovery
 =======  ======  ============  ======  ==============
-func     SS      3.6           26.2    791.0
-func     TT      126.5         15.6    895.0
-func     FF      164.6         3.3     945.7
-shift    SS      462.0         26.2    791.0
-shift    TT      655.7         15.6    895.0
-shift    FF      752.6         3.3     945.7
+func     SS      27.2          31.5    778.2
+func     TT      152.2         17.9    884.3
+func     FF      195.9         6.8     937.4
+shift    SS      513.0         31.5    778.2
+shift    TT      705.8         17.3    884.3
+shift    FF      791.6         6.8     937.4
 =======  ======  ============  ======  ==============
 
 The recovery figures are those of ``trst_n`` into the TAP's flops against
 its 1.111 ns bound, not against ``tck``. No path is checked for removal,
 because every reset has its hold checks taken out. The worst setup path at
-SS runs from ``commit_flush`` to ``u_forward_lane_1.cancel_valid``. The worst
-hold path at FF ends on a flop
-(``u_predictor.u_training_queue.head_value[9]``), and the next, at 3.7 ps,
-ends on a macro input
-(``u_store_buffer.u_address_q0_even.u_macro/wdata_in[6]``), whose figure is
-an estimate.
-
-These figures come from release 1.0's own constraints. The constraints of
-9bebb17 time ``scan_enable`` in ``shift`` and add 10% to the macros' setup
-and hold checks. ``make handoff`` with them on run 24's database gives the
-same setup, and the same hold at SS and TT in ``func``, ``capture`` and
-``mbist``, but the hold checks below fail, so its timing check fails against
-sign-off s9:
-
-=======================  ======  ==========  =========  =======================================================
-Mode                     Corner  Hold (ps)   Failing    Endpoints
-=======================  ======  ==========  =========  =======================================================
-func, capture, mbist     FF      -1.3        4          Inputs of three store address macros, whose hold check
-                                                        grew by 10%
-shift                    SS      -158.5      7          ``u_register_ring.u_request_sync.first_stage`` and
-                                                        ``core_config[5:0]`` from ``ring_clk``
-shift                    TT      -122.9      7          The same
-shift                    FF      -103.2      11         The same, and the four macro inputs
-=======================  ======  ==========  =========  =======================================================
-
-Release 1.0's ``shift`` constraints cut hold on the seven ``ring_clk`` to
-``clk`` paths, because with ``scan_enable`` held at 1 those flops load SI. The
-``clk`` tree arrives about 220 ps after the ``ring_clk`` tree at SS, and run
-24's hold repair did not see these paths. From 9bebb17 on, the flow's view
-of the constraints keeps hold between the two clocks, so that its hold
-repair sees them. No database has been built with it yet.
+SS is the wake-up loop, from ``u_store_buffer.wake_1_even_tag[1]`` to
+``u_queue_bank_1.grant_slot[46]``. The worst hold path at FF ends on a flop
+(``u_predictor.u_training_queue.head_value[4]``). At the macro pins the
+worst setup at SS is 122.7 ps (``u_queue_bank_1.u_payload.u_macro``) and
+the worst hold at FF is 10.5 ps (``u_store_buffer.u_data_q0_even.u_macro``),
+both estimates, with the 10% on the macros' checks (``func``, timed in
+OpenSTA on run 25's database, byte for byte run 27's, with sign-off s10's
+parasitics).
 
 Clock gates and the kit's Liberty
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -524,17 +543,17 @@ holds, so a gate whose ENA or SE is held at 1 by case analysis passes only
 the falling edge, and the registers behind it are left untimed.
 ``check_setup`` still counts them as clocked.
 
-The SDCs from 9bebb17 on hold neither pin at 1, so you read them with the
+The SDCs of release 1.1 hold neither pin at 1, so you read them with the
 kit's own Liberty, without any edit. ``func``, ``capture`` and ``mbist``
 hold ``scan_enable`` at 0, and ``shift`` holds only ``test_mode`` at 1 and
 leaves ``scan_enable`` free. ENA is never held at 1 either, because no
 constraint sets the enables and ``shift`` holds the reset released. Both
 conditions then stay unknown, both arcs stand, and every gate passes both
 edges of ``clk``. The SDC check requires both edges at every register clock
-pin. With the kit's Liberty on run 24's netlist, all 7,224 register clock
-pins see both edges and all 45 gates pass both in every mode, and the timing
-of every mode and corner is the same as with the edited copy that sign-off
-reads (``make handoff`` with the constraints of 9bebb17).
+pin. With the kit's Liberty on run 27's netlist, all 7,224 register clock
+pins see both edges and all 45 gates pass both in every mode (``make
+handoff``). On run 24's netlist with these constraints, the timing of every
+mode and corner was the same as with the edited copy that sign-off reads.
 
 Release 1.0's ``shift`` SDC held ``scan_enable`` at 1. Read with the kit's
 Liberty, it leaves the 1,054 registers behind the 45 gates with the falling
@@ -549,16 +568,35 @@ Known limits
   timed at every corner from the typical view, with a 10% derate against 5%
   on the cells. Those paths, the power and the IR drop are estimates.
 * The kit's macros have no layout, so their cells are empty in the GDS, and
-  DRC and LVS judge them only by their abstracts. Sign-off s9 ran the DRC
+  DRC and LVS judge them only by their abstracts. Sign-off s11 ran the DRC
   deck on 38 of the die's 187 windows, and did not judge the 16 rules that
   stock blocks also break. ASAP7 has no LVS deck, so LVS traced the GDS metal
   to the cells' pins and extracted no devices.
-* Sign-off s9 has nothing open, but some margins are small. Setup at SS has
-  3.6 ps to spare and hold at FF 3.3 ps. Port register skew of ``clk`` at SS
-  is 51.6 ps against the 55.6 ps limit. Clock slew at TT is 36.4 ps at worst,
+* Sign-off s11 has nothing open. Hold at FF has the smallest margin,
+  6.8 ps, and setup at SS has 27.2 ps. Port register skew of ``clk`` at SS
+  is 29.4 ps against the 55.6 ps limit. Clock slew at TT is 31.6 ps at worst,
   against 60 ps, on the 7,210 clock pins.
 * Recovery and removal of ``trst_n`` against ``tck`` are not timed, only
   its 1.111 ns bound into every flop. The ``tms`` rule under Resets makes the
   release safe without them.
 * The Liberty views model ``func`` only. Time the test modes on the netlist
   with the mode's SDC.
+
+Changes from release 1.0
+------------------------
+
+Release 1.0 is tagged ``v1.0`` (run 24, sign-off s9). If you integrated it,
+note these differences:
+
+* ``shift`` leaves ``scan_enable`` free, and the test procedure under Scan
+  gives it a whole shift period before a launch edge and before the first
+  shift edge.
+* The ``clk`` tree is shorter. Its mean arrival at SS for the port budgets is
+  242.0 ps, where release 1.0 had 317.0 ps, and 178.9 ps and 143.4 ps at TT
+  and FF, where it had 234.2 ps and 188.3 ps. Retune your tree to the new
+  figures.
+* The ``ring_clk`` tree is delayed to the ``clk`` mean, 255.4 ps at SS where
+  release 1.0 had 112.2 ps. Its ports keep their 5 ns budgets.
+* The SDCs are read with the kit's own Liberty. Release 1.0's hand-off
+  check read a copy with the clock gates' arc condition removed.
+* The macros' setup and hold checks carry 10% in every SDC.

@@ -186,9 +186,10 @@ One statement of the s4 records was wrong. The 104 ps ``HB4`` cell
 database, from the hold repair at global route, and it sits on the fanout-1
 segment just before ``odd_write[80]``, not on the 44-load trunk.
 
-Not covered: there is no bad-input case for flow/eco.sh's pass or fail
-decision. Its failing branch was seen only on the real miss of run 17's first
-round.
+Not covered at the time: there was no bad-input case for flow/eco.sh's pass
+or fail decision, and its failing branch was seen only on the real miss of
+run 17's first round. From eb31150 on, ``make eco_cases`` runs flow/eco.sh
+itself on stub sessions (runs/release_1_1.rst).
 
 Release of trst_n
 -----------------

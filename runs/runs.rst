@@ -13,9 +13,9 @@ in the last column says what the run decided.
    :alt: Placed block after global route. Macros in orange, cell density in blue.
 
 The picture is written by ``make layout_image`` (``flow/layout_image.tcl``
-and ``flow/layout_image.py``) from the global route of run 24. Darker blue
-is denser, and the gcells that overflow after the route's last repair show
-in red (one, at the north-east corner of the westmost pair of store macros).
+and ``flow/layout_image.py``) from the global route of run 27. Darker blue
+is denser, and the gcells that overflow after the route's last repair would
+show in red. There are none.
 
 ====  ==========================  ===============  ===============  ===============  ========  ======  ========  ======================
 Run   Change                      Stage reached    Placed flow /    Routed func      Overflow  Cells   Util.     Record
@@ -77,7 +77,7 @@ with taps, utilization adds the macros.
    :alt: Routed block, M2 to M4. Macros are the white boxes.
 
 The picture is written by ``make routed_image`` (``flow/gds_image.py``) from
-the GDS of run 24 and shows M2 (dark blue), M3 (green) and M4 (orange).
+the GDS of run 27 and shows M2 (dark blue), M3 (green) and M4 (orange).
 
 ===  ========================  ===============  ===============  ==============  ========  ========  ======  ========  ============
 Run  Change                    Stage reached    GR setup / hold  Signed setup /  Overflow  DRC       Cells   Util.     Record
@@ -124,6 +124,16 @@ Run  Change                    Stage reached    GR setup / hold  Signed setup / 
      clone, ``make signoff``   s9               (0 / -38.0)
      at 00b2cb9, overflow
      counted after repair
+25   Release 1.1's flow:       GDS, sign-off    +12.1 / +3.3     +27.2 / +6.8    0 (0)     0         39,993  61.2%     release_1_1.rst,
+     ``scan_enable`` timed,    s10              (0 / 0)                                                                signoff.rst
+     ring tree delayed, clk
+     tree trimmed, ECO fails
+     on a miss
+26   Run 25 from a fresh       detailed route,  +12.1 / +3.3     not run         0 (0)     not run   39,057  not       this file
+     clone at 24ae398          stopped          (0 / 0)                                                      measured
+27   Run 25 from a fresh       GDS, sign-off    +12.1 / +3.3     +27.2 / +6.8    0 (0)     0         39,993  61.2%     release_1_1.rst,
+     clone, ``make signoff``   s11              (0 / 0)                                                                signoff.rst
+     at 6e6907a
 ===  ========================  ===============  ===============  ==============  ========  ========  ======  ========  ============
 
 Run 18 was the working build of this pass's scripts. Its ECO was stopped by
@@ -192,6 +202,32 @@ for each. Every figure of sign-off s9 and of the project's own checks equals
 that of runs 22 and 23, and ``signoff run --release`` passed on its
 database. It took 1 h 41 min (6,091 s) at four threads a stage and twelve
 for detailed routing. It is the build of release 1.0.
+
+Run 25 is the working build of release 1.1's flow in the main checkout,
+from synthesis results copied from run 24, whose inputs are unchanged. Its
+tree stage was run three times (runs/release_1_1.rst) before the version of
+3c13c8d, which a later rerun on the same placed database reproduced byte
+for byte after a proc was merged. Its global route counted no overflow after
+the route or either repair, and its layout picture shows none. Its ECO's
+incremental route stopped with DRT-1231, the whole-block route left 0
+violations, and one round met every mode at SS and FF. Sign-off s10 on it
+failed only ``crossings``, on the chain that now ends on the ring reset
+synchronizer's last stage, and ``record`` (signoff.rst).
+
+Run 26 was ``make signoff RECORD=--record`` in a fresh clone of 24ae398. Its
+tree stage wrote a database byte for byte equal to run 25's. It was stopped
+in detailed routing once s10 had shown the ``crossings`` miss, whose fix is
+in signoff/bogor_mds.toml, so that the release build would carry it.
+
+Run 27 is ``make signoff RECORD=--record`` in a fresh clone of 6e6907a with
+an empty build folder and an empty HOME, from synthesis to the project's own
+checks in one command, at four threads a stage and twelve for detailed
+routing. It is the build of release 1.1. Its final database is byte for
+byte run 25's (the GDS differs only in its time stamp), and every figure of
+sign-off s11 and of the project's own checks equals that of run 25 and s10.
+``signoff run --release`` passed on it. It took 2 h 1 min (7,245 s), while
+run 25's own checks and a CI trial of 6e6907a shared the machine for about
+40 minutes of it.
 
 Not run
 -------

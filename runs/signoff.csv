@@ -2,16 +2,16 @@ name,figure,value
 bogor_mds,bench_bist_cycles,13533
 bogor_mds,bench_cycles,3174
 bogor_mds,bench_forwarded_loads_per_cycle,2
-bogor_mds,cell_area_um2,6029.41
+bogor_mds,cell_area_um2,6010.6
 bogor_mds,core_area_um2,16053.4
 bogor_mds,die_area_um2,17199.3
-bogor_mds,excepted_endpoints,8609
-bogor_mds,exceptions,20
-bogor_mds,hold_slack_ns,0.003297
+bogor_mds,excepted_endpoints,8602
+bogor_mds,exceptions,18
+bogor_mds,hold_slack_ns,0.006843
 bogor_mds,max_delays_ns,1.111
 bogor_mds,period_ns,1.111
-bogor_mds,power_mw,39.8068
-bogor_mds,setup_slack_ns,0.003558
+bogor_mds,power_mw,39.4904
+bogor_mds,setup_slack_ns,0.027158
 bogor_mds,synth_cells,35889
-bogor_mds,timed_endpoints,62575
-bogor_mds,wire_length_um,401905
+bogor_mds,timed_endpoints,69669
+bogor_mds,wire_length_um,401480

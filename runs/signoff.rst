@@ -557,3 +557,60 @@ Targets, hand-off views                 pass
 ``signoff run signoff/bogor_mds.toml --release`` on the same database read::
 
     SIGNOFF PASS bogor_mds: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Run s10, on the working build of release 1.1
+--------------------------------------------
+
+Run 25 builds release 1.1's flow (runs.rst, release_1_1.rst). Sign-off
+without ``--record`` on its database ended::
+
+    SIGNOFF FAIL bogor_mds (not signed off): 27 passed; failed: crossings, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``record`` failed because runs/signoff.csv holds release 1.0's figures,
+among them its setup slack (0.0036 ns against 0.0272 ns now), and only a
+``--record`` run writes them anew. ``crossings`` failed in every mode on one
+path::
+
+    fail unlisted/func: 1 crossings with no [[crossing]] entry: u_ring_reset.second_stage (ring_clk) to scan_out[4] (clk).
+
+Run 25's placement differs from run 24's, so the scan stage now ends chain 4
+on the last stage of the ring reset synchronizer, a ``ring_clk`` flop, where
+it ended on ``u_register_ring.ring_out`` before. The scan output entry in
+signoff/bogor_mds.toml named the ring's own flops only. It now names that
+flop too, for the same reason, and ``signoff run --only crossings`` on run
+25 then passed. Every other check passed, with these figures:
+
+======================================  =====================================================
+Figure or check                         s10 (run 25)
+======================================  =====================================================
+Setup at SS, ``func``, ``capture``,     +27.2 ps (``u_store_buffer.wake_1_even_tag[1]`` to
+``mbist``                               ``u_queue_bank_1.grant_slot[46]``)
+Setup at SS, ``shift``                  +513.0 ps
+Hold at FF, every mode                  +6.8 ps (+31.5 ps at SS)
+Clock slew at TT, worst                 31.6 ps
+Port register skew, ``clk`` at SS       29.4 ps
+Data slew at SS, worst                  304.2 ps
+Static IR drop at the workload          1.657% on VSS, 0.965% on VDD (estimate)
+Workload power                          39.49 mW (estimate)
+Placed cells, utilization               39,993, 61.2%
+======================================  =====================================================
+
+Run s11, on the fresh-clone build of run 27
+-------------------------------------------
+
+Run 27 is ``make signoff RECORD=--record`` from a fresh clone of 6e6907a
+with an empty build folder, the build of release 1.1 (runs.rst). Its whole
+sign-off ended::
+
+    SIGNOFF PASS bogor_mds: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with signoff/pending empty. It wrote release 1.1's figures to
+runs/signoff.csv. Every figure of its report equals s10's but the time of
+the RTL simulation, so the table of s10 above stands for s11, and
+``crossings`` passed with the scan output entry of 6e6907a. The
+project's own checks from the same ``make signoff`` passed too: scan shift,
+capture (0 mismatches), BIST on the routed netlist (13,533 cycles), the
+four-state reset (15 of 15), the targets and the hand-off checks. ``signoff
+run signoff/bogor_mds.toml --release`` on the same database read::
+
+    SIGNOFF PASS bogor_mds: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

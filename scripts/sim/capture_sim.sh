@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# At-speed capture simulation
+# Scan capture simulation
 
 set -uo pipefail
 cd "$(dirname "$0")/../.."

@@ -1,4 +1,4 @@
-// At-speed capture bench
+// Scan capture bench
 
 `timescale 1ns/1ps
 

@@ -22,18 +22,19 @@ that decided something, and the figures of the last whole sign-off run
 The RTL is frozen at commit b6c1cc7. A later RTL change needs a reason from a
 report, a review or a failing test, given in its commit message.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 00b2cb9, tagged `v1.0`. Its figures come from run 24,
+Release 1.1 is commit 6e6907a, tagged `v1.1`. Its figures come from run 27,
 one `make signoff RECORD=--record` from a fresh clone of that commit with an
-empty build folder and an empty HOME, which took 1 h 41 min. Sign-off run s9
-on its database judged `SIGNOFF PASS` in `func`, `shift`, `capture` and
-`mbist` at SS, TT and FF, every check of the project's own passed, and
-`signoff run --release` passed on it with nothing open. The RTL is frozen at
-commit b6c1cc7.
+empty build folder and an empty HOME, at four threads a stage and twelve for
+detailed routing, which took 2 h 1 min. Sign-off run s11 on its
+database judged `SIGNOFF PASS` in `func`, `shift`, `capture` and `mbist` at
+SS, TT and FF with signoff/pending empty, every check of the project's own
+passed on the same database, and `signoff run --release` passed. The RTL is
+frozen at commit b6c1cc7, as in release 1.0.
 
 The block is the memory dependence scheduler described above, one flat level
-of 40,166 standard cells and 14 SRAM macros in a 165.888 x 103.680 um
+of 39,993 standard cells and 14 SRAM macros in a 165.888 x 103.680 um
 outline, clocked at 900 MHz (`clk`), with a 100 MHz register ring
 (`ring_clk`) and a 25 MHz TAP (`tck`). `make handoff` builds its views from
 the final database into build/handoff:
@@ -44,21 +45,63 @@ the final database into build/handoff:
 | Timing models | bogor_mds_SS.lib, bogor_mds_TT.lib, bogor_mds_FF.lib |
 | Netlists | bogor_mds.v, and bogor_mds_physical.v with fill, taps and other physical cells |
 | Parasitics | bogor_mds.spef |
-| Constraints | bogor_mds_func.sdc, bogor_mds_shift.sdc, bogor_mds_capture.sdc, bogor_mds_mbist.sdc |
+| Constraints | bogor_mds_func.sdc, bogor_mds_shift.sdc, bogor_mds_capture.sdc, bogor_mds_mbist.sdc, read with the kit's own Liberty |
 | Timing reports | timing/MODE_CORNER.rpt for every mode at SS, TT and FF, and timing/summary.rpt |
 | Scan | bogor_mds.scandef and bogor_mds_scan_chains.txt (16 chains) |
 
 doc/integration.rst tells the chip team how to use them, with the figures of
-run 24 and sign-off s9.
+run 27 and sign-off s11.
 
-How the release was built: run 24 ran every stage from synthesis to GDS,
-the whole sign-off and the project's own checks in that one command
-(runs/runs.rst). Runs 22 and 23 built the same database before it, run 22
-from stages kept from runs 20 and 21, and run 23 from a fresh clone of
-680ec20 that moved to 8476866 before its ECO. The tag first stood on
-d98c3fd, whose figures came from run 22, and moved to 00b2cb9 after run 24.
+### Changes since release 1.0
 
-What stays open is listed under "Closed and open" below.
+doc/design_review.rst lists the findings H1 to H6 on release 1.0, and
+runs/release_1_1.rst records each fix with its trials.
+
+* `scan_enable` is timed in `shift`, which leaves it free with `test_mode`
+  high, and the specification gives the tester's procedure for shift and
+  capture. `make targets` measures how long it takes to settle.
+* The flow relates `clk` and `ring_clk` as they shift. The `ring_clk` tree is
+  delayed at its root to the `clk` mean, hold repair sees the paths between
+  the two clocks, and the false path and the four delay cells that stood in
+  for that are gone.
+* The `clk` tree carries no delay buffer or dummy load. The clock gates hang
+  on copies of the register tree buffers that line their registers up.
+* The ECO stage fails when its last round misses, and counts its own
+  overflow.
+* The hand-off reads the kit's own Liberty, its SDC check requires both
+  clock edges at every register, and its Liberty check compares every port.
+* The macros' setup and hold checks carry the same 10% as their delays, and
+  the ECO's hold margin is 10 ps.
+
+| Figure | Release 1.0 (s9, run 24) | Release 1.1 (s11, run 27) |
+|---|---|---|
+| Setup at SS, `func`, `capture`, `mbist` | +3.6 ps | +27.2 ps |
+| Setup at SS, `shift` | +462.0 ps | +513.0 ps |
+| Hold at FF, every mode | +3.3 ps (-1.3 ps under 1.1's constraints) | +6.8 ps |
+| `shift` hold with `scan_enable` free, SS and FF | -158.5 ps and -103.2 ps (1.1's constraints on run 24) | +31.5 ps and +6.8 ps |
+| `scan_enable` settling in `shift` at SS | not timed | 457.8 ps after its port buffer |
+| `clk` insertion delay at SS (mean, range) | 340.9 ps, 282.3 to 397.3 ps (115.0 ps) | 260.1 ps, 228.8 to 297.3 ps (68.5 ps) |
+| `clk` at TT and FF | 251.7 ps (100.1 ps), 202.3 ps (94.3 ps) | 192.0 ps (51.2 ps), 153.8 ps (47.4 ps) |
+| `ring_clk` at SS (mean, range) | 120.7 ps, 116.1 to 125.7 ps | 273.3 ps, 269.9 to 278.8 ps |
+| `tck` at SS (mean, range) | 164.2 ps, 156.9 to 205.9 ps | 154.4 ps, 147.6 to 192.5 ps |
+| Port register skew, `clk` at SS | 51.6 ps | 29.4 ps |
+| Clock slew at TT | 36.4 ps | 31.6 ps |
+| Standard cells as placed | 40,166 | 39,993 |
+| Hold buffers | 3.54% of cell area | 3.51% |
+| Workload power (estimate) | 39.81 mW | 39.49 mW |
+| Static IR drop at the workload (estimate) | 1.395% | 1.657% |
+| Static IR drop at 1.25 times the workload (estimate) | 1.74% | 2.07% |
+
+Insertion delays are `make targets` figures over the 6,833 register and macro
+clock pins of `clk`, late arrivals with the SDC's derates.
+
+## Release 1.0
+
+Release 1.0 is commit 00b2cb9, tagged `v1.0`, built by run 24 (one `make
+signoff RECORD=--record` from a fresh clone of that commit, 1 h 41 min) and
+judged `SIGNOFF PASS` in every mode by sign-off run s9. Its figures are in the
+left column above, in runs/signoff.rst and in the integration notes of its
+tag. It stays buildable at its tag.
 
 ## Targets and results
 
@@ -67,67 +110,68 @@ macros' typical-only views and are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Forwarded loads per cycle, sustained workload | 2.0 | 2.000 | s9, 00b2cb9 |
-| Setup slack at SS, `func`, `capture`, `mbist` | 0 or more | +3.6 ps | s9, 00b2cb9 |
-| Setup slack at SS, `shift` | 0 or more | +462 ps | s9, 00b2cb9 |
-| Hold slack at FF, every mode | 0 or more | +3.3 ps (+26.2 ps at SS) | s9, 00b2cb9 |
-| Clock slew at TT | at most 60 ps | 36.4 ps, 0 of 7,210 clock pins over | s9, 00b2cb9 |
-| Data slew at SS | at most 320 ps | 272.6 ps worst | s9, 00b2cb9 |
-| Port buffers | every switching port | every port buffered at its pin | s9, 00b2cb9 |
-| Port register skew, `clk` at SS | at most 55.6 ps | 51.6 ps | s9, 00b2cb9 |
-| Standard cells as placed | about 48,000 | 40,166 at `QUEUE_ENTRIES` = 48, the largest legal value | s9, 00b2cb9 |
-| Die area | at most 17,200 um2 | 17,199.3 um2 (165.888 x 103.680 um, 1.6 to 1) | s9, 00b2cb9 |
-| Starting utilization | 54% | 54.3% | run 20, 4b65ede |
-| Final utilization | | 61.3% | s9, 00b2cb9 |
-| SLVT share | at most 28% of cells | 8.0% (3,221 of 40,166) | run 24, 00b2cb9 |
-| Hold buffers | under 10% of cell area | 3.54% (2,119 cells, 216.1 um2) | run 24, 00b2cb9 |
-| Static IR drop at the workload's power | at most 2.4% | 1.395% (9.76 mV, estimate) | s9, 00b2cb9 |
-| Static IR drop at 1.25 times the workload's power | under 3% | 1.74% (estimate) | run 24, 00b2cb9 |
-| Workload power | about 40 mW planned | 39.81 mW (estimate) | s9, 00b2cb9 |
-| Clock insertion delay and skew, `clk` at SS | | mean 340.9 ps, 282.3 to 397.3 ps over 6,833 register pins | run 24, 00b2cb9 |
-| Global route overflow, router violations, DRC, LVS | none | 0, 0, 0 in judged rules, clean | s9, 00b2cb9 |
-| Scan chains | 16, within two flops, lockup latch at each clock change | 16 of 440 to 441 flops, 4 lockup latches, traced into a SCANDEF; shift simulation passes | run 24, 00b2cb9 |
-| Scan load, capture and unload, routed netlist without delays (the capture's timing is the `capture` mode's static timing) | | 7,049 flops compared in each of 4 patterns, 0 mismatches | run 24, 00b2cb9 |
-| BIST through the TAP, routed netlist | under 40,000 `clk` cycles, every macro passing | 13,533 cycles, 14 of 14 pass, a stuck bit flagged with its macro and address | run 24, 00b2cb9 |
-| Control outputs after reset, four-state | none unknown | 15 of 15 known | run 24, 00b2cb9 |
-| Hand-off views | each checked against its source | every check passes, the SDC check of every mode included | run 24, 00b2cb9 |
-| Mutants caught | 85% of all, 70% in control | 30 of 30 (100%), 20 of 20 in control (100%) | s9, 00b2cb9 |
-| Coverage | 90% of lines and branches | 100% lines (747), 99.7% branches (348 of 349) | s9, 00b2cb9 |
-| Whole sign-off in four modes | SIGNOFF PASS | SIGNOFF PASS: 28 passed, signoff/pending empty | s9, 00b2cb9 |
-| Release bars | nothing open | `signoff run --release` passes, 29 checks | run 24, 00b2cb9 |
+| Forwarded loads per cycle, sustained workload | 2.0 | 2.000 | s11, 6e6907a |
+| Setup slack at SS, `func`, `capture`, `mbist` | 0 or more | +27.2 ps | s11, 6e6907a |
+| Setup slack at SS, `shift` (`scan_enable` free) | 0 or more | +513.0 ps | s11, 6e6907a |
+| Hold slack at FF, every mode | 0 or more | +6.8 ps (+31.5 ps at SS) | s11, 6e6907a |
+| Clock slew at TT | at most 60 ps | 31.6 ps, 0 of 7,210 clock pins over | s11, 6e6907a |
+| Data slew at SS | at most 320 ps | 304.2 ps worst | s11, 6e6907a |
+| Port buffers | every switching port | every port buffered at its pin | s11, 6e6907a |
+| Port register skew, `clk` at SS | at most 55.6 ps | 29.4 ps | s11, 6e6907a |
+| Standard cells as placed | about 48,000 | 39,993 at `QUEUE_ENTRIES` = 48, the largest legal value | s11, 6e6907a |
+| Die area | at most 17,200 um2 | 17,199.3 um2 (165.888 x 103.680 um, 1.6 to 1) | s11, 6e6907a |
+| Starting utilization | 54% | 54.3% | run 27, 6e6907a |
+| Final utilization | | 61.2% | s11, 6e6907a |
+| SLVT share | at most 28% of cells | 8.0% (3,186 of 39,993) | run 27, 6e6907a |
+| Hold buffers | under 10% of cell area | 3.51% (2,089 cells, 213.1 um2) | run 27, 6e6907a |
+| Static IR drop at the workload's power | at most 2.4% | 1.657% (11.6 mV on VSS, estimate) | s11, 6e6907a |
+| Static IR drop at 1.25 times the workload's power | under 3% | 2.07% (estimate) | run 27, 6e6907a |
+| Workload power | about 40 mW planned | 39.49 mW (estimate) | s11, 6e6907a |
+| Clock insertion delay and skew, `clk` at SS | | mean 260.1 ps, 228.8 to 297.3 ps over 6,833 register pins | run 27, 6e6907a |
+| `scan_enable` settling in `shift` at SS | within the 6 ns after its 4 ns budget | 457.8 ps, +5,292.9 ps of setup | run 27, 6e6907a |
+| Global route overflow, router violations, DRC, LVS | none | 0, 0, 0 in judged rules, clean | s11, 6e6907a |
+| Scan chains | 16, within two flops, lockup latch at each clock change | 16 of 440 to 441 flops, 4 lockup latches, traced into a SCANDEF; shift simulation passes | run 27, 6e6907a |
+| Scan load, capture and unload, routed netlist without delays (the capture's timing is the `capture` mode's static timing) | | 7,049 flops compared in each of 4 patterns, 0 mismatches | run 27, 6e6907a |
+| BIST through the TAP, routed netlist | under 40,000 `clk` cycles, every macro passing | 13,533 cycles, 14 of 14 pass, a stuck bit flagged with its macro and address | run 27, 6e6907a |
+| Control outputs after reset, four-state | none unknown | 15 of 15 known | run 27, 6e6907a |
+| Hand-off views | each checked against its source | every check passes, every port's Liberty arcs and the SDC check of every mode with the kit's own Liberty included | run 27, 6e6907a |
+| Mutants caught | 85% of all, 70% in control | 30 of 30 (100%), 20 of 20 in control (100%) | s11, 6e6907a |
+| Coverage | 90% of lines and branches | 100% lines (747), 99.7% branches (348 of 349) | s11, 6e6907a |
+| Whole sign-off in four modes | SIGNOFF PASS | SIGNOFF PASS, signoff/pending empty | s11, 6e6907a |
+| Release bars | nothing open | `signoff run --release` passes | run 27, 6e6907a |
 
 ## Closed and open
 
-Closed (runs/closure.rst): setup at SS and hold at FF in every mode, every
-port buffered at its pin, clock slew at TT on every tree (the `clk` clock
-gates are copied for each cluster of their registers, and the `tck` tree,
-which the builder left unclustered, has its spread leaves split and its
-buffers placed among their loads), port register skew, the ECO's
-correlation with sign-off, the release of `trst_n`, which needs no timing
-because TMS is held high while it rises (the specification's reset section,
-and `test=resets`), and the hand-off SDC, which keeps each port budget on its
-reference register's clock pin and times as the database.
+Closed (runs/closure.rst, runs/release_1_1.rst): setup at SS and hold at FF
+in every mode with `scan_enable` free in `shift`, every port buffered at its
+pin, clock slew at TT on every tree, port register skew, the ECO's
+correlation with sign-off and its failure on a miss, the release of
+`trst_n`, which needs no timing because TMS is held high while it rises (the
+specification's reset section, and `test=resets`), and the hand-off SDC,
+which keeps each port budget on its reference register's clock pin, times
+as the database and needs no edit of the kit's Liberty.
 
 Open:
 
-* Setup at SS has 3.6 ps to spare and hold at FF 3.3 ps. Both are met, with
-  little margin.
-* The ECO's incremental route stopped with DRT-1231 in runs 19 and 20, on
-  pins that its access-point test does not catch, and the ECO then routed the
-  whole block, which it keeps as a fallback. In runs 22 to 24 the
-  incremental route finished clean. Its setup repair sizes cells and swaps
-  thresholds only, because a buffer removal stopped it with GRT-0703 in run
-  21 (runs/closure.rst).
-* The global route leaves one gcell one track over its capacity after its
-  repairs (runs 21 to 24), which detailed routing clears. Runs 21 to 23
-  counted it as 0 (runs/runs.rst). The ECO names its congestion report at
-  `-end_incremental` too, where the global route stage showed that the
-  router ignores it, so the ECO's overflow is not counted. Its detailed
-  route's violation count (0 in runs 22 to 24) stands in.
-* The `clk` tree's insertion delay is a mean of 340.9 ps at SS, because each
-  clock gate hangs on a register tree buffer late enough to line its
-  registers up with the rest. runs/closure.rst says why the tree is seven
-  buffers deep.
+* Hold at FF has 6.8 ps to spare, short of the 10 ps aimed at. The ECO's
+  hold repair reads 10.0 ps at FF on its own estimate of the new cells'
+  wires, and the route gives 3 ps less. Setup at SS has 27.2 ps.
+* A region for each queue bank was tried three times and never got through
+  global placement (GPL-0301, then GPL-0305 after negative region
+  densities). Global placement stays stock (runs/release_1_1.rst).
+* The ECO's incremental route stopped with DRT-1231 in runs 19, 20, 25 and
+  27, on pins that its access-point test does not catch, and the ECO then
+  routed the whole block, which it keeps as a fallback and which left 0
+  violations each time. Its setup repair sizes cells and swaps thresholds
+  only, because a buffer removal stopped it with GRT-0703 in run 21
+  (runs/closure.rst).
+* Static IR drop rose from 1.395% to 1.657% at the workload (VSS, at the
+  south edge of the predictor row, where release 1.0's worst point also
+  stood). It is within the 2.4% limit, and its cause was not traced.
+* The capture simulation pulses `clk` once and leaves the `ring_clk` flops
+  uncaptured. The tester's procedure (doc/specification.rst) launches and
+  captures with two `clk` pulses, and captures the `ring_clk` flops in a
+  procedure of their own, which no simulation runs.
 * DRC judges the rules that the kit's deck holds, in the windows that sign-off
   samples; the macros are the kit's fake views without layout.
 
@@ -155,12 +199,12 @@ of the ECO's verdict. CI runs it through `.ci/run`, in about 10 to 25 minutes.
 | `make synth`, `make place`, `make route` | The flow stages, each redone only when its inputs' content changes; `route` ends with the GDS |
 | `make check` | Holds the placed design to the floorplan, port-buffer and scan targets |
 | `make clock_slew` | Clock slew at TT on the built trees before detailed routing, from a placement estimate held to 53 ps |
-| `make eco_cases` | The ECO's verdict (flow/eco_verdict.sh) on a met round and on a missed, an unreadable, a missing and an unfinished check |
+| `make eco_cases` | The ECO's verdict (flow/eco_verdict.sh) on a met round and on a missed, an unreadable, a missing and an unfinished check, and the ECO stage (flow/eco.sh) on stub sessions: it fails when its last round or a round that changes nothing still misses |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, an SDC for each mode, timing of every mode at every corner, and the scan chain definition, in build/handoff, each view checked against its source |
 | `make handoff_cases`, `make scan_shift_cases`, `make capture_cases` | Each check of the hand-off and scan scripts on a bad input, which must fail |
 | `make scan_definition` | The SCANDEF and chain listing traced from the final database |
 | `make scan_shift_sim`, `make capture_sim`, `make bist_netlist_sim`, `make reset_sim` | Scan shift, scan capture and BIST simulations on the routed netlist, and the four-state reset simulation. The capture simulation checks the load, the capture and the unload, and the capture's timing is the `capture` mode's static timing |
-| `make targets` | SLVT share, hold buffers, utilization, clock insertion delay and skew, and IR drop at 1.25 times the workload's power |
+| `make targets` | SLVT share, hold buffers, utilization, clock insertion delay and skew, the settling time of `scan_enable` in `shift`, and IR drop at 1.25 times the workload's power |
 | `make block_image` | The picture above, from the final database |
 | `make signoff` | Rebuilds everything from a clean checkout through GDS, runs the whole `signoff run` and every simulation, view and target above; about 1 h 40 min to 3 h 45 min on this machine, outside CI. `RECORD=--record` writes runs/signoff.csv |
 
