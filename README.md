@@ -31,7 +31,8 @@ detailed routing, which took 2 h 1 min. Sign-off run s11 on its
 database judged `SIGNOFF PASS` in `func`, `shift`, `capture` and `mbist` at
 SS, TT and FF with signoff/pending empty, every check of the project's own
 passed on the same database, and `signoff run --release` passed. The RTL is
-frozen at commit b6c1cc7, as in release 1.0.
+frozen at commit b6c1cc7, as in release 1.0. The commits after 6e6907a add
+the records and documents of the release and change no input of the flow.
 
 The block is the memory dependence scheduler described above, one flat level
 of 39,993 standard cells and 14 SRAM macros in a 165.888 x 103.680 um
