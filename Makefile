@@ -35,6 +35,7 @@ check: check_place
 include flow/flow.mk
 include scripts/sim/sim.mk
 include scripts/handoff/handoff.mk
+include eco/eco.mk
 
 synth: views
 

@@ -34,21 +34,22 @@ ORFS_MAKE := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 # Run a stage only when the content of its inputs has changed
 # $(1) stage name, $(2) input files, $(3) output file, $(4) command, $(5) extra
-# settings. The hash covers the previous stage's stamp, so a change upstream
-# reruns every stage below it. Dates are never compared.
+# settings, $(6) run folder if not the flow's. The hash covers the previous
+# stage's stamp, so a change upstream reruns every stage below it. Dates are
+# never compared.
 define flow_stage
-	@mkdir -p $(FLOW_RUN_DIR)/logs
-	@stamp=$(FLOW_RUN_DIR)/$(1).sha; \
+	@mkdir -p $(or $(6),$(FLOW_RUN_DIR))/logs
+	@stamp=$(or $(6),$(FLOW_RUN_DIR))/$(1).sha; \
 	hash=$$( { cat $(2); echo "$(FLOW_SETTINGS)$(5)"; } | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $$stamp ] && [ -f $(3) ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
 	    echo "flow: $(1) is up to date"; \
 	else \
-	    echo "flow: running $(1), log in $(FLOW_RUN_DIR)/logs/$(1).log"; \
+	    echo "flow: running $(1), log in $(or $(6),$(FLOW_RUN_DIR))/logs/$(1).log"; \
 	    rm -f $$stamp; \
-	    ( $(4) ) > $(FLOW_RUN_DIR)/logs/$(1).log 2>&1; \
+	    ( $(4) ) > $(or $(6),$(FLOW_RUN_DIR))/logs/$(1).log 2>&1; \
 	    status=$$?; \
-	    grep -E '^(Error|\[ERROR)|^flow:|worst static|standard cells|^(Die|Bands|Removed|Swapped|Chains|Saved|Buffered|Clustered|Added|Hung|Delayed)' $(FLOW_RUN_DIR)/logs/$(1).log; \
-	    if [ $$status -ne 0 ]; then echo "flow: $(1) failed"; tail -n 20 $(FLOW_RUN_DIR)/logs/$(1).log; exit 1; fi; \
+	    grep -E '^(Error|\[ERROR)|^flow:|worst static|standard cells|^(Die|Bands|Removed|Swapped|Chains|Saved|Buffered|Clustered|Added|Hung|Delayed)' $(or $(6),$(FLOW_RUN_DIR))/logs/$(1).log; \
+	    if [ $$status -ne 0 ]; then echo "flow: $(1) failed"; tail -n 20 $(or $(6),$(FLOW_RUN_DIR))/logs/$(1).log; exit 1; fi; \
 	    echo $$hash > $$stamp; \
 	    echo "flow: $(1) done"; \
 	fi
