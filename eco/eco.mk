@@ -33,3 +33,51 @@ eco_synth: eco_source views
 	$(call flow_stage,eco_synth,$(FLOW_SCRIPTS)/config.mk $(FLOW_RTL) $(ECO_PATCH) $(FLOW_SDC) $(FLOW_VIEWS),$(ECO_RUN_DIR)/1_synth.v,\
 	  $(ECO_ORFS_MAKE) clean_synth && $(ECO_ORFS_MAKE) synth && \
 	  cp $(ECO_RUN_DIR)/orfs/results/asap7/bogor_mds/base/1_2_yosys.v $(ECO_RUN_DIR)/1_synth.v,,$(ECO_RUN_DIR))
+
+# Dump the start database and both synthesized netlists for the patch
+ECO_START := $(FLOW_RUN_DIR)/final.odb
+ECO_LIBERTY := '$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*' '$(VIEWS_DIR)/*.lib'
+ECO_ENV := $(FLOW_ENV) FLOW_RUN_DIR=$(ECO_RUN_DIR) ECO_START=$(ECO_START)
+eco_dump = cd $(FLOW_PROJECT) && ECO_DUMP_SOURCE=$(1) ECO_DUMP_OUT=$(2) VIEWS_DIR=$(VIEWS_DIR) FLOW_HOME=$(FLOW_HOME) \
+           openroad -no_init -exit eco/dump_netlist.tcl
+
+.PHONY: eco_estimate eco_patch eco_route eco_repair eco_final eco_gds eco
+
+eco_estimate: eco_synth final
+	$(call flow_stage,eco_estimate,$(ECO_RUN_DIR)/eco_synth.sha $(FLOW_RUN_DIR)/synth.sha eco/dump_netlist.tcl eco/cone_patch.py $(ECO_RUN_DIR)/changed_registers.txt,$(ECO_RUN_DIR)/estimate.txt,\
+	  $(call eco_dump,$(FLOW_RUN_DIR)/1_synth.v,$(ECO_RUN_DIR)/release_synth.dump) && \
+	  $(call eco_dump,$(ECO_RUN_DIR)/1_synth.v,$(ECO_RUN_DIR)/patched_synth.dump) && \
+	  python3 eco/cone_patch.py --start $(ECO_RUN_DIR)/release_synth.dump --patched $(ECO_RUN_DIR)/patched_synth.dump \
+	    --liberty $(ECO_LIBERTY) --registers $(ECO_RUN_DIR)/changed_registers.txt --report $(ECO_RUN_DIR)/estimate.txt,,$(ECO_RUN_DIR))
+
+# Copy the changed cones into release 1.1's final database, stitch the new
+# flops into the chains and place them
+eco_patch: eco_estimate
+	$(call flow_stage,eco_patch,$(ECO_RUN_DIR)/eco_estimate.sha $(FLOW_RUN_DIR)/final.sha $(FLOW_COMMON) eco/patch.tcl,$(ECO_RUN_DIR)/2_patched.odb,\
+	  $(call eco_dump,$(ECO_START),$(ECO_RUN_DIR)/start.dump) && \
+	  python3 eco/cone_patch.py --start $(ECO_RUN_DIR)/start.dump --patched $(ECO_RUN_DIR)/patched_synth.dump \
+	    --liberty $(ECO_LIBERTY) --registers $(ECO_RUN_DIR)/changed_registers.txt \
+	    --report $(ECO_RUN_DIR)/patch.txt --edits $(ECO_RUN_DIR)/edits.tcl && \
+	  cd $(FLOW_PROJECT) && $(ECO_ENV) ECO_EDITS=$(ECO_RUN_DIR)/edits.tcl \
+	    openroad -threads $(FLOW_THREADS) -no_init -exit eco/patch.tcl,,$(ECO_RUN_DIR))
+
+# Route the touched nets, never the whole block
+eco_route: eco_patch
+	$(call flow_stage,eco_route,$(ECO_RUN_DIR)/eco_patch.sha $(FLOW_COMMON) eco/route.tcl eco/route.sh,$(ECO_RUN_DIR)/3_routed.odb,\
+	  cd $(FLOW_PROJECT) && $(ECO_ENV) bash eco/route.sh 2_patched 3_routed, ROUTE_THREADS=$(ROUTE_THREADS),$(ECO_RUN_DIR))
+
+# Extract, time every mode at SS and FF, and repair new and touched cells
+eco_repair: eco_route
+	$(call flow_stage,eco_repair,$(ECO_RUN_DIR)/eco_route.sha $(FLOW_COMMON) $(FLOW_ECO_SCRIPTS) $(FLOW_MODE_SDC) eco/repair.sh eco/repair.tcl eco/route.tcl eco/route.sh,$(ECO_RUN_DIR)/4_repaired.odb,\
+	  cd $(FLOW_PROJECT) && $(ECO_ENV) FLOW_THREADS=$(FLOW_THREADS) bash eco/repair.sh, ROUTE_THREADS=$(ROUTE_THREADS),$(ECO_RUN_DIR))
+
+# Fill and write the final database and its GDS
+eco_final: eco_repair
+	$(call flow_stage,eco_final,$(ECO_RUN_DIR)/eco_repair.sha $(FLOW_COMMON) $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/final.tcl,$(ECO_RUN_DIR)/final.odb,\
+	  $(call flow_openroad,final,FLOW_RUN_DIR=$(ECO_RUN_DIR) FLOW_FINAL_SOURCE=4_repaired),,$(ECO_RUN_DIR))
+
+eco_gds: eco_final
+	$(call flow_stage,eco_gds,$(ECO_RUN_DIR)/eco_final.sha $(FLOW_SCRIPTS)/gds.sh $(FLOW_VIEWS),$(ECO_RUN_DIR)/final.gds,\
+	  cd $(FLOW_PROJECT) && $(FLOW_ENV) FLOW_RUN_DIR=$(ECO_RUN_DIR) bash $(FLOW_SCRIPTS)/gds.sh,,$(ECO_RUN_DIR))
+
+eco: eco_gds

@@ -202,3 +202,37 @@ sources.VSS = [
     ["M9", 147.160, 26.840],
     ["M9", 147.160, 36.840],
 ]
+
+# ECO 1 starts from release 1.1's final database as make builds it
+[frozen]
+start = "build/flow/bogor_mds/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = []
+reason = "ECO 1 adds the four min_confidence flops as new sinks of the clk and ring_clk trees, and removes the gates of the old hit and capture cones that no longer drive anything"
+
+# Goals of the ECO against release 1.1 (sign-off run s11)
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# Twice the patch's synthesized estimate: eco/cone_patch.py copies 44 cells
+# into release 1.1's synthesized netlist (build/eco1/estimate.txt)
+[[goal]]
+figure = "cells_added"
+max = 88
+
+# Release 1.1 reads 242.0 ps of clk arrival at SS and 143.4 ps at FF, and
+# 31.3 ps of port register skew; the ECO may move each by 5 ps at most
+[[goal]]
+figure = "clock_arrival_clk_func_SS_ns"
+min = 0.237
+max = 0.247
+
+[[goal]]
+figure = "clock_arrival_clk_func_FF_ns"
+min = 0.1384
+max = 0.1484
+
+[[goal]]
+figure = "port_skew_ns"
+max = 0.0363

@@ -1,0 +1,29 @@
+# Bogor-MDS setup into the predictor hit registers
+
+source [file join [file dirname [info script]] .. flow common.tcl]
+
+# Read the SS libraries, the database and its parasitics
+read_timing
+read_db $::env(HIT_ODB)
+read_spef $::env(HIT_SPEF)
+
+# Time the functional mode as sign-off does
+set ::clock_tree_built 1
+set ::SIGNOFF_MODE func
+set ::SIGNOFF_CORNER SS
+cd $project_dir
+source constraints/func.sdc
+set_propagated_clock [all_clocks]
+sta::set_analysis_type_cmd on_chip_variation
+
+# Report the worst path into each hit register
+foreach copy {0 1} {
+    set pins [get_pins -quiet "u_predictor.predict_${copy}_hit*/D"]
+    if {[llength $pins] != 1} {
+        error "found [llength $pins] data pins of predict_${copy}_hit"
+    }
+    set path [lindex [find_timing_paths -to $pins -path_delay max -group_path_count 1] 0]
+    puts [format "hit: setup into predict_%s_hit at SS %.1f ps from %s" $copy \
+        [get_property $path slack] [get_full_name [get_property $path startpoint]]]
+    report_checks -to $pins -path_delay max -fields {slew cap fanout} -digits 1
+}

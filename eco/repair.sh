@@ -1,0 +1,68 @@
+#!/bin/bash
+# Bogor-MDS ECO 1 timing rounds on the routed patch
+
+set -u
+flow_dir=$(cd "$(dirname "$0")/../flow" && pwd)
+eco_dir=$(cd "$(dirname "$0")" && pwd)
+run_dir=$FLOW_RUN_DIR
+logs=$run_dir/logs
+threads=$FLOW_THREADS
+rounds=3
+
+# Extract a stage and time the four modes at SS and FF
+check_stage() {
+    local stage=$1 round=$2
+    FLOW_EXTRACT_SOURCE=$stage openroad -threads 1 -no_init -exit "$flow_dir/extract.tcl" \
+        > "$logs/extract_$stage.log" 2>&1 || { tail -n 20 "$logs/extract_$stage.log"; return 2; }
+    local pids=()
+    for mode in func shift capture mbist; do
+        for corner in SS FF; do
+            FLOW_CHECK_SOURCE=$stage FLOW_MODE=$mode FLOW_CORNER=$corner \
+                openroad -threads 1 -no_init -exit "$flow_dir/eco_check.tcl" \
+                > "$logs/eco_check_${mode}_$corner.log" 2>&1 &
+            pids+=($!)
+            if [ ${#pids[@]} -eq "$threads" ]; then
+                wait "${pids[@]}"
+                pids=()
+            fi
+        done
+    done
+    wait "${pids[@]}"
+    mkdir -p "$logs/round$round"
+    cp "$logs"/eco_check_*.log "$logs/round$round/"
+    bash "$flow_dir/eco_verdict.sh" "$logs"
+}
+
+stage=3_routed
+for round in $(seq 1 $rounds); do
+    echo "eco: round $round checks $stage"
+    check_stage $stage $round
+    status=$?
+    if [ $status -eq 0 ]; then
+        echo "eco: $stage met setup and hold in every mode at SS and FF in round $round"
+        cp "$run_dir/$stage.odb" "$run_dir/4_repaired.odb"
+        cp "$run_dir/$stage.spef" "$run_dir/4_repaired.spef"
+        exit 0
+    elif [ $status -ne 1 ]; then
+        echo "eco: the checks of round $round could not be read"
+        exit 1
+    fi
+    if [ "$round" -eq $rounds ]; then
+        break
+    fi
+
+    # Size new and touched cells, add hold cells on new paths, and route them
+    echo "eco: round $round repairs, log in $logs/repair_$round.log"
+    ECO_REPAIR_SOURCE=$stage ECO_REPAIR_TARGET=3_repaired_$round \
+        openroad -threads "$threads" -no_init -exit "$eco_dir/repair.tcl" > "$logs/repair_$round.log" 2>&1 || {
+        tail -n 20 "$logs/repair_$round.log"; exit 1; }
+    grep -E '^flow:|^ECO:' "$logs/repair_$round.log"
+    if grep -q '^ECO: 0 cells changed' "$logs/repair_$round.log"; then
+        echo "eco: round $round changed nothing and still misses"
+        exit 1
+    fi
+    bash "$eco_dir/route.sh" 3_repaired_$round 3_routed_$round repaired_nets_$round.txt || exit 1
+    stage=3_routed_$round
+done
+echo "eco: the last round still misses"
+exit 1

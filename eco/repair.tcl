@@ -1,0 +1,130 @@
+# Bogor-MDS ECO 1 timing repair of new and touched cells
+
+source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] .. flow corners.tcl]
+
+set source $::env(ECO_REPAIR_SOURCE)
+set target $::env(ECO_REPAIR_TARGET)
+load_stage_corners $source
+set block [ord::get_db_block]
+
+# Collect the new cells, the touched nets and the cells on them
+set new_cells {}
+set channel [open $run_dir/new_cells.txt]
+while {[gets $channel name] >= 0} {
+    dict set new_cells $name 1
+}
+close $channel
+set touched_nets {}
+set channel [open $run_dir/touched_nets.txt]
+while {[gets $channel name] >= 0} {
+    dict set touched_nets $name 1
+}
+close $channel
+set open_cells $new_cells
+dict for {name value} $touched_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![[$inst getMaster] isBlock] && ![string match DLL* [[$inst getMaster] getName]]} {
+                dict set open_cells [$inst getName] 1
+            }
+        }
+    }
+}
+puts "ECO: [dict size $new_cells] new cells, [dict size $open_cells] new and touched cells open to sizing"
+
+# Time the routed patch on its extracted parasitics
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $run_dir/$source.spef
+}
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+report_corner_slack "ECO round $target, routed,"
+
+# Keep every other cell and every net that a new cell does not drive
+# Only new and touched cells may change size, and a hold cell may go only on
+# a net that a new cell drives, so every start path keeps its cells.
+set before {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set before $name [[$inst getMaster] getName]
+    if {![dict exists $open_cells $name]} {
+        set_dont_touch [get_cells $name]
+    }
+}
+set new_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set driven_by_new 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [dict exists $new_cells [[$iterm getInst] getName]]} {
+            set driven_by_new 1
+        }
+    }
+    if {$driven_by_new} {
+        incr new_nets
+    } else {
+        set_dont_touch [get_nets -quiet [$net getName]]
+    }
+}
+puts "ECO: $new_nets nets driven by new cells may take hold cells"
+
+# Size for setup with scan_enable low, then add hold cells
+set_case_analysis 0 [get_ports scan_enable]
+repair_timing -setup -setup_margin 25 -max_passes 10 -verbose \
+    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+unset_case_analysis [get_ports scan_enable]
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 10 -setup_margin 25 -verbose
+set_dont_use $dont_use_cells
+report_corner_slack "ECO round $target, repaired,"
+
+# Legalize the changed cells with every other cell locked
+set changed {}
+set status {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } else {
+        dict set status $name [$inst getPlacementStatus]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+}
+puts "ECO: [llength $changed] cells changed"
+detailed_placement
+dict for {name value} $status {
+    [$block findInst $name] setPlacementStatus $value
+}
+check_placement -verbose
+global_connect
+
+# List the nets of the changed cells and the new cells for the route
+set nets {}
+foreach inst $changed {
+    if {![dict exists $before [$inst getName]]} {
+        dict set new_cells [$inst getName] 1
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set nets [$net getName] 1
+        }
+    }
+}
+set channel [open $run_dir/repaired_nets_[string range $target end end].txt w]
+puts $channel [join [dict keys $nets] \n]
+close $channel
+set channel [open $run_dir/new_cells.txt w]
+puts $channel [join [dict keys $new_cells] \n]
+close $channel
+save_stage $target

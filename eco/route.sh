@@ -1,0 +1,38 @@
+#!/bin/bash
+# Bogor-MDS ECO 1 route with retries on pins without access
+
+set -u
+run_dir=$FLOW_RUN_DIR
+source=$1
+target=$2
+touched=${3:-touched_nets.txt}
+mkdir -p "$run_dir/logs"
+pins=""
+for attempt in 1 2 3 4; do
+    log=$run_dir/logs/${target}_$attempt.log
+    echo "eco: route attempt $attempt, log in $log"
+    ECO_ROUTE_SOURCE=$source ECO_ROUTE_TARGET=$target ECO_ROUTE_PINS="$pins" ECO_TOUCHED=$touched \
+        openroad -threads "$ROUTE_THREADS" -no_init -exit "$(dirname "$0")/route.tcl" > "$log" 2>&1
+    status=$?
+    grep -E '^flow:|^ECO:' "$log"
+    if [ $status -eq 0 ]; then
+        echo "eco: routed in attempt $attempt"
+        exit 0
+    elif [ $status -ne 3 ]; then
+        tail -n 20 "$log"
+        exit 1
+    fi
+
+    # Add the nets of the pins that the router could not reach
+    named=$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$log" | sort -u)
+    if [ -z "$named" ]; then
+        echo "eco: the route stopped without naming a pin"
+        tail -n 20 "$log"
+        exit 1
+    fi
+    echo "eco: the router named $(echo "$named" | wc -l) pins without access:"
+    echo "$named" | sed 's/^/    /'
+    pins=$(printf '%s\n%s\n' "$pins" "$named" | sed '/^$/d' | sort -u)
+done
+echo "eco: the route did not finish in $attempt attempts"
+exit 1
