@@ -45,21 +45,22 @@ synth: views
 # the whole sign-off run
 TARGETS_ODB ?= build/flow/bogor_mds/final.odb
 TARGETS_REPORT ?= $(OUT)/bogor_mds/report.json
+TARGETS_DIR ?= build/targets
 targets: views
-	@mkdir -p build/targets
+	@mkdir -p $(TARGETS_DIR)
 	@for corner in SS TT FF; do \
 	    echo "targets: clock latency at $$corner"; \
-	    LATENCY_ODB=$(TARGETS_ODB) LATENCY_CORNER=$$corner LATENCY_OUT=build/targets/latency_$$corner.txt \
+	    LATENCY_ODB=$(TARGETS_ODB) LATENCY_CORNER=$$corner LATENCY_OUT=$(TARGETS_DIR)/latency_$$corner.txt \
 	        FLOW_HOME=$(FLOW_HOME) openroad -threads 4 -no_init -exit scripts/clock_latency.tcl \
-	        > build/targets/latency_$$corner.log 2>&1 || { tail -n 5 build/targets/latency_$$corner.log; exit 1; }; \
-	    grep '^latency:' build/targets/latency_$$corner.log; \
+	        > $(TARGETS_DIR)/latency_$$corner.log 2>&1 || { tail -n 5 $(TARGETS_DIR)/latency_$$corner.log; exit 1; }; \
+	    grep '^latency:' $(TARGETS_DIR)/latency_$$corner.log; \
 	done
 	@echo "targets: scan_enable settling in shift at SS"
-	@SETTLE_ODB=$(TARGETS_ODB) SETTLE_SPEF=build/targets/latency_SS.spef SETTLE_OUT=build/targets/scan_enable.txt \
+	@SETTLE_ODB=$(TARGETS_ODB) SETTLE_SPEF=$(TARGETS_DIR)/latency_SS.spef SETTLE_OUT=$(TARGETS_DIR)/scan_enable.txt \
 	    FLOW_HOME=$(FLOW_HOME) openroad -threads 4 -no_init -exit scripts/scan_enable_timing.tcl \
-	    > build/targets/scan_enable.log 2>&1 || { tail -n 5 build/targets/scan_enable.log; exit 1; }; \
-	grep '^scan_enable:' build/targets/scan_enable.log
-	TARGETS_ODB=$(TARGETS_ODB) TARGETS_REPORT=$(TARGETS_REPORT) TARGETS_OUT=build/targets/targets.txt \
+	    > $(TARGETS_DIR)/scan_enable.log 2>&1 || { tail -n 5 $(TARGETS_DIR)/scan_enable.log; exit 1; }; \
+	grep '^scan_enable:' $(TARGETS_DIR)/scan_enable.log
+	TARGETS_ODB=$(TARGETS_ODB) TARGETS_REPORT=$(TARGETS_REPORT) TARGETS_OUT=$(TARGETS_DIR)/targets.txt \
 	    FLOW_HOME=$(FLOW_HOME) openroad -threads 4 -no_init -exit scripts/check_targets.tcl
 
 # Show the ECO's verdict passing a met round and failing a missed, an
@@ -77,12 +78,15 @@ clock_slew: views
 	    openroad -threads 4 -no_init -exit scripts/clock_slew.tcl
 
 # Rebuild every result from a clean checkout through GDS, run the whole
-# sign-off and the project's own checks. It takes hours and runs outside CI.
+# sign-off and the project's own checks on release 1.1, then apply ECO 1
+# and do the same on its database. It takes hours and runs outside CI.
 # RECORD=--record writes runs/signoff.csv.
 signoff: views route
 	@status=0; \
 	signoff run $(CONFIG) $(RECORD) --out $(OUT)/bogor_mds || status=1; \
 	$(MAKE) -k handoff scan_shift_sim capture_sim bist_netlist_sim reset_sim targets || status=1; \
+	$(MAKE) eco_signoff || status=1; \
+	$(MAKE) -k eco_checks eco_reset_sim || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some checks failed, see above"; fi; \
 	exit $$status
 

@@ -301,3 +301,82 @@ release 1.1, and runs/release_1_1.rst records each one with its figures.
        pin stays where it is. Three region trials for the queue banks
        failed in global placement and are not kept.
      - Sign-off s11 (run 27), and runs/release_1_1.rst for the region trials
+
+Review of the ECO 1 plan
+------------------------
+
+The plan of ECO 1, which adds the ``min_confidence`` field of configuration
+node 0 as a change on release 1.1's routed database, was read against the
+requirements, the released RTL, testbench and run records, and the sign-off
+command's help before any work on it. The plan carries every fix. H7 was
+found in the reading of release 1.1 and stays open until the next full
+rebuild of the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - Serious
+     - With ``min_confidence`` reset to 2 and 0 acting as 1, node 0 reads
+       0xA3 after reset where release 1.1 reads 0x23, and software that
+       writes bits 7:6 as 0 (release 1.1's testbench writes 0x3f and 0x21)
+       gets a threshold of 1, so a confidence-1 load is held and replays
+       where release 1.1 released it.
+     - The field resets to 0, and 0 selects the threshold of 2.
+     - Release 1.1's testbench runs unchanged on the patched RTL, and a
+       capture after reset reads 0x23 (``make eco_function``)
+   * - E2
+     - Serious
+     - Run 27 has nine chains of 441 flops and seven of 440. The two new
+       ``ring_clk`` flops, placed beside ``ring_config[5:0]``, would both
+       join that chain's tail and make it 443 or 445 flops long.
+     - At most one new flop joins a chain. Each ``ring_clk`` flop joins a
+       different chain with a ``ring_clk`` tail, and each ``clk`` flop a
+       chain of 440, at the nearest link between two flops of its own
+       clock, so no lockup latch is added.
+     - Chain lengths that eco/patch.tcl prints and checks, and the scan
+       shift simulation on the ECO database
+   * - E3
+     - Serious
+     - A capture loads node 0 bits 7:6 (``nodes[199:198]``) with 0 in
+       release 1.1, folded into their reset. Copying only the
+       configuration and hit cones leaves the readback at 0 and fails
+       equivalence.
+     - The changed registers come from a register by register comparison
+       of release 1.1's and the patched synthesized netlists.
+     - ``make eco_registers`` and sign-off ``equiv`` and ``rtl`` of the ECO
+       configuration
+   * - E4
+     - Serious
+     - Copying the whole fan-in cone of ``predict_0_hit`` and
+       ``predict_1_hit`` rebuilds the bank mux and the 16-bit tag compare
+       from unplaced synthesis cells and sweeps the repaired ones.
+     - Each copied cone is cut at the nets that the database already holds
+       with the same function.
+     - Worst setup into ``predict_0_hit`` and ``predict_1_hit`` at SS before
+       and after the ECO (``make eco_hit_timing``)
+   * - E5
+     - Serious
+     - On DRT-1231 the ECO of release 1.1 destroyed every signal and clock
+       wire and routed the whole block again, which moves the latency of the
+       clock trees that chip integration was given and can cost the 6.8 ps
+       of hold at FF.
+     - Only the wires of the touched nets and of the nets that the router
+       names are destroyed, never the whole block.
+     - Goals on ``clk`` arrival and port register skew in the ECO
+       configuration, and the route log's list of rerouted nets
+   * - H7
+     - Minor
+     - The block has no spare cells, so any change after the base layers
+       needs every layer, and a chip team can't take a late fix as a
+       metal-only ECO.
+     - Spare gates with tied inputs and free flops, spread over the core, at
+       the next full rebuild of the block. ECO 1 keeps the placement, so it
+       adds none.
+     - Open, listed in the README

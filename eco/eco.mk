@@ -29,8 +29,11 @@ ECO_ORFS_MAKE := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
                  VERILOG_FILES='$$(sort $$(wildcard $(ECO_RUN_DIR)/src/rtl/*.sv))'
 
+# The stamp covers the patched RTL alone, so a change of the bench or model
+# in the patch does not synthesize again.
+ECO_RTL := $(addprefix $(ECO_RUN_DIR)/src/rtl/,$(notdir $(FLOW_RTL)))
 eco_synth: eco_source views
-	$(call flow_stage,eco_synth,$(FLOW_SCRIPTS)/config.mk $(FLOW_RTL) $(ECO_PATCH) $(FLOW_SDC) $(FLOW_VIEWS),$(ECO_RUN_DIR)/1_synth.v,\
+	$(call flow_stage,eco_synth,$(FLOW_SCRIPTS)/config.mk $(ECO_RTL) $(FLOW_SDC) $(FLOW_VIEWS),$(ECO_RUN_DIR)/1_synth.v,\
 	  $(ECO_ORFS_MAKE) clean_synth && $(ECO_ORFS_MAKE) synth && \
 	  cp $(ECO_RUN_DIR)/orfs/results/asap7/bogor_mds/base/1_2_yosys.v $(ECO_RUN_DIR)/1_synth.v,,$(ECO_RUN_DIR))
 
@@ -41,7 +44,7 @@ ECO_ENV := $(FLOW_ENV) FLOW_RUN_DIR=$(ECO_RUN_DIR) ECO_START=$(ECO_START)
 eco_dump = cd $(FLOW_PROJECT) && ECO_DUMP_SOURCE=$(1) ECO_DUMP_OUT=$(2) VIEWS_DIR=$(VIEWS_DIR) FLOW_HOME=$(FLOW_HOME) \
            openroad -no_init -exit eco/dump_netlist.tcl
 
-.PHONY: eco_estimate eco_patch eco_route eco_repair eco_final eco_gds eco
+.PHONY: eco_estimate eco_patch eco_route eco_repair eco_final eco_gds eco eco_hit_timing eco_signoff eco_checks
 
 eco_estimate: eco_synth final
 	$(call flow_stage,eco_estimate,$(ECO_RUN_DIR)/eco_synth.sha $(FLOW_RUN_DIR)/synth.sha eco/dump_netlist.tcl eco/cone_patch.py $(ECO_RUN_DIR)/changed_registers.txt,$(ECO_RUN_DIR)/estimate.txt,\
@@ -81,3 +84,31 @@ eco_gds: eco_final
 	  cd $(FLOW_PROJECT) && $(FLOW_ENV) FLOW_RUN_DIR=$(ECO_RUN_DIR) bash $(FLOW_SCRIPTS)/gds.sh,,$(ECO_RUN_DIR))
 
 eco: eco_gds
+
+# Report setup into the hit registers before and after the ECO
+eco_hit_timing: eco_repair
+	@for side in release eco; do \
+	    if [ $$side = release ]; then odb=$(FLOW_RUN_DIR)/final.odb; spef=$(FLOW_RUN_DIR)/5_eco.spef; \
+	    else odb=$(ECO_RUN_DIR)/4_repaired.odb; spef=$(ECO_RUN_DIR)/4_repaired.spef; fi; \
+	    echo "eco: setup into the hit registers, $$side"; \
+	    cd $(FLOW_PROJECT) && $(ECO_ENV) HIT_ODB=$$odb HIT_SPEF=$$spef \
+	        openroad -threads $(FLOW_THREADS) -no_init -exit eco/hit_timing.tcl > $(ECO_RUN_DIR)/logs/hit_$$side.log 2>&1 || \
+	        { tail -n 20 $(ECO_RUN_DIR)/logs/hit_$$side.log; exit 1; }; \
+	    grep '^hit:' $(ECO_RUN_DIR)/logs/hit_$$side.log; \
+	done
+
+# Sign off the ECO, and run the project's own checks on its database
+ECO_OUT := $(OUT)/bogor_mds_eco1
+ECO_HANDOFF := $(ECO_RUN_DIR)/handoff
+eco_signoff: views eco
+	signoff run $(ECO_CONFIG) $(RECORD) --out $(ECO_OUT)
+
+eco_checks: views eco eco_hit_timing
+	@status=0; \
+	$(MAKE) -k handoff HANDOFF_ODB=$(ECO_BUILD)/final.odb HANDOFF_GDS=$(ECO_BUILD)/final.gds \
+	    HANDOFF_DIR=$(ECO_HANDOFF) HANDOFF_SIGNOFF_REPORT=$(ECO_OUT)/report.json || status=1; \
+	SIM_BUILD=$(ECO_BUILD)/sim $(MAKE) -k scan_shift_sim capture_sim bist_netlist_sim NETLIST_ODB=$(ECO_BUILD)/final.odb \
+	    SCANDEF=$(ECO_HANDOFF)/bogor_mds.scandef SCAN_LISTING=$(ECO_HANDOFF)/bogor_mds_scan_chains.txt || status=1; \
+	$(MAKE) targets TARGETS_ODB=$(ECO_BUILD)/final.odb TARGETS_REPORT=$(ECO_OUT)/report.json \
+	    TARGETS_DIR=$(ECO_BUILD)/targets || status=1; \
+	exit $$status

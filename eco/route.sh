@@ -7,7 +7,7 @@ source=$1
 target=$2
 touched=${3:-touched_nets.txt}
 mkdir -p "$run_dir/logs"
-pins=""
+pins=${ECO_ROUTE_PINS:-}
 for attempt in 1 2 3 4; do
     log=$run_dir/logs/${target}_$attempt.log
     echo "eco: route attempt $attempt, log in $log"

@@ -207,8 +207,19 @@ sources.VSS = [
 [frozen]
 start = "build/flow/bogor_mds/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "ECO 1 adds the four min_confidence flops as new sinks of the clk and ring_clk trees, and removes the gates of the old hit and capture cones that no longer drive anything"
+# Placement: the gates of the old hit and node 0 capture cones that drive
+# nothing once those registers read their new cones (eco/cone_patch.py
+# sweeps them). Clock tree: the four min_confidence flops, new sinks of the
+# clk and ring_clk trees.
+except = [
+    "_51350_", "_51354_", "_59578_", "_59580_", "_59606_", "_59619_", "_59620_",
+    "_59621_", "_59624_", "_59642_", "_59664_", "_59677_", "_59678_", "_59679_",
+    "u_register_ring.core_config[6]$_SDFFE_PP0P_",
+    "u_register_ring.core_config[7]$_SDFFE_PP0P_",
+    "u_register_ring.ring_config[6]$_SDFFE_PP0P_",
+    "u_register_ring.ring_config[7]$_SDFFE_PP0P_",
+]
+reason = "ECO 1 removes the gates of the old hit and capture cones that no longer drive anything, and adds the four min_confidence flops as sinks of the clk and ring_clk trees"
 
 # Goals of the ECO against release 1.1 (sign-off run s11)
 [[goal]]
