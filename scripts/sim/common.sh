@@ -114,16 +114,22 @@ verilate() {
     local top=$2
     shift 2
     require_tool verilator
+    require_tool flock
     local stamp=$folder/sources.sha
     local hash
+    mkdir -p "$folder"
+
+    # Hold a lock, since the capture check and its cases share the reference model
+    exec {lock}>"$folder.lock"
+    flock "$lock"
     hash=$( { cat "$@"; echo "$top"; verilator --version; } | sha256sum | cut -d' ' -f1 )
     if [ -x "$folder/V$top" ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ]; then
         progress "model $folder/V$top is up to date"
+        exec {lock}>&-
         return
     fi
     progress "building $folder/V$top with Verilator, log in $folder/build.log"
     rm -f "$stamp"
-    mkdir -p "$folder"
     local start=$SECONDS
     verilator --binary --timing --x-initial unique --x-assign unique -j "$SIM_THREADS" \
         --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
@@ -132,4 +138,5 @@ verilate() {
         || { grep -m 20 '%Error' "$folder/build.log"; fail "Verilator could not build $top, see $folder/build.log"; }
     progress "built in $((SECONDS - start)) s"
     echo "$hash" > "$stamp"
+    exec {lock}>&-
 }

@@ -73,6 +73,7 @@ if [ "$group" != capture ]; then
 fi
 if [ "$group" != shift ]; then
     run_case capture_tied_d capture netlist tests/cases/capture_tied_d.sed
+    run_case capture_ring_tied_d capture netlist tests/cases/capture_ring_tied_d.sed
 fi
 
 # Judge

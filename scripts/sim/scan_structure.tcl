@@ -162,7 +162,7 @@ proc describe {source} {
 # Check each chain from scan_in to scan_out
 # The flop table gives, for each flop, the inversions from scan_in to its QN
 # and from its QN to scan_out, which the capture bench needs to load and
-# unload it.
+# unload it, and the clock that captures it.
 set seen [dict create]
 set lengths {}
 set table {}
@@ -262,7 +262,7 @@ foreach chain [lsort -integer [dict keys $chains]] {
             }
             set previous_kind flop
             set previous_clock $clock
-            lappend chain_flops [list $name [expr {($flops + $link_inversions) % 2}]]
+            lappend chain_flops [list $name [expr {($flops + $link_inversions) % 2}] $clock]
         }
     }
 
@@ -292,8 +292,11 @@ foreach chain [lsort -integer [dict keys $chains]] {
     set inverted [expr {($flops + $link_inversions) % 2}]
     set position 0
     foreach entry $chain_flops {
-        lassign $entry name in_parity
-        lappend flop_table "$chain $position $in_parity [expr {$inverted ^ $in_parity}] $name"
+        lassign $entry name in_parity flop_clock
+        if {$flop_clock eq ""} {
+            set flop_clock none
+        }
+        lappend flop_table "$chain $position $in_parity [expr {$inverted ^ $in_parity}] $flop_clock $name"
         incr position
     }
     lappend lengths $flops

@@ -5,6 +5,7 @@ SCANDEF := build/handoff/bogor_mds.scandef
 SCAN_LISTING := build/handoff/bogor_mds_scan_chains.txt
 SCAN_DEFINITION ?= $(SCANDEF)
 SIM_ENV = NETLIST_ODB=$(NETLIST_ODB) SCAN_DEFINITION=$(SCAN_DEFINITION)
+CAPTURE_REFERENCE ?= $(dir $(NETLIST_ODB))1_synth.v
 
 .PHONY: scan_definition scan_shift_sim scan_shift_cases capture_sim capture_cases bist_netlist_sim reset_sim
 
@@ -17,16 +18,18 @@ scan_definition:
 scan_shift_sim: views scan_definition
 	$(SIM_ENV) bash scripts/sim/scan_shift.sh
 
-# Load, capture at speed and unload every chain in capture mode
+# Load every chain, capture with two clk pulses or one ring_clk pulse, and
+# unload, against the synthesized netlist
 capture_sim: views scan_definition
-	$(SIM_ENV) bash scripts/sim/capture_sim.sh
+	$(SIM_ENV) CAPTURE_REFERENCE=$(CAPTURE_REFERENCE) bash scripts/sim/capture_sim.sh
 
 # Run the scan checks on the bad inputs of tests/cases, each of which must fail
 scan_shift_cases: views scan_definition
 	NETLIST_ODB=$(NETLIST_ODB) SCAN_DEFINITION=$(SCANDEF) bash scripts/sim/scan_cases.sh shift
 
 capture_cases: views scan_definition
-	NETLIST_ODB=$(NETLIST_ODB) SCAN_DEFINITION=$(SCANDEF) bash scripts/sim/scan_cases.sh capture
+	NETLIST_ODB=$(NETLIST_ODB) SCAN_DEFINITION=$(SCANDEF) CAPTURE_REFERENCE=$(CAPTURE_REFERENCE) \
+	    bash scripts/sim/scan_cases.sh capture
 
 # Run BIST through the TAP on the netlist, passing and with a stuck bit
 bist_netlist_sim: views
