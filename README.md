@@ -132,7 +132,7 @@ macros' typical-only views and are estimates.
 | `scan_enable` settling in `shift` at SS | within the 6 ns after its 4 ns budget | 457.8 ps, +5,292.9 ps of setup | run 27, 6e6907a |
 | Global route overflow, router violations, DRC, LVS | none | 0, 0, 0 in judged rules, clean | s11, 6e6907a |
 | Scan chains | 16, within two flops, lockup latch at each clock change | 16 of 440 to 441 flops, 4 lockup latches, traced into a SCANDEF; shift simulation passes | run 27, 6e6907a |
-| Scan load, capture and unload, routed netlist without delays (the capture's timing is the `capture` mode's static timing) | | 7,049 flops compared in each of 4 patterns, 0 mismatches | run 27, 6e6907a |
+| Scan load, capture and unload, routed netlist with zero-delay cells against the synthesized netlist, in the tester's two capture procedures (the capture's timing is the `capture` mode's static timing) | | 8 patterns, 7,049 flops compared in each, 0 mismatches. 4 patterns pulse `clk` twice (6,805 `clk` flops captured, 244 `ring_clk` flops held), and 4 pulse `ring_clk` once (244 captured, 6,805 held) | run 27's database, scripts of bb6bade |
 | BIST through the TAP, routed netlist | under 40,000 `clk` cycles, every macro passing | 13,533 cycles, 14 of 14 pass, a stuck bit flagged with its macro and address | run 27, 6e6907a |
 | Control outputs after reset, four-state | none unknown | 15 of 15 known | run 27, 6e6907a |
 | Hand-off views | each checked against its source | every check passes, every port's Liberty arcs and the SDC check of every mode with the kit's own Liberty included | run 27, 6e6907a |
@@ -150,7 +150,10 @@ correlation with sign-off and its failure on a miss, the release of
 `trst_n`, which needs no timing because TMS is held high while it rises (the
 specification's reset section, and `test=resets`), and the hand-off SDC,
 which keeps each port budget on its reference register's clock pin, times
-as the database and needs no edit of the kit's Liberty.
+as the database and needs no edit of the kit's Liberty. The capture
+simulation runs both of the tester's capture procedures (doc/specification.rst),
+launch and capture with two `clk` pulses and the `ring_clk` flops' single
+pulse, and compares every flop with the synthesized netlist.
 
 Open:
 
@@ -169,10 +172,10 @@ Open:
 * Static IR drop rose from 1.395% to 1.657% at the workload (VSS, at the
   south edge of the predictor row, where release 1.0's worst point also
   stood). It is within the 2.4% limit, and its cause was not traced.
-* The capture simulation pulses `clk` once and leaves the `ring_clk` flops
-  uncaptured. The tester's procedure (doc/specification.rst) launches and
-  captures with two `clk` pulses, and captures the `ring_clk` flops in a
-  procedure of their own, which no simulation runs.
+* The capture simulation replaces the macros with stand-ins that return one
+  word for each pattern, so no read that the launch pulse starts is
+  simulated through a macro. The TAP's own flops are not scanned and are not
+  compared.
 * DRC judges the rules that the kit's deck holds, in the windows that sign-off
   samples; the macros are the kit's fake views without layout.
 
@@ -204,7 +207,7 @@ of the ECO's verdict. CI runs it through `.ci/run`, in about 10 to 25 minutes.
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, an SDC for each mode, timing of every mode at every corner, and the scan chain definition, in build/handoff, each view checked against its source |
 | `make handoff_cases`, `make scan_shift_cases`, `make capture_cases` | Each check of the hand-off and scan scripts on a bad input, which must fail |
 | `make scan_definition` | The SCANDEF and chain listing traced from the final database |
-| `make scan_shift_sim`, `make capture_sim`, `make bist_netlist_sim`, `make reset_sim` | Scan shift, scan capture and BIST simulations on the routed netlist, and the four-state reset simulation. The capture simulation checks the load, the capture and the unload, and the capture's timing is the `capture` mode's static timing |
+| `make scan_shift_sim`, `make capture_sim`, `make bist_netlist_sim`, `make reset_sim` | Scan shift, scan capture and BIST simulations on the routed netlist, and the four-state reset simulation. The capture simulation loads every chain, runs both capture procedures with zero-delay cells, unloads, and compares every flop with the synthesized netlist in the folder of `NETLIST_ODB` (`CAPTURE_REFERENCE` names another). The capture's timing is the `capture` mode's static timing |
 | `make targets` | SLVT share, hold buffers, utilization, clock insertion delay and skew, the settling time of `scan_enable` in `shift`, and IR drop at 1.25 times the workload's power |
 | `make block_image` | The picture above, from the final database |
 | `make signoff` | Rebuilds everything from a clean checkout through GDS, runs the whole `signoff run` and every simulation, view and target above; about 1 h 40 min to 3 h 45 min on this machine, outside CI. `RECORD=--record` writes runs/signoff.csv |
