@@ -5,7 +5,7 @@ ECO_SRC   := $(ECO_BUILD)/src
 ECO_PATCH := eco/min_confidence.patch
 ECO_CONFIG := signoff/bogor_mds_eco1.toml
 
-.PHONY: eco_source eco_function eco_synth
+.PHONY: eco_source eco_function eco_synth eco_registers eco_registers_cases
 
 # Copy the frozen sources and apply the patch
 $(ECO_SRC)/applied: $(ECO_PATCH) $(wildcard rtl/*.sv tb/*.sv model/*.sv)
@@ -33,3 +33,16 @@ eco_synth: eco_source views
 	$(call flow_stage,eco_synth,$(FLOW_SCRIPTS)/config.mk $(FLOW_RTL) $(ECO_PATCH) $(FLOW_SDC) $(FLOW_VIEWS),$(ECO_RUN_DIR)/1_synth.v,\
 	  $(ECO_ORFS_MAKE) clean_synth && $(ECO_ORFS_MAKE) synth && \
 	  cp $(ECO_RUN_DIR)/orfs/results/asap7/bogor_mds/base/1_2_yosys.v $(ECO_RUN_DIR)/1_synth.v,,$(ECO_RUN_DIR))
+
+# List the registers that the patch changes, by a proof on each register
+# between the release's and the patched synthesized netlists
+ECO_REGISTERS_ARGS := --views $(VIEWS_DIR) --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --jobs $(FLOW_THREADS)
+
+eco_registers: views synth eco_synth
+	python3 eco/changed_registers.py --release $(FLOW_RUN_DIR)/1_synth.v --patched $(ECO_RUN_DIR)/1_synth.v \
+	    --work $(ECO_RUN_DIR)/registers --out $(ECO_RUN_DIR)/changed_registers.txt $(ECO_REGISTERS_ARGS)
+
+# Show the comparison finding nothing, finding one changed gate, and failing
+# on an unreadable netlist and on a time-out
+eco_registers_cases: views synth
+	bash eco/registers_cases.sh $(FLOW_RUN_DIR)/1_synth.v $(VIEWS_DIR) $(FLOW_HOME)/platforms/asap7/lib/NLDM

@@ -1,0 +1,5 @@
+&r miter.aig
+&ps
+&fraig
+&ps
+&w swept.aig
