@@ -294,7 +294,7 @@ def main():
     parser.add_argument("--start", required=True, help="dump of the database to patch")
     parser.add_argument("--patched", required=True, help="dump of the patched synthesized netlist")
     parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--registers", required=True, help="changed registers, one 'changed NAME' line each")
+    parser.add_argument("--registers", required=True, help="changed registers, one 'changed register NAME' line each")
     parser.add_argument("--edits", help="Tcl edit script to write")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -400,8 +400,10 @@ def main():
     with open(arguments.registers) as handle:
         for line in handle:
             words = line.split()
-            if len(words) >= 2 and words[0] == "changed":
-                listed.add(register_name(words[1]).replace("[", "\\[").replace("]", "\\]"))
+            if len(words) >= 3 and words[0] == "changed" and words[1] == "register":
+                listed.add(register_name(words[2]).replace("[", "\\[").replace("]", "\\]"))
+            elif len(words) >= 2 and words[0] == "changed":
+                fail(f"{arguments.registers} lists a change that is not a register: {line.strip()}")
     changed = sorted(name for name in listed if name in start_registers and name in patched_registers)
     missing = sorted(set(simulated) - listed)
     if missing:

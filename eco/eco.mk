@@ -5,7 +5,7 @@ ECO_SRC   := $(ECO_BUILD)/src
 ECO_PATCH := eco/min_confidence.patch
 ECO_CONFIG := signoff/bogor_mds_eco1.toml
 
-.PHONY: eco_source eco_function eco_synth
+.PHONY: eco_source eco_function eco_synth eco_registers eco_registers_cases
 
 # Copy the frozen sources and apply the patch
 $(ECO_SRC)/applied: $(ECO_PATCH) $(wildcard rtl/*.sv tb/*.sv model/*.sv)
@@ -37,6 +37,19 @@ eco_synth: eco_source views
 	  $(ECO_ORFS_MAKE) clean_synth && $(ECO_ORFS_MAKE) synth && \
 	  cp $(ECO_RUN_DIR)/orfs/results/asap7/bogor_mds/base/1_2_yosys.v $(ECO_RUN_DIR)/1_synth.v,,$(ECO_RUN_DIR))
 
+# List the registers that the patch changes, by a proof on each register
+# between the release's and the patched synthesized netlists
+ECO_REGISTERS_ARGS := --views $(VIEWS_DIR) --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --jobs $(FLOW_THREADS)
+
+eco_registers: views synth eco_synth
+	python3 eco/changed_registers.py --release $(FLOW_RUN_DIR)/1_synth.v --patched $(ECO_RUN_DIR)/1_synth.v \
+	    --work $(ECO_RUN_DIR)/registers --out $(ECO_RUN_DIR)/changed_registers.txt $(ECO_REGISTERS_ARGS)
+
+# Show the comparison finding nothing, finding one changed gate, and failing
+# on an unreadable netlist and on a time-out
+eco_registers_cases: views synth
+	bash eco/registers_cases.sh $(FLOW_RUN_DIR)/1_synth.v $(VIEWS_DIR) $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
 # Dump the start database and both synthesized netlists for the patch
 ECO_START := $(FLOW_RUN_DIR)/final.odb
 ECO_LIBERTY := '$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*' '$(VIEWS_DIR)/*.lib'
@@ -46,7 +59,7 @@ eco_dump = cd $(FLOW_PROJECT) && ECO_DUMP_SOURCE=$(1) ECO_DUMP_OUT=$(2) VIEWS_DI
 
 .PHONY: eco_estimate eco_patch eco_route eco_repair eco_final eco_gds eco eco_hit_timing eco_signoff eco_checks
 
-eco_estimate: eco_synth final
+eco_estimate: eco_registers final
 	$(call flow_stage,eco_estimate,$(ECO_RUN_DIR)/eco_synth.sha $(FLOW_RUN_DIR)/synth.sha eco/dump_netlist.tcl eco/cone_patch.py $(ECO_RUN_DIR)/changed_registers.txt,$(ECO_RUN_DIR)/estimate.txt,\
 	  $(call eco_dump,$(FLOW_RUN_DIR)/1_synth.v,$(ECO_RUN_DIR)/release_synth.dump) && \
 	  $(call eco_dump,$(ECO_RUN_DIR)/1_synth.v,$(ECO_RUN_DIR)/patched_synth.dump) && \
