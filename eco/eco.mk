@@ -57,7 +57,7 @@ ECO_ENV := $(FLOW_ENV) FLOW_RUN_DIR=$(ECO_RUN_DIR) ECO_START=$(ECO_START)
 eco_dump = cd $(FLOW_PROJECT) && ECO_DUMP_SOURCE=$(1) ECO_DUMP_OUT=$(2) VIEWS_DIR=$(VIEWS_DIR) FLOW_HOME=$(FLOW_HOME) \
            openroad -no_init -exit eco/dump_netlist.tcl
 
-.PHONY: eco_estimate eco_patch eco_route eco_repair eco_final eco_gds eco eco_hit_timing eco_signoff eco_checks
+.PHONY: eco_estimate eco_patch eco_route eco_repair eco_final eco_gds eco eco_hit_timing eco_signoff eco_checks eco_image
 
 eco_estimate: eco_registers final
 	$(call flow_stage,eco_estimate,$(ECO_RUN_DIR)/eco_synth.sha $(FLOW_RUN_DIR)/synth.sha eco/dump_netlist.tcl eco/cone_patch.py $(ECO_RUN_DIR)/changed_registers.txt,$(ECO_RUN_DIR)/estimate.txt,\
@@ -125,3 +125,10 @@ eco_checks: views eco eco_hit_timing
 	$(MAKE) targets TARGETS_ODB=$(ECO_BUILD)/final.odb TARGETS_REPORT=$(ECO_OUT)/report.json \
 	    TARGETS_DIR=$(ECO_BUILD)/targets || status=1; \
 	exit $$status
+
+# Picture of the ECO's block with its new cells marked
+eco_image: eco_final
+	cd $(FLOW_PROJECT) && $(FLOW_ENV) FLOW_RUN_DIR=$(ECO_RUN_DIR) openroad -no_init -exit $(FLOW_SCRIPTS)/block_image.tcl \
+	    > $(ECO_RUN_DIR)/logs/block_image.log 2>&1
+	klayout -b -r $(FLOW_SCRIPTS)/block_image.py -rd shapes=$(ECO_RUN_DIR)/final.block \
+	  -rd marked=$(ECO_RUN_DIR)/new_cells.txt -rd png=$(FLOW_PROJECT)/runs/eco1.png

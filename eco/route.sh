@@ -8,7 +8,7 @@ target=$2
 touched=${3:-touched_nets.txt}
 mkdir -p "$run_dir/logs"
 pins=${ECO_ROUTE_PINS:-}
-for attempt in 1 2 3 4; do
+for attempt in 1 2 3 4 5 6 7 8; do
     log=$run_dir/logs/${target}_$attempt.log
     echo "eco: route attempt $attempt, log in $log"
     ECO_ROUTE_SOURCE=$source ECO_ROUTE_TARGET=$target ECO_ROUTE_PINS="$pins" ECO_TOUCHED=$touched \

@@ -48,6 +48,7 @@ dict for {name net} $nets {
         odb::dbWire_destroy [$net getWire]
     }
     puts $channel $name
+    puts "reroute: $name"
 }
 close $channel
 global_route -end_incremental

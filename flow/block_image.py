@@ -1,4 +1,4 @@
-# Bogor-MDS block picture (klayout -b -r flow/block_image.py -rd shapes=FILE -rd png=FILE)
+# Bogor-MDS block picture (klayout -b -r flow/block_image.py -rd shapes=FILE -rd png=FILE [-rd marked=FILE])
 
 import re
 
@@ -46,6 +46,7 @@ legend = [
         ("hold buffers", [("hold", 0xe600e6)]),
         ("repair buffers", [("repair", 0x808080)]),
         ("no unit prefix", [("other", 0xd0d0d0)]),
+        ("ECO cells", [("marked", 0xff0000)]),
     ],
 ]
 colours = {group: colour for row in legend for _, swatches in row for group, colour in swatches}
@@ -67,6 +68,12 @@ def macro_label(name):
     raise RuntimeError("macro %s matches no label" % name)
 
 
+# Read the cells to mark, one name a line
+marked_names = set()
+if globals().get("marked"):
+    with open(marked) as handle:
+        marked_names = {line.strip().replace("\\", "") for line in handle if line.strip()}
+
 # Read the shapes written by flow/block_image.tcl
 cells = {group: [] for group in colours}
 macros = []
@@ -84,7 +91,7 @@ with open(shapes) as handle:
         elif kind == "macro":
             macros.append((macro_label(name), box))
         elif kind == "cell":
-            cells[cell_group(name)].append(box)
+            cells["marked" if name.replace("\\", "") in marked_names else cell_group(name)].append(box)
 for group, boxes in cells.items():
     print("block_image: %-16s %6d cells" % (group, len(boxes)))
 
@@ -95,7 +102,7 @@ scale = min((width - 100) / die.width(), (height - 114) / die.height())
 # The view paints each layer over the ones listed before it.
 styles = [("other", colours["other"], 0)]
 styles += [(group, colours[group], 0) for group in colours if group.startswith("u_")]
-styles += [(group, colours[group], 0) for group in ("repair", "hold", "port", "clock")]
+styles += [(group, colours[group], 0) for group in ("repair", "hold", "port", "clock", "marked")]
 styles += [
     ("core", 0x606060, 1),
     ("die", 0x000000, 1),
@@ -156,6 +163,13 @@ for box in pins:
 for group, boxes in cells.items():
     for box in boxes:
         layers[group].insert(box)
+
+# Ring each marked cell, since one cell is less than a pixel wide
+for box in cells["marked"]:
+    centre = box.center()
+    outer = pya.DBox(centre.x - pixels(5), centre.y - pixels(5), centre.x + pixels(5), centre.y + pixels(5))
+    inner = pya.DBox(centre.x - pixels(3), centre.y - pixels(3), centre.x + pixels(3), centre.y + pixels(3))
+    layers["marked"].insert(pya.Region(outer.to_itype(layout.dbu)) - pya.Region(inner.to_itype(layout.dbu)))
 
 # Name the pin sides
 gap = pixels(16)
