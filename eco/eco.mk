@@ -57,7 +57,7 @@ ECO_ENV := $(FLOW_ENV) FLOW_RUN_DIR=$(ECO_RUN_DIR) ECO_START=$(ECO_START)
 eco_dump = cd $(FLOW_PROJECT) && ECO_DUMP_SOURCE=$(1) ECO_DUMP_OUT=$(2) VIEWS_DIR=$(VIEWS_DIR) FLOW_HOME=$(FLOW_HOME) \
            openroad -no_init -exit eco/dump_netlist.tcl
 
-.PHONY: eco_estimate eco_patch eco_route eco_repair eco_final eco_gds eco eco_hit_timing eco_signoff eco_checks eco_image
+.PHONY: eco_estimate eco_patch eco_route eco_repair eco_final eco_gds eco1 eco_hit_timing eco_signoff eco_checks eco_image
 
 eco_estimate: eco_registers final
 	$(call flow_stage,eco_estimate,$(ECO_RUN_DIR)/eco_synth.sha $(FLOW_RUN_DIR)/synth.sha eco/dump_netlist.tcl eco/cone_patch.py $(ECO_RUN_DIR)/changed_registers.txt,$(ECO_RUN_DIR)/estimate.txt,\
@@ -96,7 +96,7 @@ eco_gds: eco_final
 	$(call flow_stage,eco_gds,$(ECO_RUN_DIR)/eco_final.sha $(FLOW_SCRIPTS)/gds.sh $(FLOW_VIEWS),$(ECO_RUN_DIR)/final.gds,\
 	  cd $(FLOW_PROJECT) && $(FLOW_ENV) FLOW_RUN_DIR=$(ECO_RUN_DIR) bash $(FLOW_SCRIPTS)/gds.sh,,$(ECO_RUN_DIR))
 
-eco: eco_gds
+eco1: eco_gds
 
 # Report setup into the hit registers before and after the ECO
 eco_hit_timing: eco_repair
@@ -113,10 +113,10 @@ eco_hit_timing: eco_repair
 # Sign off the ECO, and run the project's own checks on its database
 ECO_OUT := $(OUT)/bogor_mds_eco1
 ECO_HANDOFF := $(ECO_RUN_DIR)/handoff
-eco_signoff: views eco
+eco_signoff: views eco1
 	signoff run $(ECO_CONFIG) $(RECORD) --out $(ECO_OUT)
 
-eco_checks: views eco eco_hit_timing
+eco_checks: views eco1 eco_hit_timing
 	@status=0; \
 	$(MAKE) -k handoff HANDOFF_ODB=$(ECO_BUILD)/final.odb HANDOFF_GDS=$(ECO_BUILD)/final.gds \
 	    HANDOFF_DIR=$(ECO_HANDOFF) HANDOFF_SIGNOFF_REPORT=$(ECO_OUT)/report.json || status=1; \
