@@ -72,7 +72,7 @@
       "+test=random +seed=2",
       "+test=resets",
       "+test=crossings",
-      "+test=ring",
+      "+test=ring +min_confidence",
       "+test=bist",
       "+test=bist_fault +fault_instance=u_data_q1_odd +fault_macro=9",
       "+test=review",
