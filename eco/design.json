@@ -70,15 +70,15 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=resets",
+      "+test=resets +bypassed_resets",
       "+test=crossings",
       "+test=ring +min_confidence",
       "+test=bist",
       "+test=bist_fault +fault_instance=u_data_q1_odd +fault_macro=9",
-      "+test=review",
+      "+test=review +head_guard +last_slot",
       "+test=wrap",
       "+test=flush",
-      "+test=training"
+      "+test=training +forced_hold"
     ]
   },
   "spec": "doc/specification.rst",

@@ -5,7 +5,7 @@ ECO_SRC   := $(ECO_BUILD)/src
 ECO_PATCH := eco/min_confidence.patch
 ECO_CONFIG := signoff/bogor_mds_eco1.toml
 
-.PHONY: eco_source eco_function eco_synth
+.PHONY: eco_source eco_function eco_reset_sim eco_synth
 
 # Copy the frozen sources and apply the patch
 $(ECO_SRC)/applied: $(ECO_PATCH) $(wildcard rtl/*.sv tb/*.sv model/*.sv)
@@ -18,8 +18,17 @@ $(ECO_SRC)/applied: $(ECO_PATCH) $(wildcard rtl/*.sv tb/*.sv model/*.sv)
 eco_source: $(ECO_SRC)/applied
 
 # Check the patched design, its bench, mutants and coverage
+# Seed 5 draws mutants in the new hold compare and in the configuration path,
+# which the default draw misses. SIGNOFF_CORES limits the cores on a busy
+# machine.
+ECO_MUTANT_SEED := 5
 eco_function: views eco_source
-	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out $(OUT)/eco1_function
+	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --seed $(ECO_MUTANT_SEED) \
+	    $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES)) --out $(OUT)/eco1_function
+
+# Run the four-state reset simulation on the patched RTL
+eco_reset_sim: eco_source
+	RTL_DIR=$(ECO_SRC)/rtl SIM_BUILD=$(ECO_BUILD)/sim bash scripts/sim/reset_x.sh
 
 # Synthesize the patched copy with the release's script and settings
 ECO_RUN_DIR := $(FLOW_PROJECT)/$(ECO_BUILD)

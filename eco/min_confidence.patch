@@ -227,8 +227,25 @@ diff -ru a/rtl/register_ring.sv b/rtl/register_ring.sv
    always_ff @(posedge clk) begin
 diff -ru a/tb/bogor_mds_tb.sv b/tb/bogor_mds_tb.sv
 --- a/tb/bogor_mds_tb.sv	2026-12-25 16:26:53.538471327 +0000
-+++ b/tb/bogor_mds_tb.sv	2026-12-25 16:52:19.346167791 +0000
-@@ -261,6 +261,9 @@
++++ b/tb/bogor_mds_tb.sv	2026-12-25 17:46:47.715875153 +0000
+@@ -87,6 +87,7 @@
+   logic        tms = 1'b1;
+   logic        tdi = 1'b0;
+   logic        tdo;
++  logic        test_mode = 1'b0;
+ 
+   bogor_mds dut (
+     .clk                        (clk),
+@@ -162,7 +163,7 @@
+     .scan_in                    (16'd0),
+     .scan_out                   (scan_out),
+     .scan_enable                (1'b0),
+-    .test_mode                  (1'b0),
++    .test_mode                  (test_mode),
+     .tck                        (tck),
+     .trst_n                     (trst_n),
+     .tms                        (tms),
+@@ -261,6 +262,9 @@
    tap_state_t       tap_state;
    realtime          tck_rise;
  
@@ -238,7 +255,7 @@ diff -ru a/tb/bogor_mds_tb.sv b/tb/bogor_mds_tb.sv
    // Report formatting
    function automatic void fail(string text);
      bench_errors++;
-@@ -324,6 +327,10 @@
+@@ -324,6 +328,10 @@
      end
    end
  
@@ -249,7 +266,7 @@ diff -ru a/tb/bogor_mds_tb.sv b/tb/bogor_mds_tb.sv
    initial begin
      #(WATCHDOG_NS * 1.0);
      $display("ERROR watchdog: %s still running after %0d ns", test_name, WATCHDOG_NS);
-@@ -1244,7 +1251,8 @@
+@@ -1244,7 +1252,8 @@
      end
    endtask
  
@@ -259,7 +276,7 @@ diff -ru a/tb/bogor_mds_tb.sv b/tb/bogor_mds_tb.sv
      ring_wait_idle(64);
      for (int i = 0; i < 32; i++) begin
        ring_shift = 1'b1;
-@@ -1253,6 +1261,10 @@
+@@ -1253,6 +1262,10 @@
      end
      ring_shift = 1'b0;
      ring_in = 1'b0;
@@ -270,7 +287,7 @@ diff -ru a/tb/bogor_mds_tb.sv b/tb/bogor_mds_tb.sv
      ring_pulse(1'b0);
    endtask
  
-@@ -1863,6 +1875,390 @@
+@@ -1863,6 +1876,591 @@
      wait_cycles(20);
    endtask
  
@@ -658,16 +675,229 @@ diff -ru a/tb/bogor_mds_tb.sv b/tb/bogor_mds_tb.sv
 +    set_min_confidence(2'd0);
 +  endtask
 +
++  // A forced write holds dispatch_ready low for one cycle only. Both slots
++  // look up released loads in the trainings' bank every cycle, so nothing
++  // else lowers dispatch_ready and every training must take its banks by force.
++  task automatic check_forced_hold();
++    group_request group;
++    logic [8:0]   base;
++    int           low_run;
++    int           runs;
++    progress("forced writes hold dispatch_ready low for one cycle");
++    set_defaults();
++    commit_all();
++    lsq_train = 1'b0;
++    base = 9'(random32());
++    group = empty_group();
++    group.load_valid = 2'b11;
++    group.load_pc[0] = pc_with_index(base);
++    group.load_pc[1] = pc_with_index(base ^ 9'h002);
++    for (int i = 0; i < 200; i++) begin
++      script.push_back(group);
++    end
++
++    // Offer one training at a time and time each low stretch
++    low_run = 0;
++    runs = 0;
++    for (int training = 0; training < 4; training++) begin
++      train_fifo_pc.push_back(pc_with_index(base ^ 9'(4 + training)));
++      train_fifo_distance.push_back(7'd0);
++      for (int i = 0; i < 40; i++) begin
++        wait_cycles(1);
++        if (!dispatch_ready) begin
++          low_run++;
++        end else if (low_run > 0) begin
++          runs++;
++          if (low_run != 1) begin
++            fail($sformatf("forced write %0d held dispatch_ready low for %0d cycles, expected 1", runs, low_run));
++          end
++          low_run = 0;
++        end
++      end
++    end
++    script.delete();
++    if (runs != 4) begin
++      fail($sformatf("%0d stretches of dispatch_ready low for 4 trainings that had to be forced", runs));
++    end
++    lsq_train = 1'b1;
++    drain(200);
++    progress($sformatf("forced writes: %0d, each one cycle", runs));
++  endtask
++
++  // A load whose store position the head passes before its insert is
++  // released, in either slot. Both stores of its group are sent in A+1 and
++  // committed in A+2, before the insert in A+3.
++  task automatic check_head_guard();
++    group_request group;
++    logic [47:0]  pc;
++    progress("head past the store position before the insert");
++    set_defaults();
++    pc = fresh_pc();
++    train_now(pc, 1);
++    for (int slot = 0; slot < 2; slot++) begin
++      commit_all();
++      commit_target = 0;
++      group = empty_group();
++      group.stores = 1;
++      dispatch_group(group);
++      wait_cycles(8);
++
++      group = empty_group();
++      group.stores = 2;
++      group.load_valid[slot] = 1'b1;
++      group.load_pc[slot] = pc;
++      group.load_order[slot] = 2'd0;
++      group.load_distance[slot] = 8'd1;
++      dispatch_group(group);
++      wait_cycles(2);
++      if (model.head != 8'(last_accept_tail + 8'd2)) begin
++        fail($sformatf("head guard in slot %0d: the group's stores were not committed in A+2", slot));
++      end
++      wait_cycles(2);
++      if (status_valid[slot] !== 1'b1 || status_held[slot] !== 1'b0) begin
++        fail($sformatf("head guard in slot %0d: status valid %b held %b, expected a release",
++                       slot, status_valid[slot], status_held[slot]));
++      end
++      commit_target = 48;
++    end
++    drain(200);
++    progress("head guard: released in slots 0 and 1");
++  endtask
++
++  // A queue bank with one free slot takes one of two loads offered back to
++  // back after a quiet spell. Each bank is built with 48 slots.
++  task automatic check_last_slot();
++    group_request group;
++    logic [47:0]  pc;
++    int           waited;
++    set_defaults();
++    pc = fresh_pc();
++    train_now(pc, 1);
++    for (int slot = 0; slot < 2; slot++) begin
++      progress($sformatf("queue bank %0d with one free slot, two loads back to back", slot));
++      commit_all();
++
++      // Withhold one store and hold 47 loads on it, one at a time
++      group = empty_group();
++      group.stores = 1;
++      group.hold_stores = 1'b1;
++      dispatch_group(group);
++      group = empty_group();
++      group.load_valid[slot] = 1'b1;
++      group.load_pc[slot] = pc;
++      group.load_order[slot] = 2'd0;
++      group.load_distance[slot] = 8'd1;
++      for (int i = 0; i < 47; i++) begin
++        dispatch_group(group);
++        wait_cycles(6);
++      end
++      if (model.bank[slot].size() != 47) begin
++        fail($sformatf("last slot: %0d loads held in bank %0d, expected 47", model.bank[slot].size(), slot));
++      end
++
++      // Offer two groups back to back, and expect the second to wait
++      script.push_back(group);
++      script.push_back(group);
++      waited = 0;
++      while (script.size() > 1 && waited < 20) begin
++        wait_cycles(1);
++        waited++;
++      end
++      wait_cycles(20);
++      if (script.size() != 1 || model.bank[slot].size() != 48) begin
++        fail($sformatf("last slot: %0d of the two loads accepted, %0d loads held in bank %0d of 48 slots",
++                       2 - script.size(), model.bank[slot].size(), slot));
++      end
++      script.delete();
++      drain(400);
++    end
++    progress("last slot: each bank took one of the two loads and forwarded all 48");
++  endtask
++
++  // With test_mode high the reset pins bypass their synchronizers, so the
++  // core is in reset from the first clk edge after rst_n falls and the ring
++  // from the first ring_clk edge after ring_rst_n falls.
++  task automatic check_bypassed_resets();
++    logic [31:0] nodes [7];
++    int          waited;
++    progress("test_mode high: traffic, then core and ring resets");
++    set_defaults();
++    train_pool(16, 10);
++    test_mode = 1'b1;
++    light_traffic();
++    wait_cycles(200);
++    drain(600);
++
++    // Core reset of minimum length
++    @(cycle_done);
++    rst_n = 1'b0;
++    phase = IGNORE;
++    wait_cycles(1);
++    if (dispatch_ready !== 1'b0 || store_ready !== 2'b00 || train_ready !== 1'b0) begin
++      fail($sformatf("ready high on the first clk edge after rst_n fell with test_mode high: dispatch %b store %b train %b",
++                     dispatch_ready, store_ready, train_ready));
++    end
++    phase = QUIET;
++    quiet_store = 1'b1;
++    wait_cycles(3);
++    rst_n = 1'b1;
++
++    // Wait out the sweep with every output quiet until the readies rise
++    phase = IGNORE;
++    waited = 0;
++    while (dispatch_ready !== 1'b1 && train_ready !== 1'b1 && waited < 300) begin
++      check_quiet(1'b0);
++      wait_cycles(1);
++      waited++;
++    end
++    if (dispatch_ready !== 1'b1) begin
++      fail("dispatch_ready still low 300 cycles after a core reset with test_mode high");
++    end
++    model.reset_core(cycle);
++    phase = ACTIVE;
++    progress($sformatf("test_mode high: dispatch_ready back %0d cycles after rst_n rose", waited));
++
++    // Ring reset of minimum length
++    @(negedge ring_clk);
++    ring_rst_n = 1'b0;
++    @(negedge ring_clk);
++    if (ring_busy !== 1'b1) begin
++      fail("ring_busy low on the first ring_clk edge after ring_rst_n fell with test_mode high");
++    end
++    repeat (3) @(negedge ring_clk);
++    ring_rst_n = 1'b1;
++    ring_wait_idle(24);
++
++    // Traffic and counters after both
++    train_pool(16, 10);
++    light_traffic();
++    wait_cycles(200);
++    quiet_capture(CONFIG_RESET, 1'b0);
++    test_mode = 1'b0;
++  endtask
++
    // IDCODE, BYPASS and a passing BIST with core resets and traffic around it
    task automatic run_bist();
      logic [127:0] status;
-@@ -2958,6 +3354,11 @@
+@@ -2958,6 +3556,23 @@
        default:     fail($sformatf("unknown test %s", test_name));
      endcase
  
-+    // Append the cases of the min_confidence field after the run's own
++    // Append the cases named by plusargs after the run's own
 +    if ($test$plusargs("min_confidence")) begin
 +      run_min_confidence();
++    end
++    if ($test$plusargs("forced_hold")) begin
++      check_forced_hold();
++    end
++    if ($test$plusargs("head_guard")) begin
++      check_head_guard();
++    end
++    if ($test$plusargs("last_slot")) begin
++      check_last_slot();
++    end
++    if ($test$plusargs("bypassed_resets")) begin
++      check_bypassed_resets();
 +    end
 +
      wait_cycles(4);
