@@ -7,7 +7,7 @@ OUT := build/signoff
 .PHONY: test views function model place check early signoff targets clock_slew eco_cases clean
 
 # Run the CI checks
-test: function place early check eco_cases
+test: function eco_function place early check eco_cases
 
 # Write the run-time macro views without power groups
 VIEWS := $(addprefix build/views/,fakeram7_256x32.lib fakeram7_256x32.lef fakeregfile_64x64.lib fakeregfile_64x64.lef)

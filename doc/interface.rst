@@ -85,10 +85,15 @@ of its slot:
 
 A load is held when all of these hold at its insert in cycle A+3: prediction is
 enabled in the configuration register, the predictor entry of its PC is valid,
-its tag matches, its confidence is 2 or 3, its distance d is not 0, and
-d <= (P - H) modulo 256, where H is the SQ head at the start of cycle A+3.
-The last condition drops a prediction whose store has committed or was never
-allocated.
+its tag matches, its confidence is at least the hold threshold, its distance d
+is not 0, and d <= (P - H) modulo 256, where H is the SQ head at the start of
+cycle A+3. The last condition drops a prediction whose store has committed or
+was never allocated.
+
+The hold threshold is 2 after reset, so confidences 2 and 3 are held. From
+release 1.2 you can set it with ``min_confidence`` in the configuration
+register (see Register ring). The entry is compared, with the prediction
+enable and the threshold then in ``clk``, in cycle A+2.
 
 ``dispatch_ready`` is low in a cycle when any of these is true:
 
@@ -303,9 +308,7 @@ ring past ``ring_out``, bit 0 of node 6 first.
 ======  ==========================  ================================================
 Node    Register                    Contents
 ======  ==========================  ================================================
-0       Configuration               bit 0 prediction enable (reset 1), bit 1 retraining
-                                    enable (reset 1), bits 5:2 ``train_wait`` (reset 8,
-                                    0 acts as 1), other bits read 0
+0       Configuration               the fields in the next table
 1       Forwarded loads             count of ``forward_k_valid`` cycles, both banks
 2       Replays                     count of ``replay_k_valid`` cycles, both banks
 3       Cancels                     count of cancelled grants, both banks
@@ -315,6 +318,27 @@ Node    Register                    Contents
 ======  ==========================  ================================================
 
 The counters run on ``clk``, wrap at 2^32 and are cleared by the core reset.
+
+=======  ======================  =====  ==============================================
+Bits     Field                   Reset  Meaning
+=======  ======================  =====  ==============================================
+0        ``predict_enable``      1      Hold loads on a confident prediction
+1        ``retrain_enable``      1      Lower an entry's confidence on each replay
+5:2      ``train_wait``          8      Cycles a queued training waits before it takes
+                                        its banks by force, where 0 acts as 1
+7:6      ``min_confidence``      0      Hold threshold, where 0 selects 2 and 1 to 3
+                                        select themselves (from release 1.2)
+31:8                             0      Read 0, and writes to them are ignored
+=======  ======================  =====  ==============================================
+
+Node 0 reads 0x23 after reset. A load is held when its entry's confidence is
+at least the hold threshold, so ``min_confidence`` 1 also holds confidence 1,
+and 3 holds only confidence 3. No value holds confidence 0.
+
+``min_confidence`` exists from release 1.2. Release 1.1 reads bits 7:6 as 0
+and holds confidences 2 and 3. A value of 0 gives the same threshold, so
+software that writes bits 7:6 as 0 sees release 1.1's behaviour, and the
+reset value and readback are release 1.1's.
 
 A capture is a one-cycle pulse of ``ring_capture``. The request crosses to
 ``clk``, where every counter is copied at once, and the copy crosses back and is
@@ -329,6 +353,23 @@ complete, within 8 ``ring_clk`` cycles while the core is out of reset. While
 or update waits while the core is in reset. A core reset returns the ``clk``
 copy of the configuration to its defaults, while the ring's own configuration
 register keeps its value until the next update or ring reset.
+
+An update of ``min_confidence`` takes effect with the rest of node 0. The
+request passes a two-flop synchronizer, and the ``clk`` copy takes the new
+value on the third rising edge of ``clk`` after the ``ring_clk`` edge that
+samples ``ring_update``, or on the fourth when the request arrives too close
+to the first. The new threshold applies to every load whose entry is
+compared (cycle A+2) from that edge on. A load that is already held stays
+held and is granted as usual, and a load already released stays released.
+
+A core reset returns the ``clk`` copy of ``min_confidence`` to 0, which is
+threshold 2, while the ring's copy keeps its value. A capture reads bits 7:6
+from the ring's copy, so after a core reset it still shows the value last
+written, which ``clk`` no longer uses. Update node 0 again after a core reset
+to bring the value back to ``clk``. A core reset while an update is in
+progress leaves the ``clk`` copy at 0 or at the new value, because an update
+whose handshake the reset cuts short completes after it. A ring reset returns
+both copies to 0, and node 0 then reads 0x23.
 
 TAP
 ---
@@ -457,6 +498,8 @@ word on one edge                       ordinary load
 BIST and functional traffic            Functional inputs are ignored; no ready is high
 Commit and flush in one cycle          Commit first, then the flush
 Two loads of a group on one PC         Each reads its own copy; both may be held
+Update of node 0 and a load in flight  The load's compare in A+2 uses the threshold
+                                       then in ``clk``, and a held load stays held
 Core reset during BIST                 BIST goes on; the result survives
 A reset during a clock crossing        See Resets
 =====================================  ==================================================

@@ -89,6 +89,45 @@ is loaded at the end of S1 (cycle N), the cancel for it arrives at the east
 edge in N+3 and is registered there, and the bank sees it in N+4. A cancelled
 slot becomes eligible again; otherwise it is freed.
 
+Hold threshold
+--------------
+
+A load is held only when its predictor entry's confidence reaches the hold
+threshold. Release 1.1 holds confidences 2 and 3. From release 1.2 you set the
+threshold with the ``min_confidence`` field of the configuration register,
+because confidence-2 predictions replay often on some workloads, while on
+others confidence-1 predictions would still forward.
+
+================================  =====  ==========================================
+Configuration register (node 0)   Reset  Use
+================================  =====  ==========================================
+Bit 0, ``predict_enable``         1      Hold loads on a confident prediction
+Bit 1, ``retrain_enable``         1      Lower the confidence on each replay
+Bits 5:2, ``train_wait``          8      Wait limit of a queued training
+Bits 7:6, ``min_confidence``      0      Hold threshold, from release 1.2
+Bits 31:8                         0      Read 0
+================================  =====  ==========================================
+
+``min_confidence`` 0 selects threshold 2, release 1.1's, and 1 to 3 select
+themselves. Node 0 therefore reads 0x23 after reset as in release 1.1, which
+reads bits 7:6 as 0, and software that writes bits 7:6 as 0 gets release
+1.1's behaviour. The interface specification gives the field's timing as you
+see it at the ports.
+
+Like the other fields, ``min_confidence`` has a ring copy, written by an
+update, and a ``clk`` copy, which takes the ring copy through the ring's
+handshake. The threshold is formed from the ``clk`` copy and compared with
+the entry's confidence in L2, beside the 16-bit tag compare. The ``clk`` copy
+changes only at an update, so the compare adds at most one level of logic on
+the bank's read data. An update takes effect from the first L2 compare
+after it reaches ``clk``. A load that is already held stays in its
+queue bank until it is granted, whatever the new threshold.
+
+A core reset returns the ``clk`` copy to 0, and with it the threshold to 2,
+while the ring copy keeps the value last written. A capture loads node 0 bits
+7:6 from the ring copy, so after a core reset it reads a value that ``clk``
+no longer uses until the next update. A ring reset clears both copies.
+
 Memories
 --------
 
@@ -521,6 +560,10 @@ where it applies in the interface specification.
   SQ tail equals the head.
 * The training wait limit is a configuration field (``train_wait``, 8 cycles
   after reset).
+* The hold threshold is a configuration field from release 1.2
+  (``min_confidence``, 0 after reset). Its value 0 keeps release 1.1's
+  threshold of 2, so that the reset value, the readback and software written
+  for release 1.1 behave as before.
 
 Protocol models
 ---------------

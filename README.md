@@ -189,9 +189,11 @@ it is missing.
 
 The test command is `make test`. It runs the sign-off groups that need only
 the sources (`signoff run signoff/bogor_mds.toml --only
-lock,design,bench,mutants,coverage`), the flow through placement, `signoff run
+lock,design,bench,mutants,coverage`), the same groups on the patched copy of
+ECO 1 (`make eco_function`), the flow through placement, `signoff run
 --early` on the placed database, the floorplan and scan check, and the cases
-of the ECO's verdict. CI runs it through `.ci/run`, in about 10 to 25 minutes.
+of the ECO's verdict. CI runs it through `.ci/run`, in about 15 to 30 minutes,
+of which `make eco_function` took 6 min 21 s on four cores.
 
 | Command | What it does |
 |---|---|
@@ -200,6 +202,8 @@ of the ECO's verdict. CI runs it through `.ci/run`, in about 10 to 25 minutes.
 | `make synth`, `make place`, `make route` | The flow stages, each redone only when its inputs' content changes; `route` ends with the GDS |
 | `make check` | Holds the placed design to the floorplan, port-buffer and scan targets |
 | `make clock_slew` | Clock slew at TT on the built trees before detailed routing, from a placement estimate held to 53 ps |
+| `make eco_function` | The lock, design, bench, mutant and coverage groups of signoff/bogor_mds_eco1.toml on the patched copy in build/eco1/src, with the mutants of seed 5; `SIGNOFF_CORES=4` limits its cores |
+| `make eco_reset_sim` | The four-state reset simulation on the patched RTL |
 | `make eco_cases` | The ECO's verdict (flow/eco_verdict.sh) on a met round and on a missed, an unreadable, a missing and an unfinished check, and the ECO stage (flow/eco.sh) on stub sessions: it fails when its last round or a round that changes nothing still misses |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, an SDC for each mode, timing of every mode at every corner, and the scan chain definition, in build/handoff, each view checked against its source |
 | `make handoff_cases`, `make scan_shift_cases`, `make capture_cases` | Each check of the hand-off and scan scripts on a bad input, which must fail |
