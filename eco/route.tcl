@@ -43,13 +43,22 @@ file delete -force $congestion_report
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental -congestion_report_file $congestion_report
 set channel [open $run_dir/${target}_nets.txt w]
+# A net that has no wire yet, as every new net, is routed only when the
+# incremental route sees it change, so one of its pins is connected again.
+set unwired 0
 dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+    } else {
+        set iterm [lindex [$net getITerms] 0]
+        $iterm disconnect
+        $iterm connect $net
+        incr unwired
     }
     puts $channel $name
     puts "reroute: $name"
 }
+puts "ECO: $unwired of them had no wire"
 close $channel
 global_route -end_incremental
 puts "flow: ECO global route overflow in [count_overflow $congestion_report] gcells"
@@ -72,5 +81,16 @@ set violations [route_violations $route_report]
 puts "flow: ECO route left $violations violations"
 if {$violations > 0} {
     error "the ECO route left $violations violations"
+}
+
+# Check that every net to route has its wire
+set missing {}
+dict for {name net} $nets {
+    if {[$net getWire] eq "NULL"} {
+        lappend missing $name
+    }
+}
+if {$missing ne {}} {
+    error "[llength $missing] nets have no wire after the route: [lrange $missing 0 9]"
 }
 save_stage $target

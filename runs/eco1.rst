@@ -1,0 +1,162 @@
+ECO 1: minimum hold confidence
+==============================
+
+ECO 1 adds the ``min_confidence`` field (bits 7:6 of configuration node 0)
+to release 1.1 as a change on its routed database. The RTL, testbench and
+reference-model change is eco/min_confidence.patch, which ``make
+eco_source`` applies to a copy in build/eco1/src. Release 1.1's sources stay
+as they are, and ``make`` still builds release 1.1's final database from
+them. Run 28 is the ECO's working run in the main checkout, on run 27's
+final database (release 1.1, byte for byte run 25's). Figures through the
+macros, the power and the IR drop rest on the macros' typical-only views and
+are estimates.
+
+.. image:: eco1.png
+   :alt: Block after ECO 1, by unit, with the 44 cells that the ECO added ringed in red.
+
+The picture is written by ``make eco_image`` from run 28's final database.
+The ECO's cells sit beside the predictor's hit registers (north-west), the
+register ring (south) and the queue bank link that takes
+``core_config[7]`` into its scan chain.
+
+Changed registers
+-----------------
+
+``make eco_registers`` compares release 1.1's synthesized netlist with the
+patched one, register by register. Every input pin of every flop, clock
+gate and macro and every output port is a point of one miter, which ABC
+proves equal or shows different. It took 22 s::
+
+    count: 8 registers (4 added, 0 removed, 4 changed), 7202 proven unchanged, 0 other cells or ports changed
+
+=========  ==================================  ==========  ===========
+Kind       Register                            Clock       Pin
+=========  ==================================  ==========  ===========
+added      ``u_register_ring.ring_config[6]``  ring_clk
+added      ``u_register_ring.ring_config[7]``  ring_clk
+added      ``u_register_ring.core_config[6]``  clk
+added      ``u_register_ring.core_config[7]``  clk
+changed    ``u_predictor.predict_0_hit``       clk         D
+changed    ``u_predictor.predict_1_hit``       clk         D
+changed    ``u_register_ring.nodes[198]``      ring_clk    D
+changed    ``u_register_ring.nodes[199]``      ring_clk    D
+=========  ==================================  ==========  ===========
+
+Synthesis numbers the ring's two state flops anew in every run (``_60242_``
+and ``_60243_`` in release 1.1, ``_60146_`` and ``_60147_`` in the patch).
+Both the comparison and the cone copy pair them by their connections and
+data inputs, and the ECO keeps the database's names.
+
+Cone copy
+---------
+
+``eco/cone_patch.py`` evaluates both netlists on 6,144 random vectors (a
+third even, a third mostly ones and a third mostly zeros, so that the
+16-bit tag compare takes both values) and copies each changed register's
+cone from the patched netlist down to the first nets whose values a net of
+the database takes too. The same script run between the two synthesized
+netlists gives the patch's synthesized estimate.
+
+=============================  ===========================  ==========================
+Figure                         Estimate (synthesized)       Run 28 (release 1.1's
+                                                            database)
+=============================  ===========================  ==========================
+Cells added                    44                           44 (40 gates, 4 scan flops)
+Cuts at existing nets          74                           74
+Gates swept                    16                           14
+=============================  ===========================  ==========================
+
+The hit cones end on the database's tag compare, bank mux and valid terms,
+so the repaired cells stay in place. The gates that were copied are the
+final AND of each hit term and the new confidence compare (``AND5``,
+``AND4``, ``AO21`` and ``OR2`` cells), the capture and update logic of node 0
+bits 7:6 and the enable logic of the four new flops. The random values are
+not a proof: a cut between two nets that differ only on inputs that the
+vectors never reach would pass here. Sign-off's ``equiv`` of the ECO, which
+compares the final netlist with the patched synthesized one by proof, is
+what rules that out.
+
+Scan
+----
+
+The four new flops are scan flops (``SDFHx1``), one in each of four
+chains, each at the nearest link between two flops of its own clock
+(``eco/patch.tcl``)::
+
+    ECO: chain lengths before 440 440 441 441 441 440 440 440 441 441 441 440 441 441 441 440
+    ECO: u_register_ring.ring_config\[6\]$_SDFFE_PP0P_ joins chain 4 between u_register_ring.ring_config\[1\]$_SDFFE_PP1P_ and u_register_ring.nodes\[193\]$_SDFFE_PP0P_, 2.8 um of detour
+    ECO: u_register_ring.ring_config\[7\]$_SDFFE_PP0P_ joins chain 2 between u_register_ring.u_acknowledge_sync.data_out$_DFF_P_ and u_register_ring.u_acknowledge_sync.first_stage$_DFF_P_, 11.6 um of detour
+    ECO: u_register_ring.core_config\[6\]$_SDFFE_PP0P_ joins chain 1 between u_queue_bank_1.u_age_matrix.g_row\[22\].g_pair\[46\].row_older$_SDFFE_PP0P_ and u_queue_bank_1.u_age_matrix.g_row\[12\].g_pair\[46\].row_older$_SDFFE_PP0P_, 0.9 um of detour
+    ECO: u_register_ring.core_config\[7\]$_SDFFE_PP0P_ joins chain 6 between u_queue_bank_1.u_age_matrix.g_row\[28\].g_pair\[45\].row_older$_SDFFE_PP0P_ and u_queue_bank_1.u_age_matrix.g_row\[12\].g_pair\[28\].row_older$_SDFFE_PP0P_, 45.5 um of detour
+    ECO: chain lengths after 440 441 442 441 442 440 441 440 441 441 441 440 441 441 441 440
+
+Chains 2 and 4 end in ``ring_clk`` tails, and chains 1 and 6 had 440 flops.
+``core_config[7]`` found its nearest free 440-flop link 45.5 um away,
+because chain 1 already held ``core_config[6]``. No lockup latch was added,
+and the chains span 440 to 442 flops. Each new flop takes its clock and
+scan enable from its nearest register of the same clock net in the patched
+netlist, ``clknet_leaf_280_clk`` for ``core_config`` and
+``clknet_leaf_5_ring_clk`` for ``ring_config``.
+
+Placement and route
+-------------------
+
+Every start cell was locked while the 44 new cells were legalized: 2.8 um
+of largest move, no change of total wire length. The fill was taken out
+before and put back by the final stage, as the release's final stage does.
+
+The route destroyed the wires of the 118 nets that the patch touched (the
+new cells' nets, the released old data inputs, the swept gates' inputs, the
+two clock leaf nets and two scan enable nets that gained a sink, and the
+four scan links) and routed them in an incremental route, never the whole
+block. It stopped twice with DRT-1231 on untouched neighbours, and each
+time the net of the pin that it named was destroyed too:
+
+=======  =================================================  ================================
+Attempt  Stopped on                                         Result
+=======  =================================================  ================================
+1        ``u_store_buffer.even_write[2]$_DFF_P_/SE``        DRT-1231 in iteration 2
+2        ``u_forward_lane_0.forward_sq_tag[5]$_DFF_P_/D``   DRT-1231 in iteration 2
+3        nothing                                            0 violations after 5 iterations
+=======  =================================================  ================================
+
+Each stopped attempt took about 12 minutes at twelve threads and 19 GB, and
+the last one 17. 120 nets were routed again, and
+build/eco1/3_routed_nets.txt lists them. The router's first iterations
+reported up to 527 violations, 88 of them M1 spacing, and all were gone by
+the fifth. The same two pins had stopped release 1.1's ECO, which then
+routed the whole block.
+
+Timing
+------
+
+``eco/repair.sh`` extracted the routed patch and timed every mode at SS and
+FF with ``flow/eco_check.tcl``. Its first round met everything, so no cell
+was sized and no hold cell was added:
+
+=======  ====================  ====================  ====================  ====================
+Corner   func setup / hold     shift setup / hold    capture setup / hold  mbist setup / hold
+=======  ====================  ====================  ====================  ====================
+SS       +27.3 / +31.6 ps      +513.1 / +31.6 ps     +27.3 / +31.6 ps      +27.3 / +31.6 ps
+FF       +195.7 / +6.9 ps      +791.7 / +6.9 ps      +195.7 / +6.9 ps      +195.7 / +6.9 ps
+=======  ====================  ====================  ====================  ====================
+
+The new scan links hold by 46.7 ps or more in ``shift`` at FF. Setup into
+the hit registers at SS in ``func`` (``make eco_hit_timing``, design review
+finding E4):
+
+=====================  ========================================  ========================================
+Register               Release 1.1 (run 27)                      ECO 1 (run 28)
+=====================  ========================================  ========================================
+``predict_0_hit``      +430.8 ps, from bank 0's ``rd_out[2]``    +435.5 ps, from ``u_mbist.bist_mode``
+``predict_1_hit``      +414.2 ps, from bank 2's ``rd_out[13]``   +448.9 ps, from ``u_predictor.l2_index[17]``
+=====================  ========================================  ========================================
+
+Not run
+-------
+
+Run 28's stages up to the route were run by hand before their make stages
+existed, and make then took their results: the stage scripts and inputs are
+those of the commit that records this run, and ``make eco_patch`` rebuilt
+2_patched.odb byte for byte. A fresh clone's ``make signoff``, which builds
+release 1.1 and the ECO in one run, has not been run yet.
