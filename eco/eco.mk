@@ -88,7 +88,7 @@ eco_patch: eco_estimate
 
 # Route the touched nets, never the whole block
 eco_route: eco_patch
-	$(call flow_stage,eco_route,$(ECO_RUN_DIR)/eco_patch.sha $(FLOW_COMMON) eco/route.tcl eco/route.sh,$(ECO_RUN_DIR)/3_routed.odb,\
+	$(call flow_stage,eco_route,$(ECO_RUN_DIR)/eco_patch.sha $(FLOW_COMMON) eco/route.tcl eco/route.sh eco/route_pins.txt,$(ECO_RUN_DIR)/3_routed.odb,\
 	  cd $(FLOW_PROJECT) && $(ECO_ENV) bash eco/route.sh 2_patched 3_routed, ROUTE_THREADS=$(ROUTE_THREADS),$(ECO_RUN_DIR))
 
 # Extract, time every mode at SS and FF, and repair new and touched cells

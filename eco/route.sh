@@ -7,7 +7,8 @@ source=$1
 target=$2
 touched=${3:-touched_nets.txt}
 mkdir -p "$run_dir/logs"
-pins=${ECO_ROUTE_PINS:-}
+# Start from the pins that stopped earlier routes of this database
+pins=$(grep -v '^#' "$(dirname "$0")/route_pins.txt" | sed '/^$/d')
 for attempt in 1 2 3 4 5 6 7 8; do
     log=$run_dir/logs/${target}_$attempt.log
     echo "eco: route attempt $attempt, log in $log"

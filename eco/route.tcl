@@ -43,16 +43,24 @@ file delete -force $congestion_report
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental -congestion_report_file $congestion_report
 set channel [open $run_dir/${target}_nets.txt w]
-# A net that has no wire yet, as every new net, is routed only when the
-# incremental route sees it change, so one of its pins is connected again.
+# Make every net that has no wire again, with its pins
+# The incremental route takes only the nets that it sees created or changed,
+# and a net that the patch session created and never routed gets no guide
+# from a new connection of its pins (run 28's first route left all 44 new
+# nets without a wire and without a violation).
 set unwired 0
 dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     } else {
-        set iterm [lindex [$net getITerms] 0]
-        $iterm disconnect
-        $iterm connect $net
+        set fresh [odb::dbNet_create $block ${name}_fresh]
+        $fresh setSigType [$net getSigType]
+        foreach iterm [$net getITerms] {
+            $iterm connect $fresh
+        }
+        odb::dbNet_destroy $net
+        $fresh rename $name
+        dict set nets $name $fresh
         incr unwired
     }
     puts $channel $name
