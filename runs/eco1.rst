@@ -105,58 +105,90 @@ Every start cell was locked while the 44 new cells were legalized: 2.8 um
 of largest move, no change of total wire length. The fill was taken out
 before and put back by the final stage, as the release's final stage does.
 
-The route destroyed the wires of the 118 nets that the patch touched (the
+The route destroys the wires of the 118 nets that the patch touched (the
 new cells' nets, the released old data inputs, the swept gates' inputs, the
 two clock leaf nets and two scan enable nets that gained a sink, and the
-four scan links) and routed them in an incremental route, never the whole
-block. It stopped twice with DRT-1231 on untouched neighbours, and each
-time the net of the pin that it named was destroyed too:
+four scan links) and routes them in an incremental route, never the whole
+block. It took three tries to get right:
 
-=======  =================================================  ================================
-Attempt  Stopped on                                         Result
-=======  =================================================  ================================
-1        ``u_store_buffer.even_write[2]$_DFF_P_/SE``        DRT-1231 in iteration 2
-2        ``u_forward_lane_0.forward_sq_tag[5]$_DFF_P_/D``   DRT-1231 in iteration 2
-3        nothing                                            0 violations after 5 iterations
-=======  =================================================  ================================
+#. The first route stopped twice with DRT-1231 on untouched neighbours,
+   and each time the net of the pin that it named was destroyed too:
 
-Each stopped attempt took about 12 minutes at twelve threads and 19 GB, and
-the last one 17. 120 nets were routed again, and
-build/eco1/3_routed_nets.txt lists them. The router's first iterations
-reported up to 527 violations, 88 of them M1 spacing, and all were gone by
-the fifth. The same two pins had stopped release 1.1's ECO, which then
-routed the whole block.
+   =======  =================================================  ================================
+   Attempt  Stopped on                                         Result
+   =======  =================================================  ================================
+   1        ``u_store_buffer.even_write[2]$_DFF_P_/SE``        DRT-1231 in iteration 2
+   2        ``u_forward_lane_0.forward_sq_tag[5]$_DFF_P_/D``   DRT-1231 in iteration 2
+   3        nothing                                            0 violations after 5 iterations
+   =======  =================================================  ================================
+
+   Each stopped attempt took about 12 minutes at twelve threads and 19 GB,
+   and the last one 17. The route reported no violation, yet all 44 new
+   nets were left without a wire, and a sign-off run on that database
+   failed ``parasitics`` on exactly those nets::
+
+       fail SS: 44 of 41356 loaded nets have no or partial parasitics (unrouted or open?): eco1_net_0, eco1_net_1, ...
+
+   The incremental route takes only the nets that it sees created or
+   changed in its own session, and the patch session had created these.
+
+#. Connecting one pin of each such net again inside the incremental route
+   did not help. The route now checks that every net it was given has a
+   wire, and it failed on the same 44 nets.
+
+#. The route now makes each unrouted net again, with its pins, inside the
+   incremental route. A session test gave guides to the remade nets and to
+   no other, and the route then routed all 118 nets and the two nets of
+   eco/route_pins.txt in one attempt, with 0 violations.
+
+eco/route_pins.txt lists the two pins that stopped the first route; the
+second had also stopped release 1.1's own ECO in runs 25 and 27. The route
+destroys their nets' wires from its first attempt, and adds any new pin that
+the router names. 120 nets are routed again, and the route log lists them
+(``reroute:`` lines). Sign-off counts 332 nets whose wires differ from
+release 1.1's, because the router also moves the wires of neighbours while
+it repairs.
 
 Timing
 ------
 
-``eco/repair.sh`` extracted the routed patch and timed every mode at SS and
+``eco/repair.sh`` extracts the routed patch and times every mode at SS and
 FF with ``flow/eco_check.tcl``. Its first round met everything, so no cell
-was sized and no hold cell was added:
+was sized for setup or hold:
 
 =======  ====================  ====================  ====================  ====================
 Corner   func setup / hold     shift setup / hold    capture setup / hold  mbist setup / hold
 =======  ====================  ====================  ====================  ====================
 SS       +27.3 / +31.6 ps      +513.1 / +31.6 ps     +27.3 / +31.6 ps      +27.3 / +31.6 ps
-FF       +195.7 / +6.9 ps      +791.7 / +6.9 ps      +195.7 / +6.9 ps      +195.7 / +6.9 ps
+FF       +195.8 / +6.9 ps      +791.7 / +6.9 ps      +195.8 / +6.9 ps      +195.8 / +6.9 ps
 =======  ====================  ====================  ====================  ====================
 
 The new scan links hold by 46.7 ps or more in ``shift`` at FF. Setup into
-the hit registers at SS in ``func`` (``make eco_hit_timing``, design review
-finding E4):
+the hit registers at SS in ``func`` (design review finding E4) had fallen
+below release 1.1's, through three copied ``AND5x1`` cells in series where
+the repaired logic had fewer levels::
 
-=====================  ========================================  ========================================
-Register               Release 1.1 (run 27)                      ECO 1 (run 28)
-=====================  ========================================  ========================================
-``predict_0_hit``      +430.8 ps, from bank 0's ``rd_out[2]``    +435.5 ps, from ``u_mbist.bist_mode``
-``predict_1_hit``      +414.2 ps, from bank 2's ``rd_out[13]``   +448.9 ps, from ``u_predictor.l2_index[17]``
-=====================  ========================================  ========================================
+    hit: setup into predict_0_hit at SS 414.3 ps from u_mbist.bist_mode$_SDFFE_PP0P_/QN
+    hit: setup into predict_1_hit at SS 405.1 ps from u_predictor.l2_index[17]$_DFF_P_/QN
+
+The stage now holds both to release 1.1's figures. ``eco/hit_sizing.tcl``
+moves the new cells on each worst path to SLVT, which keeps their
+footprint and wires, and the stage then times every mode again:
+
+=====================  ========================================  =============  ==============
+Register               Release 1.1 (run 27)                      Routed patch   After SLVT
+=====================  ========================================  =============  ==============
+``predict_0_hit``      +430.8 ps, from bank 0's ``rd_out[2]``    +414.3 ps      +498.1 ps
+``predict_1_hit``      +414.2 ps, from bank 2's ``rd_out[13]``   +405.1 ps      +491.8 ps
+=====================  ========================================  =============  ==============
+
+Six ``AND5x1`` cells moved to SLVT.
 
 Not run
 -------
 
-Run 28's stages up to the route were run by hand before their make stages
-existed, and make then took their results: the stage scripts and inputs are
-those of the commit that records this run, and ``make eco_patch`` rebuilt
-2_patched.odb byte for byte. A fresh clone's ``make signoff``, which builds
-release 1.1 and the ECO in one run, has not been run yet.
+Run 28's stages up to the first route were run by hand before their make
+stages existed, and make then took their results: ``make eco_patch``
+rebuilt 2_patched.odb byte for byte. A fresh clone's ``make signoff``,
+which builds release 1.1 and the ECO in one run, has not been run, so
+release 1.2 is not made.
