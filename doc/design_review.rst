@@ -329,8 +329,9 @@ rebuild of the block.
        gets a threshold of 1, so a confidence-1 load is held and replays
        where release 1.1 released it.
      - The field resets to 0, and 0 selects the threshold of 2.
-     - Release 1.1's testbench runs unchanged on the patched RTL, and a
-       capture after reset reads 0x23 (``make eco_function``)
+     - Release 1.1's testbench runs unchanged on the patched RTL, and the
+       ring run with ``+min_confidence`` reads 0x23 in a capture after
+       reset (``make eco_function``, sign-off s13)
    * - E2
      - Serious
      - Run 27 has nine chains of 441 flops and seven of 440. The two new
@@ -340,8 +341,8 @@ rebuild of the block.
        different chain with a ``ring_clk`` tail, and each ``clk`` flop a
        chain of 440, at the nearest link between two flops of its own
        clock, so no lockup latch is added.
-     - Chain lengths that eco/patch.tcl prints and checks, and the scan
-       shift simulation on the ECO database
+     - Chain lengths that eco/patch.tcl prints and checks (440 to 442), and
+       the scan shift simulation on run 29's database
    * - E3
      - Serious
      - A capture loads node 0 bits 7:6 (``nodes[199:198]``) with 0 in
@@ -350,8 +351,8 @@ rebuild of the block.
        equivalence.
      - The changed registers come from a register by register comparison
        of release 1.1's and the patched synthesized netlists.
-     - ``make eco_registers`` and sign-off ``equiv`` and ``rtl`` of the ECO
-       configuration
+     - ``make eco_registers`` (8 registers, ``nodes[199:198]`` among them),
+       and ``equiv`` and ``rtl`` of sign-off s13
    * - E4
      - Serious
      - Copying the whole fan-in cone of ``predict_0_hit`` and
@@ -359,8 +360,9 @@ rebuild of the block.
        from unplaced synthesis cells and sweeps the repaired ones.
      - Each copied cone is cut at the nets that the database already holds
        with the same function.
-     - Worst setup into ``predict_0_hit`` and ``predict_1_hit`` at SS before
-       and after the ECO (``make eco_hit_timing``)
+     - Worst setup into ``predict_0_hit`` and ``predict_1_hit`` at SS,
+       +430.8 and +414.2 ps before and +498.1 and +491.8 ps after the ECO
+       (``make eco_hit_timing``, run 29)
    * - E5
      - Serious
      - On DRT-1231 the ECO of release 1.1 destroyed every signal and clock
@@ -369,8 +371,8 @@ rebuild of the block.
        of hold at FF.
      - Only the wires of the touched nets and of the nets that the router
        names are destroyed, never the whole block.
-     - Goals on ``clk`` arrival and port register skew in the ECO
-       configuration, and the route log's list of rerouted nets
+     - Goals on ``clk`` arrival and port register skew in sign-off s13, and
+       the route log's list of rerouted nets (run 29)
    * - H7
      - Minor
      - The block has no spare cells, so any change after the base layers

@@ -582,6 +582,47 @@ Known limits
 * The Liberty views model ``func`` only. Time the test modes on the netlist
   with the mode's SDC.
 
+ECO 1
+-----
+
+ECO 1 adds ``min_confidence`` (bits 7:6 of configuration node 0, reset 0)
+to release 1.1 as a change on its routed database. The interface
+specification gives the field. For the chip, it changes this:
+
+* No port, pin, pin shape, outline or place of a release 1.1 cell changes.
+  Sign-off's [frozen] check compares the ECO's database with release 1.1's
+  (signoff/bogor_mds_eco1.toml).
+* The block gains 44 cells, four of them scan flops, and loses 14 gates.
+  The four flops join chains 1, 2, 4 and 6, which grow by one flop each, so
+  the chains hold 440 to 442 flops. Read the chains from the ECO's SCANDEF.
+* The views are the same set as release 1.1's, written from the ECO's
+  database by ``make eco_checks`` into build/eco1/handoff.
+
+The clock trees keep their cells and wires, apart from the two leaf nets
+that took the new flops, so the figures that you balance against move by a
+fraction of a picosecond (release 1.1 from sign-off s11 and run 27, ECO 1 from
+sign-off s13 and run 29):
+
+==========================================  ======================  ======================
+Figure                                      Release 1.1             ECO 1
+==========================================  ======================  ======================
+``clk`` arrival for the port budgets, SS    242.0 ps                242.1 ps
+``clk`` arrival for the port budgets, TT    178.9 ps                178.9 ps
+``clk`` arrival for the port budgets, FF    143.4 ps                143.5 ps
+``ring_clk`` arrival for its budgets, SS    255.4 ps                255.7 ps
+``clk`` insertion at SS, mean and range     260.1, 228.8 to 297.3   260.2, 228.9 to 297.2
+Port register skew, ``clk`` at SS           31.3 ps                 31.2 ps
+==========================================  ======================  ======================
+
+The Liberty views change by at most 1.2 ps at SS, 0.8 ps at TT and 0.6 ps
+at FF in the clock-to-output of the 12 valid and ready outputs
+(``dispatch_ready`` 544.6 to 545.8 ps at SS), which the hand-off's corner
+check compares, and every check of the hand-off passes on the ECO's views.
+
+Release 1.2, which will carry ECO 1, needs its own run from a fresh clone,
+and that run has not been made. The figures above come from the ECO's
+working run on run 27's database.
+
 Changes from release 1.0
 ------------------------
 

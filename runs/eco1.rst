@@ -7,17 +7,19 @@ reference-model change is eco/min_confidence.patch, which ``make
 eco_source`` applies to a copy in build/eco1/src. Release 1.1's sources stay
 as they are, and ``make`` still builds release 1.1's final database from
 them. Run 28 is the ECO's working run in the main checkout, on run 27's
-final database (release 1.1, byte for byte run 25's). Figures through the
+final database (release 1.1, byte for byte run 25's), and run 29 is ``make
+eco1`` in a fresh clone of 721f9ca whose build folder held only release
+1.1's results. Both give the same patched synthesis, edits and patched
+database. Figures through the
 macros, the power and the IR drop rest on the macros' typical-only views and
 are estimates.
 
 .. image:: eco1.png
    :alt: Block after ECO 1, by unit, with the 44 cells that the ECO added ringed in red.
 
-The picture is written by ``make eco_image`` from run 28's final database.
-The ECO's cells sit beside the predictor's hit registers (north-west), the
-register ring (south) and the queue bank link that takes
-``core_config[7]`` into its scan chain.
+The picture is written by ``make eco_image`` from run 29's final database.
+The ECO's cells sit under the predictor row, beside the hit registers, and
+down toward the register ring in the south-west.
 
 Changed registers
 -----------------
@@ -184,11 +186,40 @@ Register               Release 1.1 (run 27)                      Routed patch   
 
 Six ``AND5x1`` cells moved to SLVT.
 
+Sign-off
+--------
+
+Sign-off s12, on run 28's database before the SLVT swap, failed only
+``record``, because runs/signoff.csv had no row for the ECO yet. Sign-off
+s13 on run 29 (``make eco_signoff RECORD=--record``, with the mutants of
+seed 5, which reach the new compare and the configuration path) reads::
+
+    SIGNOFF PASS bogor_mds_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with ``frozen`` passing all seven items (14 removed gates and 4 new clock
+sinks allowed by its except list), ``equiv`` against the patched
+synthesized netlist, ``rtl`` against the patched RTL, ``gatesim`` on both,
+and every goal met::
+
+    figures: cells_added=44 cells_removed=14 cells_resized=0 cells_moved=0 nets_rerouted=332
+
+``signoff run --release`` on the same database read ``SIGNOFF PASS
+bogor_mds_eco1: 30 passed``. The mutants caught 29 of 30 (96.7%) and 19 of
+20 in control (95%), and coverage of the patched RTL is 100% of lines and
+of branches. ``make eco_checks`` on run 29 passed every check of the
+hand-off views, the scan shift through all 16 chains, both capture
+procedures (8 patterns, 7,053 flops compared in each, 0 mismatches), BIST
+through the TAP on the routed netlist (13,533 ``clk`` cycles, 14 of 14
+macros pass, the stuck bit flagged with its macro and address) and the
+targets. ``make eco_reset_sim`` found 15 of 15 control outputs known after
+every reset.
+
 Not run
 -------
 
 Run 28's stages up to the first route were run by hand before their make
 stages existed, and make then took their results: ``make eco_patch``
-rebuilt 2_patched.odb byte for byte. A fresh clone's ``make signoff``,
-which builds release 1.1 and the ECO in one run, has not been run, so
-release 1.2 is not made.
+rebuilt 2_patched.odb byte for byte. Run 29 started from a copy of run 27's
+release results, not from an empty build folder. A fresh clone's ``make
+signoff``, which builds release 1.1 and the ECO in one run, has not been
+run, so release 1.2 is not made.

@@ -134,6 +134,12 @@ Run  Change                    Stage reached    GR setup / hold  Signed setup / 
 27   Run 25 from a fresh       GDS, sign-off    +12.1 / +3.3     +27.2 / +6.8    0 (0)     0         39,993  61.2%     release_1_1.rst,
      clone, ``make signoff``   s11              (0 / 0)                                                                signoff.rst
      at 6e6907a
+28   ECO 1 on run 27's         GDS, sign-off    not run          +27.3 / +6.9    (0)       0         40,023  not       eco1.rst
+     database, main checkout   s12 (before                                                                   measured
+                               the SLVT swap)
+29   ECO 1 from an empty       GDS, sign-off    not run          +27.3 / +6.9    (0)       0         40,023  not       eco1.rst
+     ECO folder, ``make``      s13                                                                           measured
+     ``eco1`` at 721f9ca
 ===  ========================  ===============  ===============  ==============  ========  ========  ======  ========  ============
 
 Run 18 was the working build of this pass's scripts. Its ECO was stopped by
@@ -228,6 +234,19 @@ sign-off s11 and of the project's own checks equals that of run 25 and s10.
 ``signoff run --release`` passed on it. It took 2 h 1 min (7,245 s), while
 run 25's own checks and a CI trial of 6e6907a shared the machine for about
 40 minutes of it.
+
+Run 28 is ECO 1's working run in the main checkout, on run 27's final
+database. Its first route left the 44 new nets without wires, which
+sign-off's ``parasitics`` check found, and the run was routed again after the
+fix (eco1.rst). Sign-off s12 on its database, before the hit registers'
+SLVT swap, failed only ``record``, which had no row for the ECO yet. Run 29
+is ``make eco1`` in a fresh clone whose build folder held a copy of run 27's
+release results and nothing of the ECO, from the patched copy's synthesis to
+the GDS, followed by ``make eco_signoff RECORD=--record`` (sign-off s13,
+``SIGNOFF PASS``, 29 passed), ``make eco_checks`` and ``signoff run
+--release``. Its patched synthesis, edits and patched database are byte for
+byte run 28's. Its ECO stages took 24 minutes at four threads a stage and
+twelve for the route, of which the route took 16.
 
 Not run
 -------

@@ -20,7 +20,70 @@ that decided something, and the figures of the last whole sign-off run
 (runs/signoff.csv).
 
 The RTL is frozen at commit b6c1cc7. A later RTL change needs a reason from a
-report, a review or a failing test, given in its commit message.
+report, a review or a failing test, given in its commit message. ECO 1 changes
+it only through the patch in eco/, which make applies to a copy.
+
+## ECO 1 and release 1.2
+
+ECO 1 adds `min_confidence`, bits 7:6 of configuration node 0, which sets
+the lowest predictor confidence at which a load is held (0 keeps release
+1.1's threshold of 2, and 1 to 3 select themselves). doc/interface.rst gives
+the field. It is made as an ECO on release 1.1's routed database, because
+the block is with chip integration:
+
+* eco/min_confidence.patch holds the RTL, testbench and reference-model
+  change, and `make eco_source` applies it to a copy in build/eco1/src.
+  rtl/, tb/ and model/ stay release 1.1's, so `make` still builds release
+  1.1's final database.
+* `make eco1` synthesizes the patched copy with release 1.1's script, proves
+  which registers change (`make eco_registers`), copies their cones into
+  release 1.1's final database down to the nets that it already holds,
+  stitches the four new flops into four chains, places them with every
+  start cell locked, routes only the touched nets, times every mode and
+  writes the GDS, all under build/eco1.
+* signoff/bogor_mds_eco1.toml signs the ECO off with the same locked limits,
+  a [frozen] table that starts from release 1.1's final database, and goals
+  on moved and added cells, `clk` arrival and port register skew.
+
+runs/eco1.rst records it. Release 1.2 is not made yet. It needs one `make
+signoff` from a fresh clone of its commit, which builds and signs off
+release 1.1, then applies and signs off the ECO, and that run has not been
+made. No `v1.2` tag exists, and the figures below come from the ECO's
+working runs on run 27's database (release 1.1).
+
+| Figure | Release 1.1 (s11, run 27) | ECO 1 (s13, run 29) |
+|---|---|---|
+| Setup at SS, `func`, `capture`, `mbist` | +27.2 ps | +27.3 ps |
+| Setup at SS, `shift` | +513.0 ps | +513.1 ps |
+| Hold at FF, every mode | +6.8 ps | +6.9 ps |
+| `clk` insertion at SS (mean, range) | 260.1 ps, 228.8 to 297.3 ps | 260.2 ps, 228.9 to 297.2 ps |
+| `clk` insertion at TT (mean, range) | 192.0 ps, 167.4 to 218.7 ps | 192.1 ps, 167.5 to 218.5 ps |
+| `clk` insertion at FF (mean, range) | 153.8 ps, 131.4 to 178.8 ps | 153.9 ps, 131.5 to 178.8 ps |
+| `ring_clk` at SS (mean, range) | 273.3 ps, 269.9 to 278.8 ps | 273.6 ps, 270.0 to 278.8 ps |
+| Port register skew, `clk` at SS | 31.3 ps | 31.2 ps |
+| Clock slew at TT | 31.6 ps | 40.3 ps |
+| Standard cells as placed | 39,993 | 40,023 |
+| SLVT share | 8.0% (3186 of 39993) | 8.0% (3196 of 40023) |
+| Hold buffers | 3.51% (2089, 213.1 um2) | 3.50% (2089, 213.1 um2) |
+| Static IR drop at 1.25 times the workload (estimate) | 2.07% | 2.08% |
+| Workload power (estimate) | 39.49 mW | 39.50 mW |
+| Static IR drop at the workload (estimate) | 1.657% | 1.661% |
+| Setup into `predict_0_hit`, `predict_1_hit` at SS | +430.8 ps, +414.2 ps | +498.1 ps, +491.8 ps |
+| Scan chains | 7 of 440 flops, 9 of 441 | 5 of 440 flops, 9 of 441, 2 of 442 |
+| Cells added, removed and moved against release 1.1 | | 44 (estimate 44), 14, 0 |
+| Sign-off | `SIGNOFF PASS`, 28 passed (s11) | `SIGNOFF PASS`, 29 passed (s13), and `--release` 30 passed |
+
+Slacks, skew, slew, cells, power and IR at the workload are sign-off
+figures. Insertion delays, the SLVT share, hold buffers and IR at 1.25 times
+the workload are `make targets` figures (run 27 and run 29's `make
+eco_checks`). Clock slew rose on the leaf net of `core_config[0]`, which
+also clocks both new `clk` flops: at SS the two read 50.1 and 50.3 ps of
+slew and `core_config[0]` 43.0 ps (run 28). Every target in the table of
+targets below is met by ECO 1 too. Run 29's
+hand-off views, scan shift, both capture procedures, BIST on the routed
+netlist (13,533 cycles, 14 of 14 pass, the stuck bit flagged) and the
+four-state reset simulation of the patched RTL (15 of 15 control outputs
+known) all passed.
 
 ## Release 1.1
 
@@ -178,6 +241,20 @@ Open:
   compared.
 * DRC judges the rules that the kit's deck holds, in the windows that sign-off
   samples; the macros are the kit's fake views without layout.
+* Release 1.2 waits for its own run: one `make signoff` from a fresh clone
+  of its commit with an empty build folder and an empty HOME, which has not
+  been made. ECO 1's figures come from its working runs (runs/eco1.rst).
+* The block has no spare cells (design review finding H7), so a later fix
+  needs every layer. Spares come with the next full rebuild, since ECO 1
+  keeps the placement.
+* ECO 1's cone copy matches nets by their values on random vectors, which is
+  not a proof. Sign-off's `equiv` proves the result against the patched
+  synthesized netlist.
+* The ECO's route stopped with DRT-1231 on two untouched pins of release
+  1.1's database. eco/route_pins.txt lists them, and the route destroys
+  their nets' wires from its first attempt. A new pin without access would
+  stop it again, and the route then adds that pin's net and tries again, up
+  to eight attempts.
 
 ## Tools
 
@@ -207,6 +284,10 @@ of which `make eco_function` took 6 min 21 s on four cores.
 | `make clock_slew` | Clock slew at TT on the built trees before detailed routing, from a placement estimate held to 53 ps |
 | `make eco_function` | The lock, design, bench, mutant and coverage groups of signoff/bogor_mds_eco1.toml on the patched copy in build/eco1/src, with the mutants of seed 5; `SIGNOFF_CORES=4` limits its cores |
 | `make eco_reset_sim` | The four-state reset simulation on the patched RTL |
+| `make eco_registers`, `make eco_registers_cases` | The registers that ECO 1 changes, proved by ABC between release 1.1's and the patched synthesized netlists, and the comparison on its bad inputs |
+| `make eco1` | ECO 1 on release 1.1's final database, through GDS, in build/eco1 |
+| `make eco_signoff`, `make eco_checks` | The sign-off of ECO 1 (signoff/bogor_mds_eco1.toml), and the hand-off views, scan, capture and BIST simulations and targets on its database |
+| `make eco_hit_timing`, `make eco_image` | Setup into the predictor's hit registers before and after ECO 1, and the picture in runs/eco1.rst |
 | `make eco_cases` | The ECO's verdict (flow/eco_verdict.sh) on a met round and on a missed, an unreadable, a missing and an unfinished check, and the ECO stage (flow/eco.sh) on stub sessions: it fails when its last round or a round that changes nothing still misses |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, an SDC for each mode, timing of every mode at every corner, and the scan chain definition, in build/handoff, each view checked against its source |
 | `make handoff_cases`, `make scan_shift_cases`, `make capture_cases` | Each check of the hand-off and scan scripts on a bad input, which must fail |
@@ -214,7 +295,7 @@ of which `make eco_function` took 6 min 21 s on four cores.
 | `make scan_shift_sim`, `make capture_sim`, `make bist_netlist_sim`, `make reset_sim` | Scan shift, scan capture and BIST simulations on the routed netlist, and the four-state reset simulation. The capture simulation loads every chain, runs both capture procedures with zero-delay cells, unloads, and compares every flop with the synthesized netlist in the folder of `NETLIST_ODB` (`CAPTURE_REFERENCE` names another). The capture's timing is the `capture` mode's static timing |
 | `make targets` | SLVT share, hold buffers, utilization, clock insertion delay and skew, the settling time of `scan_enable` in `shift`, and IR drop at 1.25 times the workload's power |
 | `make block_image` | The picture above, from the final database |
-| `make signoff` | Rebuilds everything from a clean checkout through GDS, runs the whole `signoff run` and every simulation, view and target above; about 1 h 40 min to 3 h 45 min on this machine, outside CI. `RECORD=--record` writes runs/signoff.csv |
+| `make signoff` | Rebuilds release 1.1 from a clean checkout through GDS, runs the whole `signoff run` and every simulation, view and target above, then does the same for ECO 1 on its database; outside CI. Release 1.1 alone took 1 h 40 min to 3 h 45 min on this machine. `RECORD=--record` writes runs/signoff.csv |
 
 `build/` holds every generated file. Make it a link to a folder outside the
 checkout if you want results to outlive it.
