@@ -214,6 +214,22 @@ macros pass, the stuck bit flagged with its macro and address) and the
 targets. ``make eco_reset_sim`` found 15 of 15 control outputs known after
 every reset.
 
+Weaknesses
+----------
+
+* Each new flop takes its clock from the nearest of eight registers whose
+  names lie closest to its own, so both new ``clk`` flops hang on
+  ``clknet_leaf_280_clk`` of ``core_config[0]``. That leaf's slew at SS is
+  50.1 and 50.3 ps at the new flops and 43.0 ps at ``core_config[0]`` (run
+  28), and sign-off's worst clock slew at TT rose from 31.6 to 40.3 ps,
+  within its 60 ps limit. Choosing the nearest leaf of the whole register
+  tree would keep the slew where it was.
+* ``core_config[7]`` found its nearest free 440-flop link 45.5 um away.
+* The cone copy's matching by random values is not a proof, and sign-off's
+  ``equiv`` is what rules out a wrong cut.
+* eco/hit_timing.tcl and eco/hit_sizing.tcl read the design and the
+  ``func`` constraints with the same seven lines.
+
 Not run
 -------
 

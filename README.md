@@ -247,6 +247,9 @@ Open:
 * The block has no spare cells (design review finding H7), so a later fix
   needs every layer. Spares come with the next full rebuild, since ECO 1
   keeps the placement.
+* ECO 1 clocks its two new `clk` flops from the leaf net of
+  `core_config[0]`, which raised sign-off's worst clock slew at TT from 31.6
+  to 40.3 ps, within the 60 ps limit (runs/eco1.rst).
 * ECO 1's cone copy matches nets by their values on random vectors, which is
   not a proof. Sign-off's `equiv` proves the result against the patched
   synthesized netlist.
