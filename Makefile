@@ -86,7 +86,7 @@ signoff: views route
 	signoff run $(CONFIG) $(RECORD) --out $(OUT)/bogor_mds || status=1; \
 	$(MAKE) -k handoff scan_shift_sim capture_sim bist_netlist_sim reset_sim targets || status=1; \
 	$(MAKE) eco_signoff || status=1; \
-	$(MAKE) -k eco_checks eco_reset_sim || status=1; \
+	$(MAKE) -k eco_checks eco_reset_sim eco_patch_cases eco_registers_cases || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some checks failed, see above"; fi; \
 	exit $$status
 

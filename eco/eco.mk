@@ -66,7 +66,7 @@ ECO_ENV := $(FLOW_ENV) FLOW_RUN_DIR=$(ECO_RUN_DIR) ECO_START=$(ECO_START)
 eco_dump = cd $(FLOW_PROJECT) && ECO_DUMP_SOURCE=$(1) ECO_DUMP_OUT=$(2) VIEWS_DIR=$(VIEWS_DIR) FLOW_HOME=$(FLOW_HOME) \
            openroad -no_init -exit eco/dump_netlist.tcl
 
-.PHONY: eco_estimate eco_patch eco_route eco_repair eco_final eco_gds eco1 eco_hit_timing eco_signoff eco_checks eco_image
+.PHONY: eco_estimate eco_patch eco_route eco_repair eco_final eco_gds eco1 eco_hit_timing eco_signoff eco_checks eco_image eco_patch_cases
 
 eco_estimate: eco_registers final
 	$(call flow_stage,eco_estimate,$(ECO_RUN_DIR)/eco_synth.sha $(FLOW_RUN_DIR)/synth.sha eco/dump_netlist.tcl eco/cone_patch.py $(ECO_RUN_DIR)/changed_registers.txt,$(ECO_RUN_DIR)/estimate.txt,\
@@ -141,3 +141,7 @@ eco_image: eco_final
 	    > $(ECO_RUN_DIR)/logs/block_image.log 2>&1
 	klayout -b -r $(FLOW_SCRIPTS)/block_image.py -rd shapes=$(ECO_RUN_DIR)/final.block \
 	  -rd marked=$(ECO_RUN_DIR)/new_cells.txt -rd png=$(FLOW_PROJECT)/runs/eco1.png
+
+# Run the cone copy and the hit sizing on bad inputs, each of which must fail
+eco_patch_cases: eco_repair
+	cd $(FLOW_PROJECT) && $(ECO_ENV) bash eco/patch_cases.sh

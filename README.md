@@ -290,6 +290,7 @@ of which `make eco_function` took 6 min 21 s on four cores.
 | `make eco_registers`, `make eco_registers_cases` | The registers that ECO 1 changes, proved by ABC between release 1.1's and the patched synthesized netlists, and the comparison on its bad inputs |
 | `make eco1` | ECO 1 on release 1.1's final database, through GDS, in build/eco1 |
 | `make eco_signoff`, `make eco_checks` | The sign-off of ECO 1 (signoff/bogor_mds_eco1.toml), and the hand-off views, scan, capture and BIST simulations and targets on its database |
+| `make eco_patch_cases` | The cone copy with a changed register missing from its list and with a change that is not a register, and the hit registers' sizing held to a setup out of its reach, each of which must fail |
 | `make eco_hit_timing`, `make eco_image` | Setup into the predictor's hit registers before and after ECO 1, and the picture in runs/eco1.rst |
 | `make eco_cases` | The ECO's verdict (flow/eco_verdict.sh) on a met round and on a missed, an unreadable, a missing and an unfinished check, and the ECO stage (flow/eco.sh) on stub sessions: it fails when its last round or a round that changes nothing still misses |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, an SDC for each mode, timing of every mode at every corner, and the scan chain definition, in build/handoff, each view checked against its source |
