@@ -1,27 +1,12 @@
 # Bogor-MDS ECO 1 thresholds of the new cells on the hit paths
 
-source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] common.tcl]
 
-# Read the SS libraries, the routed patch and its parasitics
+# Read the routed patch, its parasitics and the new cells
 set stage $::env(ECO_SIZING_STAGE)
-read_timing
-read_db $run_dir/$stage.odb
-read_spef $run_dir/$stage.spef
-set ::clock_tree_built 1
-set ::SIGNOFF_MODE func
-set ::SIGNOFF_CORNER SS
-cd $project_dir
-source constraints/func.sdc
-set_propagated_clock [all_clocks]
-sta::set_analysis_type_cmd on_chip_variation
+read_func_timing $run_dir/$stage.odb $run_dir/$stage.spef
 set block [ord::get_db_block]
-
-set new_cells {}
-set channel [open $run_dir/new_cells.txt]
-while {[gets $channel name] >= 0} {
-    dict set new_cells $name 1
-}
-close $channel
+set new_cells [read_names $run_dir/new_cells.txt]
 
 # Swap new cells on each hit register's worst path to SLVT
 # The copied hit term is a chain of AND5 cells, one level more than the

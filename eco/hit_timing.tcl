@@ -1,20 +1,9 @@
 # Bogor-MDS setup into the predictor hit registers
 
-source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] common.tcl]
 
-# Read the SS libraries, the database and its parasitics
-read_timing
-read_db $::env(HIT_ODB)
-read_spef $::env(HIT_SPEF)
-
-# Time the functional mode as sign-off does
-set ::clock_tree_built 1
-set ::SIGNOFF_MODE func
-set ::SIGNOFF_CORNER SS
-cd $project_dir
-source constraints/func.sdc
-set_propagated_clock [all_clocks]
-sta::set_analysis_type_cmd on_chip_variation
+# Time the database in func at SS, as sign-off does
+read_func_timing $::env(HIT_ODB) $::env(HIT_SPEF)
 
 # Report the worst path into each hit register
 foreach copy {0 1} {

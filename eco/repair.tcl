@@ -1,6 +1,6 @@
 # Bogor-MDS ECO 1 timing repair of new and touched cells
 
-source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] .. flow corners.tcl]
 
 set source $::env(ECO_REPAIR_SOURCE)
@@ -9,18 +9,8 @@ load_stage_corners $source
 set block [ord::get_db_block]
 
 # Collect the new cells, the touched nets and the cells on them
-set new_cells {}
-set channel [open $run_dir/new_cells.txt]
-while {[gets $channel name] >= 0} {
-    dict set new_cells $name 1
-}
-close $channel
-set touched_nets {}
-set channel [open $run_dir/touched_nets.txt]
-while {[gets $channel name] >= 0} {
-    dict set touched_nets $name 1
-}
-close $channel
+set new_cells [read_names $run_dir/new_cells.txt]
+set touched_nets [read_names $run_dir/touched_nets.txt]
 set open_cells $new_cells
 dict for {name value} $touched_nets {
     set net [$block findNet $name]

@@ -227,8 +227,13 @@ Weaknesses
 * ``core_config[7]`` found its nearest free 440-flop link 45.5 um away.
 * The cone copy's matching by random values is not a proof, and sign-off's
   ``equiv`` is what rules out a wrong cut.
-* eco/hit_timing.tcl and eco/hit_sizing.tcl read the design and the
-  ``func`` constraints with the same seven lines.
+* The repair round of eco/repair.tcl (sizing of new and touched cells and
+  hold cells on new nets) has not been needed. Run by hand on run 28's
+  routed patch, it finished and changed no cell, since every sign-off mode
+  met and the flow SDC's -40.5 ps at SS is the 1.111 ns bound on
+  ``scan_enable``, which sizing alone does not reach (release 1.1's ECO read
+  -41.6 ps there). A round that changes nothing while a check misses stops
+  the stage.
 
 Not run
 -------
