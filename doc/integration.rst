@@ -8,10 +8,18 @@ as placed in run 27, has full scan in 16 chains, and runs memory BIST behind
 an IEEE 1149.1 TAP. The cycle-level behaviour of the ports is in the
 interface specification (Bogor-MDS interface).
 
+Release 1.2 (tag ``v1.2``, commit 44829a6) is release 1.1 with ECO 1, a
+new configuration field made as a change on release 1.1's routed database.
+It is built by run 30, one ``make signoff`` from a fresh clone of that
+commit, which rebuilt release 1.1's database byte for byte and then applied
+the ECO. The section ECO 1 below gives what the ECO changes for the chip, with
+figures from sign-off s15 on run 30. Every other figure on this page is
+release 1.1's.
+
 Release 1.1 (tag ``v1.1``, commit 6e6907a) is the database of run 27, one
 ``make signoff`` from a fresh clone of that commit, and every figure on this
-page comes from run 27 and its sign-off run s11 unless the text names another
-source. Sign-off s11 gave ``SIGNOFF PASS`` in ``func``, ``shift``,
+page outside the section ECO 1 comes from run 27 and its sign-off run s11
+unless the text names another source. Sign-off s11 gave ``SIGNOFF PASS`` in ``func``, ``shift``,
 ``capture`` and ``mbist`` at SS, TT and FF with nothing open, and ``signoff
 run --release`` passed on the same database. Release 1.0 (tag ``v1.0``, run
 24) differs from it in the points listed at the end of this page.
@@ -600,11 +608,11 @@ specification gives the field. For the chip, it changes this:
 
 The clock trees keep their cells and wires, apart from the two leaf nets
 that took the new flops, so the figures that you balance against move by a
-fraction of a picosecond (release 1.1 from sign-off s11 and run 27, ECO 1 from
-sign-off s13 and run 29):
+fraction of a picosecond (release 1.1 from sign-off s11 and run 27, release
+1.2 from sign-off s15 and run 30):
 
 ==========================================  ======================  ======================
-Figure                                      Release 1.1             ECO 1
+Figure                                      Release 1.1             Release 1.2
 ==========================================  ======================  ======================
 ``clk`` arrival for the port budgets, SS    242.0 ps                242.1 ps
 ``clk`` arrival for the port budgets, TT    178.9 ps                178.9 ps
@@ -619,9 +627,11 @@ at FF in the clock-to-output of the 12 valid and ready outputs
 (``dispatch_ready`` 544.6 to 545.8 ps at SS), which the hand-off's corner
 check compares, and every check of the hand-off passes on the ECO's views.
 
-Release 1.2, which will carry ECO 1, needs its own run from a fresh clone,
-and that run has not been made. The figures above come from the ECO's
-working run on run 27's database.
+Sign-off s15 gave ``SIGNOFF PASS`` on the ECO's database in every mode at
+SS, TT and FF, with its [frozen] check against release 1.1's database, and
+``signoff run --release`` passed on it. ECO 1 was built and checked once
+before, as run 29 and sign-off s13 on a copy of run 27's database, with the
+same database and figures.
 
 Changes from release 1.0
 ------------------------

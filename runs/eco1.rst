@@ -214,6 +214,36 @@ macros pass, the stuck bit flagged with its macro and address) and the
 targets. ``make eco_reset_sim`` found 15 of 15 control outputs known after
 every reset.
 
+Surviving mutants
+-----------------
+
+Both survivors of seed 5 lie in release 1.1's logic, and neither changes a
+port once the resets have lasted their specified minimum, so neither has a
+new test.
+
+* Mutant 15 inverts the first stage of the BIST start synchronizer
+  (``u_mbist.u_start_sync``). A start is a difference between the
+  synchronized toggle and ``start_last``, which follows it also in reset, so
+  an inverted copy gives the same starts from the third ``clk`` edge after
+  power-up on. BIST leaves reset later than that, since ``trst_n`` stays low
+  for at least 5 ``clk`` cycles. The proof starts from all zeros with no
+  reset, where the two differ in the first cycles.
+* Mutant 103 ties bit 8 of lookup port 0's index to 0 in the read enable of
+  bank 0 alone, so bank 0 is also read while the lookup uses bank 1. The
+  entry check takes bank 1's word for that lookup, and a training write to
+  bank 0 in the same cycle keeps the address and the write enable, so
+  nothing reaches a port. The RTL assertion that no bank reads and writes in
+  one cycle fails on it, but mutants are judged without assertions. It is a
+  read that no output uses, the class that sign-off sets aside, whose
+  analysis did not finish on this design.
+
+The mutant's text does not say which of the two banks it hits, so both
+variants were built by hand from the patched RTL, with the RTL assertions
+off, and run through the bench (scratch builds, not kept). The bank 0
+variant passed the ``ring +min_confidence``, ``random +seed=1`` and
+``workload`` runs. The bank 1 variant failed all three within 6,200 cycles
+(``dispatch_status_0: lq 5 released, model holds it``).
+
 Weaknesses
 ----------
 
@@ -235,12 +265,22 @@ Weaknesses
   -41.6 ps there). A round that changes nothing while a check misses stops
   the stage.
 
+Release 1.2
+-----------
+
+Run 30 is ``make signoff RECORD=--record`` in a fresh clone of 44829a6 with
+an empty build folder and an empty HOME, which built and signed off release
+1.1 (s14), then made the ECO from its patched copy to the GDS and signed it
+off (s15). Its patched synthesis, patched database and final database are
+byte for byte run 29's, every figure of s15 but the RTL simulation's time
+equals s13's, and the ECO's own checks gave the figures above. It took
+2 h 47 min (9,997 s) in all, and ``signoff run --release`` passed on the
+ECO's database. Commit 44829a6 is release 1.2, tagged ``v1.2``.
+
 Not run
 -------
 
 Run 28's stages up to the first route were run by hand before their make
 stages existed, and make then took their results: ``make eco_patch``
 rebuilt 2_patched.odb byte for byte. Run 29 started from a copy of run 27's
-release results, not from an empty build folder. A fresh clone's ``make
-signoff``, which builds release 1.1 and the ECO in one run, has not been
-run, so release 1.2 is not made.
+release results, not from an empty build folder.

@@ -140,6 +140,9 @@ Run  Change                    Stage reached    GR setup / hold  Signed setup / 
 29   ECO 1 from an empty       GDS, sign-off    not run          +27.3 / +6.9    (0)       0         40,023  not       eco1.rst
      ECO folder, ``make``      s13                                                                           measured
      ``eco1`` at 721f9ca
+30   Release 1.2 from a fresh  GDS, sign-off    +12.1 / +3.3     +27.3 / +6.9    0 (0)     0         40,023  61.2%     eco1.rst,
+     clone, ``make signoff``   s14 and s15      (0 / 0)                                                                signoff.rst
+     at 44829a6
 ===  ========================  ===============  ===============  ==============  ========  ========  ======  ========  ============
 
 Run 18 was the working build of this pass's scripts. Its ECO was stopped by
@@ -247,6 +250,20 @@ the GDS, followed by ``make eco_signoff RECORD=--record`` (sign-off s13,
 --release``. Its patched synthesis, edits and patched database are byte for
 byte run 28's. Its ECO stages took 24 minutes at four threads a stage and
 twelve for the route, of which the route took 16.
+
+Run 30 is ``make signoff RECORD=--record`` in a fresh clone of 44829a6 with
+an empty build folder and an empty HOME, from synthesis to the ECO's own
+checks in one command, at four threads a stage and twelve for detailed
+routing. It is the build of release 1.2. It built release 1.1, whose final
+database is byte for byte run 27's, signed it off (s14) and ran its own
+checks, then built the ECO, whose patched synthesis, patched database and
+final database are byte for byte run 29's, signed it off (s15) and ran the
+ECO's checks. Each GDS differs from its earlier copy only in its time stamp,
+and ``make block_image eco_image`` redrew both pictures byte for byte. Its
+global route gave run 27's figures, and its release 1.1 ECO again stopped
+with DRT-1231 and routed the whole block. ``signoff run --release`` passed on
+both final databases. It took 2 h 47 min (9,997 s), with two
+scratch simulations beside it for a few minutes of its detailed route.
 
 Not run
 -------

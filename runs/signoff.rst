@@ -614,3 +614,26 @@ four-state reset (15 of 15), the targets and the hand-off checks. ``signoff
 run signoff/bogor_mds.toml --release`` on the same database read::
 
     SIGNOFF PASS bogor_mds: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Runs s14 and s15, on the fresh-clone build of run 30
+----------------------------------------------------
+
+Run 30 is ``make signoff RECORD=--record`` from a fresh clone of 44829a6
+with an empty build folder, the build of release 1.2 (runs.rst). Sign-off
+s14 judged release 1.1's final database with signoff/bogor_mds.toml, and
+sign-off s15 the ECO's with signoff/bogor_mds_eco1.toml and the mutants of
+seed 5::
+
+    SIGNOFF PASS bogor_mds: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS bogor_mds_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Every figure of s14 equals s11's, and every figure of s15 equals s13's
+(eco1.rst), but the time of the RTL simulation, so runs/signoff.csv was left
+as it was. The project's own checks from the same ``make signoff`` passed on
+both databases: the hand-off checks, scan shift, both capture procedures (0
+mismatches), BIST on the routed netlist (13,533 cycles), the four-state
+reset (15 of 15), the targets, and on the ECO the patch and register
+comparison cases. ``signoff run --release`` on each database read::
+
+    SIGNOFF PASS bogor_mds: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bogor_mds_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults

@@ -23,13 +23,14 @@ The RTL is frozen at commit b6c1cc7. A later RTL change needs a reason from a
 report, a review or a failing test, given in its commit message. ECO 1 changes
 it only through the patch in eco/, which make applies to a copy.
 
-## ECO 1 and release 1.2
+## Release 1.2
 
-ECO 1 adds `min_confidence`, bits 7:6 of configuration node 0, which sets
-the lowest predictor confidence at which a load is held (0 keeps release
-1.1's threshold of 2, and 1 to 3 select themselves). doc/interface.rst gives
-the field. It is made as an ECO on release 1.1's routed database, because
-the block is with chip integration:
+Release 1.2 is release 1.1 with ECO 1, which adds `min_confidence`, bits 7:6
+of configuration node 0. The field sets the lowest predictor confidence at
+which a load is held (0 keeps release 1.1's threshold of 2, and 1 to 3
+select themselves), and doc/interface.rst gives it. The change is made as an
+ECO on release 1.1's routed database, because the block is with chip
+integration:
 
 * eco/min_confidence.patch holds the RTL, testbench and reference-model
   change, and `make eco_source` applies it to a copy in build/eco1/src.
@@ -45,13 +46,20 @@ the block is with chip integration:
   a [frozen] table that starts from release 1.1's final database, and goals
   on moved and added cells, `clk` arrival and port register skew.
 
-runs/eco1.rst records it. Release 1.2 is not made yet. It needs one `make
-signoff` from a fresh clone of its commit, which builds and signs off
-release 1.1, then applies and signs off the ECO, and that run has not been
-made. No `v1.2` tag exists, and the figures below come from the ECO's
-working runs on run 27's database (release 1.1).
+Release 1.2 is commit 44829a6, tagged `v1.2`. Its figures come from run 30,
+one `make signoff RECORD=--record` from a fresh clone of that commit with an
+empty build folder and an empty HOME, at four threads a stage and twelve for
+detailed routing, which took 2 h 47 min. It built release 1.1, which sign-off
+s14 judged `SIGNOFF PASS` (28 passed), then the ECO, which sign-off s15
+judged `SIGNOFF PASS` (29 passed), and every check of the project's own
+passed on both databases. `signoff run --release` passed on both. The final
+databases of release 1.1 and of the ECO are byte for byte those of runs 27
+and 29, and every sign-off figure but the RTL simulation's time equals s11's
+and s13's. runs/eco1.rst records the ECO. The commits after 44829a6 add the
+release's records and documents and change no input of the flow, the ECO or
+their checks.
 
-| Figure | Release 1.1 (s11, run 27) | ECO 1 (s13, run 29) |
+| Figure | Release 1.1 (s11, run 27) | Release 1.2 (s15, run 30) |
 |---|---|---|
 | Setup at SS, `func`, `capture`, `mbist` | +27.2 ps | +27.3 ps |
 | Setup at SS, `shift` | +513.0 ps | +513.1 ps |
@@ -71,19 +79,20 @@ working runs on run 27's database (release 1.1).
 | Setup into `predict_0_hit`, `predict_1_hit` at SS | +430.8 ps, +414.2 ps | +498.1 ps, +491.8 ps |
 | Scan chains | 7 of 440 flops, 9 of 441 | 5 of 440 flops, 9 of 441, 2 of 442 |
 | Cells added, removed and moved against release 1.1 | | 44 (estimate 44), 14, 0 |
-| Sign-off | `SIGNOFF PASS`, 28 passed (s11) | `SIGNOFF PASS`, 29 passed (s13), and `--release` 30 passed |
+| Mutants caught | 30 of 30, 20 of 20 in control (s11) | 29 of 30, 19 of 20 in control (s15, seed 5); neither survivor reaches a port (runs/eco1.rst) |
+| Sign-off | `SIGNOFF PASS`, 28 passed (s11), and `--release` 29 passed | `SIGNOFF PASS`, 29 passed (s15), and `--release` 30 passed |
 
 Slacks, skew, slew, cells, power and IR at the workload are sign-off
 figures. Insertion delays, the SLVT share, hold buffers and IR at 1.25 times
-the workload are `make targets` figures (run 27 and run 29's `make
+the workload are `make targets` figures (run 27, and run 30's `make
 eco_checks`). Clock slew rose on the leaf net of `core_config[0]`, which
 also clocks both new `clk` flops: at SS the two read 50.1 and 50.3 ps of
 slew and `core_config[0]` 43.0 ps (run 28). Every target in the table of
-targets below is met by ECO 1 too. Run 29's
-hand-off views, scan shift, both capture procedures, BIST on the routed
-netlist (13,533 cycles, 14 of 14 pass, the stuck bit flagged) and the
-four-state reset simulation of the patched RTL (15 of 15 control outputs
-known) all passed.
+targets below is met by release 1.2 too. Run 30's hand-off views, scan
+shift, both capture procedures (7,053 flops compared, 0 mismatches), BIST on
+the routed netlist (13,533 cycles, 14 of 14 pass, the stuck bit flagged) and
+the four-state reset simulation of the patched RTL (15 of 15 control outputs
+known) all passed, on the ECO's database as on release 1.1's.
 
 ## Release 1.1
 
@@ -169,40 +178,42 @@ tag. It stays buildable at its tag.
 
 ## Targets and results
 
-Figures through the SRAM macros, the power and the IR drop rest on the
-macros' typical-only views and are estimates.
+Release 1.2's figures come from sign-off s15 and run 30 at 44829a6, and
+release 1.1's from sign-off s11 and run 27 at 6e6907a, each on its own final
+database. Figures through the SRAM macros, the power and the IR drop rest on
+the macros' typical-only views and are estimates.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Release 1.2 | Release 1.1 |
 |---|---|---|---|
-| Forwarded loads per cycle, sustained workload | 2.0 | 2.000 | s11, 6e6907a |
-| Setup slack at SS, `func`, `capture`, `mbist` | 0 or more | +27.2 ps | s11, 6e6907a |
-| Setup slack at SS, `shift` (`scan_enable` free) | 0 or more | +513.0 ps | s11, 6e6907a |
-| Hold slack at FF, every mode | 0 or more | +6.8 ps (+31.5 ps at SS) | s11, 6e6907a |
-| Clock slew at TT | at most 60 ps | 31.6 ps, 0 of 7,210 clock pins over | s11, 6e6907a |
-| Data slew at SS | at most 320 ps | 304.2 ps worst | s11, 6e6907a |
-| Port buffers | every switching port | every port buffered at its pin | s11, 6e6907a |
-| Port register skew, `clk` at SS | at most 55.6 ps | 29.4 ps | s11, 6e6907a |
-| Standard cells as placed | about 48,000 | 39,993 at `QUEUE_ENTRIES` = 48, the largest legal value | s11, 6e6907a |
-| Die area | at most 17,200 um2 | 17,199.3 um2 (165.888 x 103.680 um, 1.6 to 1) | s11, 6e6907a |
-| Starting utilization | 54% | 54.3% | run 27, 6e6907a |
-| Final utilization | | 61.2% | s11, 6e6907a |
-| SLVT share | at most 28% of cells | 8.0% (3,186 of 39,993) | run 27, 6e6907a |
-| Hold buffers | under 10% of cell area | 3.51% (2,089 cells, 213.1 um2) | run 27, 6e6907a |
-| Static IR drop at the workload's power | at most 2.4% | 1.657% (11.6 mV on VSS, estimate) | s11, 6e6907a |
-| Static IR drop at 1.25 times the workload's power | under 3% | 2.07% (estimate) | run 27, 6e6907a |
-| Workload power | about 40 mW planned | 39.49 mW (estimate) | s11, 6e6907a |
-| Clock insertion delay and skew, `clk` at SS | | mean 260.1 ps, 228.8 to 297.3 ps over 6,833 register pins | run 27, 6e6907a |
-| `scan_enable` settling in `shift` at SS | within the 6 ns after its 4 ns budget | 457.8 ps, +5,292.9 ps of setup | run 27, 6e6907a |
-| Global route overflow, router violations, DRC, LVS | none | 0, 0, 0 in judged rules, clean | s11, 6e6907a |
-| Scan chains | 16, within two flops, lockup latch at each clock change | 16 of 440 to 441 flops, 4 lockup latches, traced into a SCANDEF; shift simulation passes | run 27, 6e6907a |
-| Scan load, capture and unload, routed netlist with zero-delay cells against the synthesized netlist, in the tester's two capture procedures (the capture's timing is the `capture` mode's static timing) | | 8 patterns, 7,049 flops compared in each, 0 mismatches. 4 patterns pulse `clk` twice (6,805 `clk` flops captured, 244 `ring_clk` flops held), and 4 pulse `ring_clk` once (244 captured, 6,805 held) | run 27's database, scripts of bb6bade |
-| BIST through the TAP, routed netlist | under 40,000 `clk` cycles, every macro passing | 13,533 cycles, 14 of 14 pass, a stuck bit flagged with its macro and address | run 27, 6e6907a |
-| Control outputs after reset, four-state | none unknown | 15 of 15 known | run 27, 6e6907a |
-| Hand-off views | each checked against its source | every check passes, every port's Liberty arcs and the SDC check of every mode with the kit's own Liberty included | run 27, 6e6907a |
-| Mutants caught | 85% of all, 70% in control | 30 of 30 (100%), 20 of 20 in control (100%) | s11, 6e6907a |
-| Coverage | 90% of lines and branches | 100% lines (747), 99.7% branches (348 of 349) | s11, 6e6907a |
-| Whole sign-off in four modes | SIGNOFF PASS | SIGNOFF PASS, signoff/pending empty | s11, 6e6907a |
-| Release bars | nothing open | `signoff run --release` passes | run 27, 6e6907a |
+| Forwarded loads per cycle, sustained workload | 2.0 | 2.000 | 2.000 |
+| Setup slack at SS, `func`, `capture`, `mbist` | 0 or more | +27.3 ps | +27.2 ps |
+| Setup slack at SS, `shift` (`scan_enable` free) | 0 or more | +513.1 ps | +513.0 ps |
+| Hold slack at FF, every mode | 0 or more | +6.9 ps (+31.6 ps at SS) | +6.8 ps (+31.5 ps at SS) |
+| Clock slew at TT | at most 60 ps | 40.3 ps, 0 of 7,214 clock pins over | 31.6 ps, 0 of 7,210 over |
+| Data slew at SS | at most 320 ps | 304.2 ps worst | 304.2 ps worst |
+| Port buffers | every switching port | every port buffered at its pin | every port buffered at its pin |
+| Port register skew, `clk` at SS | at most 55.6 ps | 29.4 ps | 29.4 ps |
+| Standard cells as placed | about 48,000 | 40,023 | 39,993 at `QUEUE_ENTRIES` = 48, the largest legal value |
+| Die area | at most 17,200 um2 | 17,199.3 um2 (165.888 x 103.680 um, 1.6 to 1) | the same |
+| Starting utilization | 54% | 54.3% (release 1.1's floorplan) | 54.3% |
+| Final utilization | | 61.2% | 61.2% |
+| SLVT share | at most 28% of cells | 8.0% (3,196 of 40,023) | 8.0% (3,186 of 39,993) |
+| Hold buffers | under 10% of cell area | 3.50% (2,089 cells, 213.1 um2) | 3.51% (2,089 cells, 213.1 um2) |
+| Static IR drop at the workload's power | at most 2.4% | 1.661% (11.6 mV on VSS, estimate) | 1.657% (11.6 mV on VSS, estimate) |
+| Static IR drop at 1.25 times the workload's power | under 3% | 2.08% (estimate) | 2.07% (estimate) |
+| Workload power | about 40 mW planned | 39.50 mW (estimate) | 39.49 mW (estimate) |
+| Clock insertion delay and skew, `clk` at SS | | mean 260.2 ps, 228.9 to 297.2 ps over 6,835 register pins | mean 260.1 ps, 228.8 to 297.3 ps over 6,833 |
+| `scan_enable` settling in `shift` at SS | within the 6 ns after its 4 ns budget | 457.8 ps, +5,292.7 ps of setup | 457.8 ps, +5,292.9 ps |
+| Global route overflow, router violations, DRC, LVS | none | 0, 0, 0 in judged rules, clean | 0, 0, 0 in judged rules, clean |
+| Scan chains | 16, within two flops, lockup latch at each clock change | 16 of 440 to 442 flops, 4 lockup latches, traced into a SCANDEF; shift simulation passes | 16 of 440 to 441 flops, the same otherwise |
+| Scan load, capture and unload, routed netlist with zero-delay cells against the synthesized netlist, in the tester's two capture procedures (the capture's timing is the `capture` mode's static timing) | | 8 patterns, 7,053 flops compared in each, 0 mismatches. 4 patterns pulse `clk` twice (6,807 `clk` flops captured, 246 `ring_clk` flops held), and 4 pulse `ring_clk` once (246 captured, 6,807 held) | 8 patterns, 7,049 flops (6,805 and 244), 0 mismatches (run 27's database, scripts of bb6bade) |
+| BIST through the TAP, routed netlist | under 40,000 `clk` cycles, every macro passing | 13,533 cycles, 14 of 14 pass, a stuck bit flagged with its macro and address | the same |
+| Control outputs after reset, four-state | none unknown | 15 of 15 known | 15 of 15 known |
+| Hand-off views | each checked against its source | every check passes, every port's Liberty arcs and the SDC check of every mode with the kit's own Liberty included | the same |
+| Mutants caught | 85% of all, 70% in control | 29 of 30 (96.7%), 19 of 20 in control (95%), seed 5 | 30 of 30 (100%), 20 of 20 in control (100%) |
+| Coverage | 90% of lines and branches | 100% lines (748), 100% branches (351) | 100% lines (747), 99.7% branches (348 of 349) |
+| Whole sign-off in four modes | SIGNOFF PASS | SIGNOFF PASS, signoff/pending empty | SIGNOFF PASS, signoff/pending empty |
+| Release bars | nothing open | `signoff run --release` passes | `signoff run --release` passes |
 
 ## Closed and open
 
@@ -220,9 +231,10 @@ pulse, and compares every flop with the synthesized netlist.
 
 Open:
 
-* Hold at FF has 6.8 ps to spare, short of the 10 ps aimed at. The ECO's
-  hold repair reads 10.0 ps at FF on its own estimate of the new cells'
-  wires, and the route gives 3 ps less. Setup at SS has 27.2 ps.
+* Hold at FF has 6.8 ps to spare in release 1.1 and 6.9 ps in release 1.2,
+  short of the 10 ps aimed at. The release 1.1 flow's ECO stage reads
+  10.0 ps at FF on its own estimate of the new cells' wires, and the route
+  gives 3 ps less. Setup at SS has 27.2 ps (27.3 ps in release 1.2).
 * A region for each queue bank was tried three times and never got through
   global placement (GPL-0301, then GPL-0305 after negative region
   densities). Global placement stays stock (runs/release_1_1.rst).
@@ -241,15 +253,16 @@ Open:
   compared.
 * DRC judges the rules that the kit's deck holds, in the windows that sign-off
   samples; the macros are the kit's fake views without layout.
-* Release 1.2 waits for its own run: one `make signoff` from a fresh clone
-  of its commit with an empty build folder and an empty HOME, which has not
-  been made. ECO 1's figures come from its working runs (runs/eco1.rst).
 * The block has no spare cells (design review finding H7), so a later fix
   needs every layer. Spares come with the next full rebuild, since ECO 1
   keeps the placement.
 * ECO 1 clocks its two new `clk` flops from the leaf net of
   `core_config[0]`, which raised sign-off's worst clock slew at TT from 31.6
   to 40.3 ps, within the 60 ps limit (runs/eco1.rst).
+* Two of ECO 1's 30 mutants of seed 5 survive in release 1.1's logic, the
+  inverted first stage of the BIST start synchronizer and an extra read of
+  predictor bank 0. Neither reaches a port after the specified resets, so
+  neither has a test (runs/eco1.rst).
 * ECO 1's cone copy matches nets by their values on random vectors, which is
   not a proof. Sign-off's `equiv` proves the result against the patched
   synthesized netlist.
