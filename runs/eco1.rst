@@ -17,7 +17,8 @@ are estimates.
 .. image:: eco1.png
    :alt: Block after ECO 1, by unit, with the 44 cells that the ECO added ringed in red.
 
-The picture is written by ``make eco_image`` from run 29's final database.
+The picture is written by ``make eco_image`` from run 29's final database,
+and run 30 redrew it byte for byte from release 1.2's.
 The ECO's cells sit under the predictor row, beside the hit registers, and
 down toward the register ring in the south-west.
 

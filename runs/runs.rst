@@ -263,7 +263,7 @@ and ``make block_image eco_image`` redrew both pictures byte for byte. Its
 global route gave run 27's figures, and its release 1.1 ECO again stopped
 with DRT-1231 and routed the whole block. ``signoff run --release`` passed on
 both final databases. It took 2 h 47 min (9,997 s), with two
-scratch simulations beside it for a few minutes of its detailed route.
+scratch simulations beside it for a few minutes before its detailed route.
 
 Not run
 -------
