@@ -119,9 +119,10 @@ runs/closure.rst records each one with its figures before and after.
      - The predictor row stood flush with the north edge of the core, so about
        106 of the 147 dispatch and commit pins stood over it and no buffer or
        input register could sit at its pin.
-     - The predictor row moves down 3.36 um, and macros keep two rows above
-       and below instead of 2 um, which leaves ten rows over the row for the
-       north port buffers and the dispatch input registers.
+     - The predictor row moves down twelve rows (3.24 um), and macros keep
+       two rows above and below instead of 2 um, which leaves ten rows over
+       the keep-out for the north port buffers and the dispatch input
+       registers.
      - ``make check`` (north strip of 12 to 16 rows, port buffers) and run 18
    * - F2
      - Serious

@@ -99,8 +99,11 @@ enable and the threshold then in ``clk``, in cycle A+2.
 
 * the core reset or the predictor sweep after it is in progress;
 * BIST is running, or has run since the last core reset;
-* fewer than two SQ entries are free;
-* queue bank 0 or 1 might have no free slot for the group's loads;
+* fewer than two SQ entries are free after the previous cycle's allocation
+  (the commits of a cycle count from the cycle after it);
+* queue bank 0 or 1 might have no free slot for the group's loads (it may be
+  low while up to two slots of the bank are free beyond the loads of that slot
+  already accepted);
 * a training takes its predictor bank by force (one cycle, see Training).
 
 Predictor hash
@@ -143,8 +146,10 @@ cycle F the block drops every load and store that it holds: queue slots, the
 dispatch pipeline, the store input, hold and broadcast registers, and every
 grant, forward, verify and replay in flight. A group offered in cycle F is
 discarded even when ``dispatch_ready`` is high, and so is a store offered in
-cycle F. From cycle F+1 on, no output refers to a load accepted in or before
-cycle F, and no squashed store may appear on a store pipe.
+cycle F. Trainings are kept, both a port training accepted in cycle F and the
+retraining of a replay shown in it. From cycle F+1 on, no output refers to a
+load accepted in or before cycle F, and no squashed store may appear on a store
+pipe.
 
 Store pipes
 -----------
@@ -209,7 +214,8 @@ Cycle        What happens
 ===========  ==========================================================================
 G            ``grant_k_valid`` and ``grant_k_lq_index``
 G+1          ``cancel_k`` may be raised. A cancelled load gets no forward and no replay,
-             stays held, and is granted again later.
+             stays held, and is granted again later. It is eligible again from
+             cycle G+3.
 G+2          ``forward_k_*``, unless the grant was cancelled or the data is gone (below).
              The load pipe drives ``verify_k_valid`` and ``verify_k_address`` for every
              grant that it did not cancel.
@@ -225,8 +231,9 @@ same edge as the read.
 
 Between forwards, ``forward_k_lq_index``, ``forward_k_data`` and
 ``forward_k_sq_tag`` keep the values of the last grant whose store data was
-found in S3, whether that grant was then cancelled, flushed or forwarded. They
-may change during a core reset.
+found in S3, whether that grant was then cancelled, flushed or forwarded. A
+grant flushed in its own cycle G leaves them unchanged. They may change during
+a core reset.
 
 The forwarded data is the store's data taken from byte ``address[2:0]`` of the
 store upward, 1, 2, 4 or 8 bytes by the load's size, zero-extended, or
@@ -236,7 +243,8 @@ The verify lane flags a replay in cycle G+3 for a forwarded load when
 ``verify_k_valid`` is low in cycle G+2, when the load's address differs from
 the store's, or when a byte that the load reads is not written by the store (or
 lies past byte 7). A replay also sends the predictor entry back for retraining
-with its confidence lowered by one.
+with its confidence lowered by one, when ``retrain_enable`` is set in cycle
+G+2.
 
 ``forward_k_sq_tag`` lets the load-store queue check the supplier. Once the
 load's address is known, the load-store queue compares that tag with the
@@ -263,7 +271,9 @@ and distance with the lowered confidence.
 
 Trainings wait in a four-entry queue. A request for an entry that is already
 queued replaces the queued value; in one cycle the verify lanes' requests are
-merged first and the port's last, so the port wins. A copy's bank is written in
+merged first and the port's last, so the port wins. A request that arrives as
+the queued training of its entry is written may take an entry of its own. A
+copy's bank is written in
 a cycle when that copy's lookup uses the other bank or none. A training that
 has waited ``train_wait`` cycles (configuration register) takes both banks: the
 block holds ``dispatch_ready`` low for one cycle and writes in the cycle after.
@@ -311,7 +321,8 @@ Node    Register                    Contents
 0       Configuration               the fields in the next table
 1       Forwarded loads             count of ``forward_k_valid`` cycles, both banks
 2       Replays                     count of ``replay_k_valid`` cycles, both banks
-3       Cancels                     count of cancelled grants, both banks
+3       Cancels                     count of cancelled grants, both banks; a cancel
+                                    in a flush cycle is not counted
 4       Store holds                 count of stores that waited in the hold register
 5       Trainings written           count of trainings written into both copies
 6       Retrainings dropped         count of verify-lane retrainings dropped
@@ -331,7 +342,8 @@ Bits     Field                   Reset  Meaning
 31:8                             0      Read 0, and writes to them are ignored
 =======  ======================  =====  ==============================================
 
-Node 0 reads 0x23 after reset. A load is held when its entry's confidence is
+After a ring reset every node reads 0 until a capture, which loads node 0 with
+0x23. A load is held when its entry's confidence is
 at least the hold threshold, so ``min_confidence`` 1 also holds confidence 1,
 and 3 holds only confidence 3. No value holds confidence 0.
 
@@ -369,7 +381,7 @@ written, which ``clk`` no longer uses. Update node 0 again after a core reset
 to bring the value back to ``clk``. A core reset while an update is in
 progress leaves the ``clk`` copy at 0 or at the new value, because an update
 whose handshake the reset cuts short completes after it. A ring reset returns
-both copies to 0, and node 0 then reads 0x23.
+both copies to 0, and the next capture loads node 0 with 0x23.
 
 TAP
 ---
@@ -391,7 +403,8 @@ Port        Dir    Meaning
 Instruction    Code    DR length    Data register
 =============  ======  ===========  ==========================================================
 IDCODE         0001    32           0x1B0D5001; selected in Test-Logic-Reset
-BIST_CONTROL   0010    1            Update-DR with 1 starts a BIST run (ignored while one runs)
+BIST_CONTROL   0010    1            Captures 0. Update-DR with 1 starts a BIST run (ignored
+                                    while one runs)
 BIST_STATUS    0011    128          Captured in Capture-DR; see below
 BYPASS         1111    1            Also every unused code
 =============  ======  ===========  ==========================================================

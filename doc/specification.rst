@@ -109,8 +109,8 @@ Bits 31:8                         0      Read 0
 ================================  =====  ==========================================
 
 ``min_confidence`` 0 selects threshold 2, release 1.1's, and 1 to 3 select
-themselves. Node 0 therefore reads 0x23 after reset as in release 1.1, which
-reads bits 7:6 as 0, and software that writes bits 7:6 as 0 gets release
+themselves. The first capture after a ring reset therefore loads node 0
+with 0x23 as in release 1.1, which reads bits 7:6 as 0, and software that writes bits 7:6 as 0 gets release
 1.1's behaviour. The interface specification gives the field's timing as you
 see it at the ports.
 
@@ -214,9 +214,29 @@ ring_clk  10 ns     Ring nodes and the ring side of its handshakes
 tck       40 ns     TAP controller and its registers only
 ========  ========  ===========================================================
 
-The three clocks are asynchronous. Every crossing is a two-flop synchronizer
-on a toggle, with any data held stable until the toggle has arrived, and each
-crossing path is bounded to one ``clk`` period. Clock gates are instances of
+The three clocks are asynchronous, and each crossing path is bounded to one
+``clk`` period. Every control signal that crosses passes a two-flop
+synchronizer, and the data that goes with it is held steady until the control
+has arrived:
+
+=====================  ==============  ==================================================
+Crossing               Direction       How it is built
+=====================  ==============  ==================================================
+BIST start             ``tck`` to      The TAP flips ``start_toggle`` for each start. The
+                       ``clk``         sequencer starts when the synchronized toggle
+                                       differs from the value it saw last
+BIST done and result   ``clk`` to      ``done`` is a level. The result registers are
+                       ``tck``         steady while ``done`` is high, and the TAP captures
+                                       them only after ``done`` has passed its
+                                       synchronizer
+Ring capture and       ``ring_clk``    A four-phase handshake on two levels, ``request``
+update                 to ``clk`` and  and ``acknowledge``. The ring holds its
+                       back            configuration and the operation steady while
+                                       ``request`` is high, and ``clk`` holds the counter
+                                       snapshot steady while ``acknowledge`` is high
+=====================  ==============  ==================================================
+
+Clock gates are instances of
 ``ICGx1_ASAP7_75t_R`` behind the ``clock_gate`` wrapper. The gate's test
 enable is ``scan_enable``, and the wrapper opens the gate while its domain is
 in reset, so a gated register group is reset like any other. The macros'
@@ -247,10 +267,21 @@ trst_n        Resets the TAP at once (asynchronously), and BIST with its result
               through a synchronizer into ``clk``. A run in progress stops.
 ============  ======================================================================
 
-A reset that cuts a handshake short is harmless, because each side keeps a
-toggle and the receiving side loads its "last seen" register from the
-synchronizer while it is in reset. After both sides leave reset, a toggle
-that differs causes one more transfer with the values then present.
+A reset that cuts a crossing short acts as follows:
+
+* BIST start. The sequencer's last-seen register follows the synchronized
+  toggle also while BIST is in reset, so a change that arrives during the BIST
+  reset starts nothing. ``trst_n`` clears ``start_toggle`` at the TAP at once,
+  and the sequencer through its own reset synchronizer. The core reset does not
+  touch this crossing.
+* BIST done. ``trst_n`` clears the TAP's two synchronizer flops at once, and
+  ``done`` through the BIST reset. The core reset does not touch it.
+* Ring handshake. A core reset holds ``acknowledge`` low and takes nothing, so
+  a request that is still high when the core leaves reset is answered then,
+  with the counters and configuration then present. A ring reset drops
+  ``request`` and leaves the ring waiting for ``acknowledge`` to fall, after
+  which it sends the default configuration to ``clk`` by one more handshake,
+  with ``ring_busy`` high throughout.
 
 ================  ==================================================================
 Reset             Minimum low time, and why
@@ -385,9 +416,10 @@ overlaps another band.
 * The west band holds the store input registers, the predictor row near the
   north edge, and the two queue banks below it with the broadcast spine
   between them. The payload macros stand at the east side of the band, one
-  beside each queue bank. A strip of ten rows (3.36 um) between the north
-  edge of the core and the predictor row holds the buffers of the dispatch
-  and commit pins that stand over the row, and the dispatch input registers.
+  beside each queue bank. The predictor row stands twelve rows (3.24 um)
+  below the north edge of the core. Ten of them lie outside the macros'
+  two-row keep-out and hold the buffers of the dispatch and commit pins that
+  stand over the row, and the dispatch input registers.
 * The middle band holds the eight store macros in facing pairs. The left
   macro of a pair is mirrored about its vertical axis, so both pin edges face
   a shared vertical channel that holds their logic and collars. One row of

@@ -18,10 +18,10 @@ The flow of run 17 buffered no port. Sign-off's ``port_buffers`` item listed
 not take buffers where they stood, because the predictor row reached the
 north edge of the core and about 106 of the 147 north pins stood over it.
 
-Run 18 moves the predictor row down by 3.36 um and cuts the keep-out above
-and below every macro from 2 um to two rows (0.54 um), since the kit's macros
-have their pins on the west edge only. The north strip then holds ten rows
-over the predictor row, and the queue banks below the row lose only 0.7 um.
+Run 18 moves the predictor row down by twelve rows (3.24 um) and cuts the
+keep-out above and below every macro from 2 um to two rows (0.54 um), since
+the kit's macros have their pins on the west edge only. The north strip then
+holds ten rows over the predictor row's keep-out, and the queue banks below the row lose only 0.7 um.
 After the grid, every switching port gets a ``BUFx4`` in the free sites beside
 its pin, and the scan stage buffers the scan ports. The nets between the ports
 and their buffers are kept from repair.
