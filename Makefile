@@ -7,7 +7,7 @@ OUT := build/signoff
 .PHONY: test views function model place check early signoff targets clock_slew eco_cases clean
 
 # Run the CI checks
-test: function eco_function place early check eco_cases
+test: function eco_function eco2_function eco2_skew place early check eco_cases
 
 # Write the run-time macro views without power groups
 VIEWS := $(addprefix build/views/,fakeram7_256x32.lib fakeram7_256x32.lef fakeregfile_64x64.lib fakeregfile_64x64.lef)
@@ -79,7 +79,8 @@ clock_slew: views
 
 # Rebuild every result from a clean checkout through GDS, run the whole
 # sign-off and the project's own checks on release 1.1, then apply ECO 1
-# and do the same on its database. It takes hours and runs outside CI.
+# and ECO 2 in turn and do the same on each database. It takes hours and
+# runs outside CI.
 # RECORD=--record writes runs/signoff.csv.
 signoff: views route
 	@status=0; \
@@ -87,6 +88,8 @@ signoff: views route
 	$(MAKE) -k handoff scan_shift_sim capture_sim bist_netlist_sim reset_sim targets || status=1; \
 	$(MAKE) eco_signoff || status=1; \
 	$(MAKE) -k eco_checks eco_reset_sim eco_patch_cases eco_registers_cases || status=1; \
+	$(MAKE) ECO=eco2 eco_signoff || status=1; \
+	$(MAKE) -k ECO=eco2 eco_checks eco_reset_sim || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some checks failed, see above"; fi; \
 	exit $$status
 

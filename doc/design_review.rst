@@ -383,3 +383,57 @@ rebuild of the block.
        the next full rebuild of the block. ECO 1 keeps the placement, so it
        adds none.
      - Open, listed in the README
+
+Review of the ECO 2 plan
+------------------------
+
+The plan of ECO 2, which mends five faults of release 1.2 (a TAP reset that
+could start BIST, the TAP's update edge, the ring snapshot taken again after
+a core reset, the training wait counted only at the head of the queue, and
+retrainings that wrote back a stale value), was read against the
+requirements, the patched RTL and the interface specification. The
+training-queue cases were simulated on the predictor alone. Every finding is
+fixed or documented.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - V1
+     - Serious
+     - The patch removes 13 scan flops, 7 of them in chain 4 and 5 in chain
+       7, while at most one of the 15 new flops may join each chain. Chain 4
+       ends at 436 flops or fewer against at least 440 elsewhere, a spread of
+       4 against the limit of 2.
+     - A new ``clk`` flop joins any chain of the shortest length, so the
+       chains that lost flops take as many of the new ones as they need.
+       Only ``ring_clk`` flops keep the limit of one share per chain.
+     - Chain lengths in the ECO's patch log and the scan shift simulation
+       on the ECO's database (runs/eco2.rst)
+   * - V2
+     - Minor
+     - Node 5 counts a queued retraining that leaves unwritten after its read
+       as a training written. Three such retrainings raised it by 3 with no
+       bank written.
+     - The interface's node table says what node 5 counts: every training
+       that leaves the queue, written or left unwritten.
+     - The interface specification, Register ring
+   * - V3
+     - Minor
+     - ``train_wait`` 0 acts as 1, so at 0 a port training was written in
+       T+5 and a retraining applied in R+6, one cycle past the stated
+       bounds.
+     - The bounds count a ``train_wait`` of 0 as 1.
+     - The interface specification, Training
+   * - V4
+     - Minor
+     - The plan counted six TAP flops moving to the falling edge. The
+       patched netlist moves five (``instruction[3:0]`` and
+       ``start_pending``) and adds ``start_request``.
+     - The run record gives the counts from the register comparison.
+     - runs/eco2.rst

@@ -242,9 +242,9 @@ sign-extended when the load is signed. Bytes past byte 7 read as zero.
 The verify lane flags a replay in cycle G+3 for a forwarded load when
 ``verify_k_valid`` is low in cycle G+2, when the load's address differs from
 the store's, or when a byte that the load reads is not written by the store (or
-lies past byte 7). A replay also sends the predictor entry back for retraining
-with its confidence lowered by one, when ``retrain_enable`` is set in cycle
-G+2.
+lies past byte 7). A replay also sends a retraining to the predictor with the
+index, tag and distance that the load was predicted with, when
+``retrain_enable`` is set in cycle G+2 (see Training).
 
 ``forward_k_sq_tag`` lets the load-store queue check the supplier. Once the
 load's address is known, the load-store queue compares that tag with the
@@ -266,22 +266,45 @@ Port                   Dir    Meaning
 
 An accepted training writes the entry of ``train_pc`` in both copies with
 valid 1, the PC's tag, the distance and confidence 3; a distance of 0 writes
-an invalid entry. A retraining from a verify lane writes the entry's old tag
-and distance with the lowered confidence.
+an invalid entry. A retraining from a verify lane lowers the entry's
+confidence by one, down to 0, when the entry, as it stands when the retraining
+is applied, is valid and still holds the retraining's tag and distance.
+Otherwise it changes nothing.
 
 Trainings wait in a four-entry queue. A request for an entry that is already
-queued replaces the queued value; in one cycle the verify lanes' requests are
-merged first and the port's last, so the port wins. A request that arrives as
-the queued training of its entry is written may take an entry of its own. A
-copy's bank is written in
-a cycle when that copy's lookup uses the other bank or none. A training that
-has waited ``train_wait`` cycles (configuration register) takes both banks: the
-block holds ``dispatch_ready`` low for one cycle and writes in the cycle after.
-A request that replaces the oldest queued training keeps that training's wait,
-so it takes its banks within ``train_wait`` cycles however often it is
-replaced, and once more right after a replacement that follows its forced
-cycle. A lookup reads the table as written before it; a queued training is not
-seen.
+queued merges with the queued request. The requests of one cycle merge in this
+order: the port's training of the cycle before, then the retraining of lane 0,
+then that of lane 1. A port training replaces the queued request. A retraining
+that meets a queued value lowers it by the rule above. A retraining that meets
+queued retrainings of the same tag and distance is added to them, and one of
+another tag or distance replaces them, so the latest failed prediction is
+judged. A request that arrives as the queued training of its entry is written
+may take an entry of its own.
+
+A copy's bank is written in a cycle when that copy's lookup uses the other
+bank or none. Queued retrainings first read the entry, from a copy whose
+lookup uses the other bank or none. The entry is then written in a later
+cycle, or left as it is when the rule above lowers nothing. A lookup reads the
+table as written before it, and a queued training is not seen.
+
+Every queued training counts cycles from its arrival, and a request that
+merges into it keeps its count. The oldest training takes both banks once it
+has waited ``train_wait`` cycles (configuration register): the block holds
+``dispatch_ready`` low for one cycle, and both banks are free in the cycle
+after. A training whose wait is over when it becomes the oldest is forced at
+once. A port training needs one forced cycle, for its write, and retrainings
+that read their entry need up to two, one for the read and one for the write.
+Forced cycles are at least two cycles apart.
+
+A port training is therefore written within ``train_wait`` + 4 cycles of its
+transfer, and a retraining is applied within ``train_wait`` + 5 cycles of its
+replay, with a ``train_wait`` of 0 counted as 1, plus 2 cycles for each forced cycle that an older queued training
+takes. A request that merges into the oldest training in the cycle of its
+write makes it write again, which counts as one more forced cycle. For
+example, with ``train_wait`` 8 and four port trainings that arrive in cycles T
+to T+3 while every cycle's lookups keep one copy busy on their bank,
+``dispatch_ready`` is low in T+11, T+13, T+15 and T+17, and the last training
+is written in T+18.
 
 ``train_ready`` is low during the core reset and the sweep, while BIST runs or
 has run, and when the queue has no free entry. While ``train_ready`` is high,
@@ -324,7 +347,9 @@ Node    Register                    Contents
 3       Cancels                     count of cancelled grants, both banks; a cancel
                                     in a flush cycle is not counted
 4       Store holds                 count of stores that waited in the hold register
-5       Trainings written           count of trainings written into both copies
+5       Trainings written           count of trainings that leave the queue: written
+                                    into both copies, or retrainings left unwritten
+                                    because the entry no longer matches
 6       Retrainings dropped         count of verify-lane retrainings dropped
 ======  ==========================  ================================================
 
@@ -335,8 +360,10 @@ Bits     Field                   Reset  Meaning
 =======  ======================  =====  ==============================================
 0        ``predict_enable``      1      Hold loads on a confident prediction
 1        ``retrain_enable``      1      Lower an entry's confidence on each replay
-5:2      ``train_wait``          8      Cycles a queued training waits before it takes
-                                        its banks by force, where 0 acts as 1
+                                        of a load that it still predicts
+5:2      ``train_wait``          8      Cycles a queued training waits, from its
+                                        arrival, before it takes its banks by force,
+                                        where 0 acts as 1
 7:6      ``min_confidence``      0      Hold threshold, where 0 selects 2 and 1 to 3
                                         select themselves (from release 1.2)
 31:8                             0      Read 0, and writes to them are ignored
@@ -356,21 +383,26 @@ A capture is a one-cycle pulse of ``ring_capture``. The request crosses to
 ``clk``, where every counter is copied at once, and the copy crosses back and is
 loaded into the nodes with the configuration register. An update is a one-cycle
 pulse of ``ring_update``: the configuration register takes node 0, and the new
-value crosses to ``clk``, where it takes effect at once for every field.
-``ring_busy`` rises in the cycle after the pulse and falls when the operation is
+value crosses to ``clk``, where it takes effect at once for every field. In
+both cases ``clk`` acts on the third rising edge of ``clk`` after the
+``ring_clk`` edge that samples the pulse, or on the fourth when the request
+arrives too close to the first. ``ring_busy`` rises in the cycle after the pulse and falls when the operation is
 complete, within 8 ``ring_clk`` cycles while the core is out of reset. While
 ``ring_busy`` is high the block ignores ``ring_shift``, ``ring_capture`` and
 ``ring_update``. When more than one of ``ring_capture``, ``ring_update`` and
-``ring_shift`` is high in a cycle, the capture wins, then the update. A capture
-or update waits while the core is in reset. A core reset returns the ``clk``
+``ring_shift`` is high in a cycle, the capture wins, then the update.
+
+A core reset never repeats a capture or update. One that ``clk`` took before
+the core entered reset completes with the values taken then, and it can finish
+while the core is still in reset, so a capture reads the counts from before
+the reset. One whose request reaches ``clk`` while the core is in reset waits,
+and ``clk`` takes it on the first edge after the core leaves reset, so a
+capture reads the counters as the reset cleared them. A core reset returns the ``clk``
 copy of the configuration to its defaults, while the ring's own configuration
 register keeps its value until the next update or ring reset.
 
 An update of ``min_confidence`` takes effect with the rest of node 0. The
-request passes a two-flop synchronizer, and the ``clk`` copy takes the new
-value on the third rising edge of ``clk`` after the ``ring_clk`` edge that
-samples ``ring_update``, or on the fourth when the request arrives too close
-to the first. The new threshold applies to every load whose entry is
+``clk`` copy takes the new value on the edge given above. The new threshold applies to every load whose entry is
 compared (cycle A+2) from that edge on. A load that is already held stays
 held and is granted as usual, and a load already released stays released.
 
@@ -379,14 +411,16 @@ threshold 2, while the ring's copy keeps its value. A capture reads bits 7:6
 from the ring's copy, so after a core reset it still shows the value last
 written, which ``clk`` no longer uses. Update node 0 again after a core reset
 to bring the value back to ``clk``. A core reset while an update is in
-progress leaves the ``clk`` copy at 0 or at the new value, because an update
-whose handshake the reset cuts short completes after it. A ring reset returns
+progress leaves the ``clk`` copy at the new value when ``clk`` still sees the
+request after the core leaves reset, and at 0 when the ring has lowered the
+request by then. A ring reset returns
 both copies to 0, and the next capture loads node 0 with 0x23.
 
 TAP
 ---
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Update-IR and
+Update-DR load their registers on the falling edge of ``tck``.
 
 ==========  =====  ================================================================
 Port        Dir    Meaning
@@ -441,11 +475,15 @@ Macro       Instance
 10 to 13    Store address: in the same order
 ==========  ===================================================================
 
-A run applies March C- to all 14 macros in parallel and takes about 2,600
+A run starts on the falling edge of ``tck`` in Update-DR, and every
+``*_ready`` output is low at most 6 rising edges of ``clk`` after that edge.
+It applies March C- to all 14 macros in parallel and takes about 2,600
 ``clk`` cycles. While BIST runs, and after it until the next core reset, every
 ``*_ready`` output and every grant, forward, replay and status valid is low,
 and functional inputs are ignored. The BIST result is cleared only by
 ``trst_n``, so a core reset during a run or during readout changes nothing.
+``trst_n`` never starts a run, so a TAP reset alone leaves every ``*_ready``
+output as it was.
 
 Scan and test
 -------------
@@ -486,9 +524,14 @@ and a transfer made just before that is lost with the rest of the state.
 ring enters reset, on the third edge after ``ring_rst_n`` falls. Hold
 ``ring_capture`` and ``ring_update`` low while ``ring_rst_n`` is low. With ``test_mode`` high the synchronizers are
 bypassed and the reset pins act at once. A
-reset of one domain alone leaves the others running. A handshake between
-clocks that a reset cuts short completes once both sides are out of reset,
-with the values then present, and never leaves ``ring_busy`` high for good.
+reset of one domain alone leaves the others running. A core reset never
+repeats a ring capture or update, as Register ring describes. A ring reset
+ends one at once. The nodes clear, and ``ring_busy`` stays high until the ring
+has sent its default configuration to ``clk``, which waits for the core to
+leave reset. If the ring reset cuts an update or capture short, the ``clk``
+copy of the configuration can hold a mix of its old value and the defaults for
+one ``clk`` cycle, from the first ``clk`` edge after ``ring_busy`` rises.
+Neither reset leaves ``ring_busy`` high for good.
 
 Where requests meet
 -------------------
@@ -502,8 +545,11 @@ Allocation and broadcast of one index  The allocation wins: the new tag's ready 
                                        clear. Loads held on the old tag still wake
 Two stores for one index bank          The held store first, then pipe 0, then pipe 1;
                                        the loser waits one cycle in the hold register
-Training and lookup on one bank        The lookup wins; the training waits, at most
-                                       ``train_wait`` cycles
+Training and lookup on one bank        The lookup wins; the training is written
+                                       within the bound in Training
+Port training and retraining of one    Merged in arrival order: the port's value
+entry                                  replaces, and a later retraining lowers it
+                                       only with the same tag and distance
 Cancel and flush                       The flush wins
 Flush and a held store                 The held store is dropped
 Forward read and store write of one    No forward; the load takes its data as an
@@ -514,5 +560,10 @@ Two loads of a group on one PC         Each reads its own copy; both may be held
 Update of node 0 and a load in flight  The load's compare in A+2 uses the threshold
                                        then in ``clk``, and a held load stays held
 Core reset during BIST                 BIST goes on; the result survives
+BIST start and ``trst_n``              The run may or may not start when ``trst_n``
+                                       falls within one ``tck`` period after the
+                                       falling edge in Update-DR. A run that starts
+                                       keeps the ports closed until the next core
+                                       reset
 A reset during a clock crossing        See Resets
 =====================================  ==================================================

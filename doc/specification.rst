@@ -151,6 +151,19 @@ t[6:1], so two stores of different parity are written in the same cycle, and
 a same-parity pair costs one cycle in the hold register. Every write is a
 whole word, so ``wmask_in`` is tied high in the wrapper.
 
+The training queue holds four entries in arrival order. An entry holds
+either a whole value (a port training, with any retraining merged into it) or
+retrainings still to apply, marked by valid 0, with their count in the
+confidence bits and their tag and distance in the value bits. The oldest entry
+of the second kind reads its predictor entry from a copy whose lookup uses the
+other bank. In the next cycle it becomes that value with the confidence
+lowered by the count, or leaves when the value does not match. Only the oldest
+entry reads or writes the table, so the entry can't change between the read
+and the write. Each entry has its own wait counter. The queue asks for a
+forced cycle for the entry that will be oldest when that cycle comes, so the
+forced cycles of a row of waiting trainings come every other cycle, as fast
+as the oldest entry can be written and leave.
+
 The kit's behavioural models of both macros can't be used (the register
 file's has other ports, and the RAM's ORs each write into the old word), so
 the project has its own models in model/. The register file model returns
@@ -222,19 +235,31 @@ has arrived:
 =====================  ==============  ==================================================
 Crossing               Direction       How it is built
 =====================  ==============  ==================================================
-BIST start             ``tck`` to      The TAP flips ``start_toggle`` for each start. The
-                       ``clk``         sequencer starts when the synchronized toggle
-                                       differs from the value it saw last
+BIST start             ``tck`` to      ``start_request`` is a level, high for one ``tck``
+                       ``clk``         period from the falling edge in Update-DR. The
+                                       sequencer starts on the rising edge of its
+                                       synchronized copy
 BIST done and result   ``clk`` to      ``done`` is a level. The result registers are
                        ``tck``         steady while ``done`` is high, and the TAP captures
                                        them only after ``done`` has passed its
                                        synchronizer
 Ring capture and       ``ring_clk``    A four-phase handshake on two levels, ``request``
 update                 to ``clk`` and  and ``acknowledge``. The ring holds its
-                       back            configuration and the operation steady while
-                                       ``request`` is high, and ``clk`` holds the counter
-                                       snapshot steady while ``acknowledge`` is high
+                       back            configuration and the operation steady from the
+                                       rise of ``request`` until it sees ``acknowledge``
+                                       low, and ``clk`` holds the counter snapshot
+                                       steady while ``acknowledge`` is high
 =====================  ==============  ==================================================
+
+In a ring capture or update the ring raises ``request`` and keeps it high
+until it sees ``acknowledge``. On the first edge on which ``clk`` sees the
+request out of reset, it raises ``acknowledge`` and copies every counter into
+the snapshot. For an update, ``clk`` copies the ring's configuration on every
+edge on which it sees the request out of reset. On the ``ring_clk`` edge on
+which the ring sees ``acknowledge``, it loads the nodes from the snapshot
+(capture only) and lowers ``request``. ``clk`` lowers ``acknowledge`` when it
+sees the request low, and the ring goes idle when it sees ``acknowledge``
+low.
 
 Clock gates are instances of
 ``ICGx1_ASAP7_75t_R`` behind the ``clock_gate`` wrapper. The gate's test
@@ -264,24 +289,35 @@ ring_rst_n    Clears the ring nodes and the configuration register. The ring's
               handshake with ``clk`` then runs once by itself and brings the
               default configuration into ``clk``. ``ring_busy`` is high meanwhile.
 trst_n        Resets the TAP at once (asynchronously), and BIST with its result
-              through a synchronizer into ``clk``. A run in progress stops.
+              through a synchronizer into ``clk``. A run in progress stops. It
+              never starts a run, so the functional ports keep running.
 ============  ======================================================================
 
 A reset that cuts a crossing short acts as follows:
 
-* BIST start. The sequencer's last-seen register follows the synchronized
-  toggle also while BIST is in reset, so a change that arrives during the BIST
-  reset starts nothing. ``trst_n`` clears ``start_toggle`` at the TAP at once,
-  and the sequencer through its own reset synchronizer. The core reset does not
-  touch this crossing.
+* BIST start. ``trst_n`` clears ``start_request`` at the TAP at once, and the
+  sequencer through its own reset synchronizer. A falling request starts
+  nothing, so the order in which the two arrive does not matter (see Release
+  of trst_n). The core reset does not touch this crossing.
 * BIST done. ``trst_n`` clears the TAP's two synchronizer flops at once, and
   ``done`` through the BIST reset. The core reset does not touch it.
-* Ring handshake. A core reset holds ``acknowledge`` low and takes nothing, so
-  a request that is still high when the core leaves reset is answered then,
-  with the counters and configuration then present. A ring reset drops
-  ``request`` and leaves the ring waiting for ``acknowledge`` to fall, after
-  which it sends the default configuration to ``clk`` by one more handshake,
-  with ``ring_busy`` high throughout.
+* Ring handshake. A core reset clears the counters and the ``clk`` copy of
+  the configuration but not the snapshot, and in reset ``acknowledge`` only
+  follows the request down. A capture that ``clk`` acknowledged before the
+  reset therefore completes with the counts copied before it, even while the
+  core is still in reset, and the snapshot is not taken again. A request that
+  reaches ``clk`` during the reset waits, and ``clk`` answers it on the first
+  edge after the core leaves reset, with the values then present. ``clk``
+  copies an update again if it still sees the request after the reset, which
+  is harmless because the ring holds its configuration steady.
+* A ring reset lowers ``request`` and clears the nodes and the ring's
+  configuration on one ``ring_clk`` edge. The ring then waits until it sees
+  ``acknowledge`` low and sends the default configuration to ``clk`` as an
+  update, with ``ring_busy`` high throughout. While the old request is still
+  in the synchronizer, ``clk`` can copy the configuration on the first two
+  edges after that ``ring_clk`` edge. The first copy may mix old and default
+  bits, and the second holds the defaults, because the path is bounded to one
+  ``clk`` period.
 
 ================  ==================================================================
 Reset             Minimum low time, and why
@@ -291,8 +327,8 @@ rst_n             4 ``clk`` cycles: 2 for the synchronizer and 2 with the intern
                   open during reset
 ring_rst_n        4 ``ring_clk`` cycles, for the same reason in the ring domain
 trst_n            5 ``clk`` cycles (5.6 ns), which clear BIST through its
-                  synchronizer and bring ``done`` low at the TAP with a cycle to
-                  spare (see below). The TAP needs no ``tck`` edge.
+                  synchronizer and bring ``done`` low at the TAP (see below).
+                  The TAP needs no ``tck`` edge.
 ================  ==================================================================
 
 ``test_mode`` bypasses the three reset synchronizers, so that the tester
@@ -316,11 +352,12 @@ value:
 Register               Reset value       Next value in Test-Logic-Reset, ``tms`` high
 =====================  ================  ===========================================
 ``state``              Test-Logic-Reset  Test-Logic-Reset
-``instruction``        IDCODE (0001)     IDCODE
+``instruction``        IDCODE (0001)     IDCODE, on the falling edge
 ``instruction_shift``  0001              Held
 ``data_shift``         0                 Held
-``start_toggle``       0                 Held
-``start_pending``      0                 0, held or cleared by a low ``done_sync``
+``start_request``      0                 0, on the falling edge
+``start_pending``      0                 0 on the falling edge, held or cleared by a
+                                         low ``done_sync``
 ``done_meta``          0                 ``done``, which is low (see below)
 ``done_sync``          0                 ``done_meta``
 ``tdo``                0                 0 on the falling edge, as in every state but
@@ -329,18 +366,24 @@ Register               Reset value       Next value in Test-Logic-Reset, ``tms``
 
 A flop that leaves reset one edge after the others, or one whose release falls
 inside its recovery or removal window and resolves either way, therefore ends
-in the same state as the rest. For the same reason a rising edge of ``tck`` at
-the instant that ``trst_n`` rises may count as the last edge in reset or as
-the first edge after it.
+in the same state as the rest. The falling-edge flops load the values above
+on every falling edge in Test-Logic-Reset, and the controller stays there up
+to the second rising edge after the release, so they also end in their reset
+state, whichever falling edge they leave reset on. For the same reason an edge
+of ``tck`` at the instant that ``trst_n`` rises may count as the last edge in
+reset or as the first edge after it.
 
 ``done`` comes from the BIST sequencer, which ``trst_n`` resets through its
-synchronizer in ``clk``. The sequencer is in reset from the second ``clk``
-edge after ``trst_n`` falls, or from the third when the synchronizer's first
-stage resolves late, which only happens when ``trst_n`` falls next to an edge.
-``done`` clears on the next edge, at most 3 ``clk`` cycles after the fall, and
-reaches the TAP within the 1.111 ns bound of the ``clk`` to ``tck`` crossing.
-That makes 4 cycles, and the minimum low time of 5 cycles leaves one cycle of
-margin. The sequencer stays in reset for two ``clk`` edges after ``trst_n``
+synchronizer in ``clk``. ``trst_n`` reaches the synchronizer within its
+1.111 ns bound, and the first stage takes the fall on the next edge, or on the
+one after when the fall arrives next to an edge, so within two ``clk`` periods
+of the pin. The sequencer is in reset after the second stage's edge, ``done``
+clears on the edge after that, and the low level reaches the TAP within the
+1.111 ns bound of the ``clk`` to ``tck`` crossing. That makes 5 cycles, which
+the minimum low time covers. A ``done`` that is still high when the TAP leaves
+reset can reach ``done_sync`` for a few ``tck`` edges, which nothing reads,
+because a capture of BIST_STATUS and a new start each need an instruction scan
+first. The sequencer stays in reset for two ``clk`` edges after ``trst_n``
 rises, and a new run needs an Update-DR of BIST_CONTROL, so ``done`` stays
 low while the TAP leaves reset.
 
@@ -406,6 +449,26 @@ above its depth. The collar in each wrapper compares read data with the
 background and reports a failing read two cycles later. The sequencer keeps a
 fail flag and the first failing address for each macro. The TAP starts a run
 and reads the result, and the result is reset only by ``trst_n``.
+
+As IEEE 1149.1 asks, the TAP loads the instruction register in Update-IR, and
+``start_request`` and ``start_pending`` in Update-DR, on the falling edge of
+``tck``, like ``tdo``. An Update-DR of BIST_CONTROL with 1 raises
+``start_request`` for one ``tck`` period, and the sequencer starts a run on
+the rising edge of its synchronized copy only. ``trst_n`` clears the request
+in the TAP at once but reaches BIST through its own reset synchronizer. The
+two paths are each bounded to 1.111 ns and their difference is free, so the
+BIST reset can take the fall up to two ``clk`` edges after the start
+synchronizer, one for the skew and one for a late first stage. A falling
+request never starts a run, so a TAP reset can't close the ports, whatever
+the skew.
+
+The request reaches the start synchronizer within one ``clk`` period of the
+falling edge of ``tck``. The first stage takes it on the next edge, or on the
+one after when it resolves late, and the second stage, the start and the
+ready registers take one edge each. Every ready output is therefore low at
+most 6 rising ``clk`` edges (6.7 ns) after the falling edge in Update-DR, well
+before the next rising edge of ``tck``. The request stays high for 40 ns, far
+longer than the two ``clk`` periods that the synchronizer needs.
 
 Floorplan
 ---------
@@ -596,6 +659,21 @@ where it applies in the interface specification.
   (``min_confidence``, 0 after reset). Its value 0 keeps release 1.1's
   threshold of 2, so that the reset value, the readback and software written
   for release 1.1 behave as before.
+* A retraining carries the index, tag and distance that its load was
+  predicted with, and lowers the entry only when the entry, as it stands when
+  the retraining is applied, is valid with that tag and distance. An entry
+  that the load-store queue has trained to another distance since, or that
+  another PC has taken over, no longer makes the failed prediction, and
+  lowering it would punish a correct entry. The lanes carry the tag and
+  distance in any case, so their registers stay in use.
+* Queued retrainings of one entry keep one tag and distance. A retraining of
+  another tag or distance replaces the earlier ones, because the latest failed
+  prediction is the one to judge.
+* When the entry read for queued retrainings no longer makes their
+  prediction, the training leaves without a write, which saves the write and
+  keeps the wait bound.
+* Every queued training counts its own wait from its arrival, so the wait
+  limit holds for each training and not only for the oldest.
 
 Protocol models
 ---------------

@@ -71,7 +71,7 @@ Signal                            Dir    Meaning
 ``predict_k_*``                   out    To dispatch
 ``train_*``                       port   The training port
 ``retrain_k_valid``               in     From verify lane k, registered
-``retrain_k_entry``               in     [33:0] index 8:0, tag 24:9, distance 31:25, confidence 33:32
+``retrain_k_entry``               in     [31:0] index 8:0, tag 24:9, distance 31:25
 ``predict_enable``                in     Configuration
 ``train_wait``                    in     [3:0] configuration
 ``force_hold``, ``sweep_busy``    out    To dispatch
@@ -147,7 +147,7 @@ Signal                            Dir    Meaning
 ``lane_address``                  out    S5: [47:0] store address
 ``lane_mask``                     out    S5: [7:0]
 ``lane_size``                     out    S5: [1:0]
-``lane_entry``                    out    S5: [33:0] as ``retrain_k_entry``, confidence not yet lowered
+``lane_entry``                    out    S5: [31:0] as ``retrain_k_entry``
 ``cancelled``                     out    Pulse for the counter
 ================================  =====  ==============================================================
 
@@ -161,7 +161,7 @@ Signal                            Dir    Meaning
 ``verify_valid``, ``_address``    in     S5: from ``verify_k_*``
 ``replay_valid``, ``_lq_index``   out    S6: to ``replay_k_*``
 ``retrain_enable``                in     Configuration
-``retrain_valid``, ``_entry``     out    S6: to the predictor, confidence lowered by one
+``retrain_valid``, ``_entry``     out    S6: to the predictor, the lane entry of the replayed load
 ================================  =====  ==============================================================
 
 mbist and the macro wrappers
@@ -207,9 +207,10 @@ register_ring
 The ring nodes and the ring side of both handshakes run on ``ring_clk``. The
 counters and the ``clk`` copy of the configuration run on ``clk``. Capture and
 update each use a request level that is held until the acknowledge level comes
-back, with both levels crossing through a ``synchronizer``. The ``clk`` side
-holds its acknowledge low while the core is in reset, so a request waits for
-the core. The counters count ``forward_k_valid``, ``replay_k_valid``, the
+back, with both levels crossing through a ``synchronizer``. In a core reset
+the ``clk`` side lowers its acknowledge only with the request and takes
+nothing. A request that arrives in reset waits for the core, and one that was
+acknowledged before the reset is not taken again. The counters count ``forward_k_valid``, ``replay_k_valid``, the
 lanes' ``cancelled`` pulses, ``store_held``, ``trained`` and
 ``retrain_dropped`` (0, 1 or 2 retrainings dropped in the cycle).
 
@@ -217,10 +218,11 @@ tap and mbist
 -------------
 
 The TAP is the only logic on ``tck`` and the only logic with an asynchronous
-reset. It raises ``start_toggle`` on Update-DR of BIST_CONTROL, synchronizes
+reset. On the falling edge of ``tck`` in Update-DR of BIST_CONTROL with 1 it
+raises ``start_request`` for one ``tck`` period, synchronizes
 ``done`` into ``tck`` with two flops of its own, and captures the rest of the
 status when the synchronized ``done`` is high. Right after a start it ignores a
 ``done`` left from the previous run. The mbist unit synchronizes
-``start_toggle`` into ``clk``. Its ``has_run`` flag, which keeps ``bist_block``
+``start_request`` into ``clk`` and starts a run on its rising edge. Its ``has_run`` flag, which keeps ``bist_block``
 high after a run, is set at the start and cleared by a core reset while no run
 is active. ``trst_n`` must therefore be low no later than ``rst_n`` at power-up.

@@ -234,6 +234,84 @@ def pair_anonymous(netlists, keys, anonymous):
             keys[side][name] = name
 
 
+# Pair named cells that only one netlist holds
+# Synthesis may name one register array by another view of the same bits
+# ([3][112] against [12][28]), and may keep another name of two merged
+# registers. Arrays are paired by flat bit index, and other named cells by a
+# unique match of type, clock, fan-in and fan-out. The proof then checks
+# every pairing like a named one, so a wrong pairing shows as changed
+# registers and never as a false match.
+ARRAY = re.compile(r"^(.*)\[(\d+)\]\[(\d+)\]$")
+
+
+def pair_named(netlists, keys):
+    pairs = []
+
+    # Key an array that the two netlists shape differently by flat bit index
+    def shapes(side):
+        groups = {}
+        for name, key in keys[side].items():
+            match = ARRAY.match(key)
+            if match:
+                groups.setdefault(match.group(1), {})[(int(match.group(2)), int(match.group(3)))] = name
+        shaped = {}
+        for base, cells in groups.items():
+            rows = 1 + max(row for row, _ in cells)
+            columns = 1 + max(column for _, column in cells)
+            if len(cells) == rows * columns:
+                shaped[base] = (columns, cells)
+        return shaped
+
+    left_arrays, right_arrays = shapes(0), shapes(1)
+    for base in sorted(set(left_arrays) & set(right_arrays)):
+        (left_columns, left_cells), (right_columns, right_cells) = left_arrays[base], right_arrays[base]
+        if left_columns == right_columns or len(left_cells) != len(right_cells):
+            continue
+        flat = [{row * columns + column: name for (row, column), name in cells.items()}
+                for columns, cells in ((left_columns, left_cells), (right_columns, right_cells))]
+        for index in sorted(flat[0]):
+            release_name, patched_name = flat[0][index], flat[1][index]
+            keys[0][release_name] = f"{base}[{index}]"
+            keys[1][patched_name] = f"{base}[{index}]"
+            pairs.append((release_name, patched_name, f"bit {index} of {base}"))
+
+    # Pair the other named cells by type, clock and neighbours, and then by
+    # type, clock and fan-out alone, since the patch may change a fan-in
+    left = [name for name, key in keys[0].items() if key not in set(keys[1].values()) and not ANONYMOUS.match(name)]
+    right = [name for name, key in keys[1].items() if key not in set(keys[0].values()) and not ANONYMOUS.match(name)]
+    signatures = [{name: netlists[side].signature(name, keys[side]) for name in names}
+                  for side, names in ((0, left), (1, right))]
+    for parts, reason in ((slice(0, 4), "same type, clock, fan-in and fan-out"),
+                          (slice(0, 4, 3), "same type and fan-out")):
+        for name in list(left):
+            wanted = signatures[0][name][parts] + (signatures[0][name][1],)
+            same = [other for other in right if signatures[1][other][parts] + (signatures[1][other][1],) == wanted]
+            twins = [other for other in left if signatures[0][other][parts] + (signatures[0][other][1],) == wanted]
+            if len(same) == 1 and len(twins) == 1:
+                keys[1][same[0]] = keys[0][name]
+                pairs.append((name, same[0], reason))
+                left.remove(name)
+                right.remove(same[0])
+
+    # Pair the last one of a type, clock and flop kind in one instance on
+    # each side. The flop kind (after $) keeps a register that moves to the
+    # other clock edge from pairing with one that it replaces.
+    def scope(side, name):
+        return (name.rsplit(".", 1)[0], name.partition("$")[2], signatures[side][name][0], signatures[side][name][1])
+    for name in list(left):
+        same = [other for other in right if scope(1, other) == scope(0, name)]
+        twins = [other for other in left if scope(0, other) == scope(0, name)]
+        if len(same) == 1 and len(twins) == 1:
+            keys[1][same[0]] = keys[0][name]
+            pairs.append((name, same[0], "the only one of its type, clock and kind in its instance"))
+            left.remove(name)
+            right.remove(same[0])
+    for release_name, patched_name, reason in pairs:
+        say(f"paired {release_name} with {patched_name} ({reason})")
+    return [(release, patched, reason) for release, patched, reason in pairs
+            if release.split("$")[0] != patched.split("$")[0]]
+
+
 # Write the miter
 # The module holds both netlists cut at their black boxes.
 # Both sides read the same block inputs and the same cut output for each name.
@@ -370,6 +448,7 @@ def main():
     matched = [match_keys(netlist) for netlist in netlists]
     keys = [matched[0][0], matched[1][0]]
     pair_anonymous(netlists, keys, [matched[0][1], matched[1][1]])
+    named_pairs = pair_named(netlists, keys)
     for netlist, side_keys in zip(netlists, keys):
         netlist.by_key = {key: name for name, key in side_keys.items()}
         netlist.cut_outputs = {(side_keys[name], pin, index): bit for name in netlist.cut
@@ -503,19 +582,26 @@ def main():
             rows.append(("changed", "output", key[5:], "-", ",".join(sorted(pins))))
         else:
             name = netlists[1].by_key[key]
-            rows.append(("changed", netlists[1].kind(name), key, netlists[1].clock_root(name),
+            # A register paired by another name is listed by its release name
+            shown = key if "/" in key else netlists[0].by_key[key].split("$")[0]
+            rows.append(("changed", netlists[1].kind(name), shown, netlists[1].clock_root(name),
                          ",".join(sorted(pins))))
+    for release_name, patched_name, _ in named_pairs:
+        if netlists[0].kind(release_name) == "register":
+            rows.append(("paired", "register", release_name.split("$")[0], netlists[0].clock_root(release_name),
+                         patched_name.split("$")[0]))
     registers = [row for row in rows if row[1] == "register"]
     others = [row for row in rows if row[1] != "register"]
-    counts = {kind: sum(1 for row in registers if row[0] == kind) for kind in ("added", "removed", "changed")}
+    counts = {kind: sum(1 for row in registers if row[0] == kind) for kind in ("added", "removed", "changed", "paired")}
     unchanged = sum(1 for key in common if netlists[0].kind(netlists[0].by_key[key]) == "register") - counts["changed"]
     width = max([len(row[2]) for row in rows] + [8])
     with open(args.out, "w") as out:
         out.write(f"# {'kind':<8}  {'type':<10}  {'name':<{width}}  {'clock':<8}  pins\n")
         for row in registers + others:
             out.write(f"{row[0]:<10}  {row[1]:<10}  {row[2]:<{width}}  {row[3]:<8}  {row[4]}\n")
-        out.write(f"count: {len(registers)} registers ({counts['added']} added, {counts['removed']} removed, "
-                  f"{counts['changed']} changed), {unchanged} proven unchanged, "
+        out.write(f"count: {len(registers) - counts['paired']} registers ({counts['added']} added, "
+                  f"{counts['removed']} removed, {counts['changed']} changed), {unchanged} proven unchanged, "
+                  f"{counts['paired']} paired by another name, "
                   f"{len(others)} other cells or ports changed\n")
     for row in registers + others:
         say(f"  {row[0]} {row[1]} {row[2]} on {row[3]} ({row[4]})")

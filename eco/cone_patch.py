@@ -297,6 +297,7 @@ def main():
     parser.add_argument("--registers", required=True, help="changed registers, one 'changed register NAME' line each")
     parser.add_argument("--edits", help="Tcl edit script to write")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--prefix", default="eco1", help="start of the new cell and net names")
     arguments = parser.parse_args()
 
     paths = []
@@ -328,6 +329,24 @@ def main():
 
     start_registers = registers(start)
     patched_registers = registers(patched)
+
+    # Take the registers that synthesis named otherwise from the comparison's pairings
+    def escaped(name):
+        return name.replace("[", "\\[").replace("]", "\\]")
+
+    paired = {}
+    with open(arguments.registers) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) >= 5 and words[0] == "paired" and words[1] == "register":
+                paired[escaped(words[4])] = escaped(words[2])
+    for new, old in sorted(paired.items()):
+        if new not in patched_registers or old not in start_registers:
+            fail(f"paired registers {old} and {new} are not both in the netlists")
+        patched_registers[old] = patched_registers.pop(new)
+    patched_sim.alias = dict(paired)
+    if paired:
+        progress(f"{len(paired)} registers paired by another name")
     added = sorted(set(patched_registers) - set(start_registers))
     removed = sorted(set(start_registers) - set(patched_registers))
 
@@ -348,11 +367,11 @@ def main():
             fail(f"numbered registers {new_numbers} added and {old_numbers} removed can't be paired")
         pairing = None
         for order in itertools.permutations(old_numbers):
-            patched_sim.alias = dict(zip(new_numbers, order))
+            patched_sim.alias = dict(paired) | dict(zip(new_numbers, order))
             patched_sim.values = {}
             if all(data_value(patched_sim, patched, patched_registers, new) ==
                    data_value(start_sim, start, start_registers, old) for new, old in zip(new_numbers, order)):
-                pairing = patched_sim.alias
+                pairing = dict(zip(new_numbers, order))
                 break
         if pairing is None:
             fail(f"no pairing of {new_numbers} with {old_numbers} gives equal data inputs")
@@ -376,18 +395,39 @@ def main():
         progress(f"added {name}")
     for name in simulated:
         progress(f"changed {name} in simulation")
-    if removed:
-        fail(f"registers removed: {' '.join(removed)}")
+    for name in removed:
+        progress(f"removed {name}")
 
-    # Check the macros' inputs and the outputs
+    # List the macro inputs that change
+    macro_pins = []
     for name, cell in patched.cells.items():
         if patched.kind(name) != "macro":
             continue
+        if name not in start.cells:
+            fail(f"macro {name} is not in the database")
         for pin, (direction, net) in cell["pins"].items():
             if direction == "INPUT" and pin != "clk":
                 start_pin = start.cells[name]["pins"].get(pin)
-                if start_pin is None or patched_sim.net(net) != start_sim.net(start_pin[1]):
-                    fail(f"macro pin {name}/{pin} changes, which this patch does not handle")
+                if start_pin is None:
+                    fail(f"macro pin {name}/{pin} is not connected in the database")
+                if patched_sim.net(net) != start_sim.net(start_pin[1]):
+                    macro_pins.append((name, pin))
+                    progress(f"changed macro pin {name}/{pin}")
+
+    # List the registers outside the scan chains whose clock changes
+    # Only these are compared, because the clock tree buffers and clones the
+    # clock of every scanned register.
+    reclocked = []
+    for name in sorted(set(patched_registers) & set(start_registers)):
+        start_cell = start.cells[start_registers[name]]
+        if start_cell["master"].startswith("SDF"):
+            continue
+        patched_cell = patched.cells[patched_registers[name]]
+        if patched_cell["master"] != start_cell["master"]:
+            fail(f"register {name} changes from {start_cell['master']} to {patched_cell['master']}")
+        if patched_sim.net(patched_cell["pins"]["CLK"][1]) != start_sim.net(start_cell["pins"]["CLK"][1]):
+            reclocked.append(name)
+            progress(f"reclocked {name}")
     for port, (direction, net) in patched.ports.items():
         if direction == "OUTPUT" and not port.startswith("scan_out"):
             if patched_sim.net(net) != start_sim.net(start.ports[port][1]):
@@ -397,13 +437,19 @@ def main():
     # Random values seldom reach a wide compare, so the simulation may miss a
     # change, but a change that it sees must be on the list.
     listed = set()
+    listed_macros = set()
     with open(arguments.registers) as handle:
         for line in handle:
             words = line.split()
             if len(words) >= 3 and words[0] == "changed" and words[1] == "register":
                 listed.add(register_name(words[2]).replace("[", "\\[").replace("]", "\\]"))
+            elif len(words) >= 3 and words[0] == "changed" and words[1] == "macro":
+                listed_macros.add(words[2].replace("[", "\\[").replace("]", "\\]"))
             elif len(words) >= 2 and words[0] == "changed":
-                fail(f"{arguments.registers} lists a change that is not a register: {line.strip()}")
+                fail(f"{arguments.registers} lists a change that is neither a register nor a macro: {line.strip()}")
+    unlisted = sorted({name for name, pin in macro_pins} - listed_macros)
+    if unlisted:
+        fail(f"the simulation sees changed inputs of {unlisted}, which {arguments.registers} lacks")
     changed = sorted(name for name in listed if name in start_registers and name in patched_registers)
     missing = sorted(set(simulated) - listed)
     if missing:
@@ -418,9 +464,12 @@ def main():
     preferred = set()
     for name in changed:
         preferred |= fan_in(start, start.cells[start_registers[name]]["pins"]["D"][1])
-    # The old data inputs of the changed registers are never a cut, since
-    # their function is the one that changes.
+    for name, pin in macro_pins:
+        preferred |= fan_in(start, start.cells[name]["pins"][pin][1])
+    # The old data inputs of the changed registers and macro pins are never a
+    # cut, since their function is the one that changes.
     old_inputs = {start.cells[start_registers[name]]["pins"]["D"][1] for name in changed}
+    old_inputs |= {start.cells[name]["pins"][pin][1] for name, pin in macro_pins}
     index = {}
     for net in start.drivers:
         if net in old_inputs:
@@ -441,13 +490,13 @@ def main():
     counts = {"copied": 0, "cut": 0, "inverted": 0, "tied": 0}
 
     def new_net(label):
-        name = f"eco1_net_{len(new_nets)}"
+        name = f"{arguments.prefix}_net_{len(new_nets)}"
         new_nets[label] = name
         edits.append(f"eco_net {tcl(name)}")
         return name
 
     def new_cell(master, label):
-        name = f"eco1_cell_{len(new_cells)}"
+        name = f"{arguments.prefix}_cell_{len(new_cells)}"
         new_cells[label] = name
         edits.append(f"eco_cell {tcl(name)} {master}")
         return name
@@ -510,10 +559,41 @@ def main():
             edits.append(f"eco_reconnect {tcl(instance)} {pin} {tcl(target)}")
             reconnected[(instance, pin)] = old_net
 
+    # Rebuild the changed macro inputs and the changed clocks
+    for name, pin in macro_pins:
+        target = copy(patched.cells[name]["pins"][pin][1])
+        edits.append(f"eco_reconnect {tcl(name)} {pin} {tcl(target)}")
+        reconnected[(name, pin)] = start.cells[name]["pins"][pin][1]
+    for name in reclocked:
+        instance = start_registers[name]
+        target = copy(patched.cells[patched_registers[name]]["pins"]["CLK"][1])
+        edits.append(f"eco_reconnect {tcl(instance)} CLK {tcl(target)}")
+        reconnected[(instance, "CLK")] = start.cells[instance]["pins"]["CLK"][1]
+
+    # Add the new registers outside the scan chains as synthesis mapped them
+    # A register with an asynchronous reset belongs to the TAP, which is
+    # not scanned, so it keeps its own clock net.
+    scanned = [name for name in added if patched.cells[patched_registers[name]]["master"].startswith("DFFHQN")]
+    for name in added:
+        if name in scanned:
+            continue
+        cell = patched.cells[patched_registers[name]]
+        instance = patched_registers[name]
+        if cell["master"].startswith("DLL"):
+            fail(f"new latch {name} is not handled")
+        edits.append(f"eco_cell {tcl(instance)} {cell['master']}")
+        for pin, (direction, net) in cell["pins"].items():
+            if direction == "OUTPUT":
+                output = new_nets.get(net) or new_net(net)
+                edits.append(f"eco_connect {tcl(instance)} {pin} {tcl(output)}")
+        for pin, (direction, net) in cell["pins"].items():
+            if direction == "INPUT":
+                edits.append(f"eco_connect {tcl(instance)} {pin} {tcl(copy(net))}")
+
     # Add the new registers with the database's scan flop
     # Each is clocked by its nearest sibling, a register that shares its
     # clock net in the patched netlist, once its place is known.
-    for name in added:
+    for name in scanned:
         cell = patched.cells[patched_registers[name]]
         instance = patched_registers[name]
         edits.append(f"eco_register {tcl(instance)} SDFHx1_ASAP7_75t_L")
@@ -538,6 +618,15 @@ def main():
             load_count[words[3]] = load_count.get(words[3], 0) + 1
     swept = []
     pending = [net for (instance, pin), net in reconnected.items()]
+
+    # Drop the removed registers after the chains are traced, and free their inputs
+    for name in removed:
+        instance = start_registers[name]
+        edits.append(f"eco_drop_register {tcl(instance)}")
+        for pin, (direction, net) in start.cells[instance]["pins"].items():
+            if direction == "INPUT" and pin not in ("CLK", "SE", "SI"):
+                load_count[net] -= 1
+                pending.append(net)
     while pending:
         net = pending.pop()
         if load_count.get(net, 0) > 0:
@@ -567,6 +656,12 @@ def main():
         handle.write(f"changed_registers {len(changed)}\n")
         for name in changed:
             handle.write(f"changed {name}\n")
+        for name in removed:
+            handle.write(f"removed {start_registers[name]}\n")
+        for name in reclocked:
+            handle.write(f"reclocked {start_registers[name]}\n")
+        for name, pin in macro_pins:
+            handle.write(f"macro_pin {name}/{pin}\n")
         handle.write(f"cells_added {added_cells}\n")
         handle.write(f"copied_gates {counts['copied']}\ninverters {counts['inverted']}\ntie_cells {counts['tied']}\n")
         handle.write(f"cuts {counts['cut']}\ncells_swept {len(swept)}\n")

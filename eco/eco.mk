@@ -1,30 +1,74 @@
-# Bogor-MDS ECO 1: minimum hold confidence
+# Bogor-MDS ECOs
+# ECO 1 (minimum hold confidence) starts from release 1.1's final database
+# and gives release 1.2. ECO 2 (five faults of release 1.2) starts from
+# ECO 1's final database. ECO selects one, and the eco2_* targets run make
+# again with ECO=eco2 once ECO 1 is built.
 
-ECO_BUILD := build/eco1
-ECO_SRC   := $(ECO_BUILD)/src
-ECO_PATCH := eco/min_confidence.patch
+ECO ?= eco1
+ifeq ($(ECO),eco1)
+ECO_PATCHES := eco/min_confidence.patch
 ECO_CONFIG := signoff/bogor_mds_eco1.toml
+ECO_BASE_DIR := $(FLOW_RUN_DIR)
+ECO_BASE_SYNTH_STAMP := $(FLOW_RUN_DIR)/synth.sha
+ECO_BASE_FINAL_STAMP := $(FLOW_RUN_DIR)/final.sha
+ECO_BASE_BUILT := synth final
+ECO_OWN_CHECKS := eco_hit_timing
+ECO_BIST_BENCH := .
+# Seed 5 draws mutants in the new hold compare and in the configuration path,
+# which the default draw misses.
+ECO_MUTANT_SEED := 5
+else ifeq ($(ECO),eco2)
+ECO_PATCHES := eco/min_confidence.patch eco/fault_fixes.patch
+ECO_CONFIG := signoff/bogor_mds_eco2.toml
+ECO_BASE_DIR := $(FLOW_PROJECT)/build/eco1
+ECO_BASE_SYNTH_STAMP := $(ECO_BASE_DIR)/eco_synth.sha
+ECO_BASE_FINAL_STAMP := $(ECO_BASE_DIR)/eco_final.sha
+ECO_BASE_BUILT := eco1_layout
+ECO_OWN_CHECKS := eco_skew
+ECO_BIST_BENCH := $(FLOW_PROJECT)/build/eco2/src
+ECO_MUTANT_SEED := 1
+else
+$(error ECO must be eco1 or eco2, not $(ECO))
+endif
+ECO_BUILD := build/$(ECO)
+ECO_SRC   := $(ECO_BUILD)/src
 
 .PHONY: eco_source eco_function eco_reset_sim eco_synth eco_registers eco_registers_cases
 
-# Copy the frozen sources and apply the patch
-$(ECO_SRC)/applied: $(ECO_PATCH) $(wildcard rtl/*.sv tb/*.sv model/*.sv)
+# Copy the frozen sources and apply the patches in order
+$(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.sv)
 	@rm -rf $(ECO_SRC)
 	@mkdir -p $(ECO_SRC)
 	cp -r rtl tb model $(ECO_SRC)/
-	patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
+	for patch in $(ECO_PATCHES); do \
+	    patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
+	done
 	@touch $@
 
 eco_source: $(ECO_SRC)/applied
 
+# Build ECO 1's layout, the start of ECO 2
+.PHONY: eco1_layout eco2_function eco2_layout eco2_signoff eco2_checks eco2_reset_sim
+eco1_layout:
+	$(MAKE) --no-print-directory ECO=eco1 eco_layout
+
+eco2_function eco2_layout eco2_signoff eco2_checks eco2_reset_sim: eco2_%:
+	$(MAKE) --no-print-directory ECO=eco2 eco_$*
+
 # Check the patched design, its bench, mutants and coverage
-# Seed 5 draws mutants in the new hold compare and in the configuration path,
-# which the default draw misses. SIGNOFF_CORES limits the cores on a busy
-# machine.
-ECO_MUTANT_SEED := 5
+# SIGNOFF_CORES limits the cores on a busy machine.
 eco_function: views eco_source
 	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --seed $(ECO_MUTANT_SEED) \
-	    $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES)) --out $(OUT)/eco1_function
+	    $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES)) --out $(OUT)/$(ECO)_function
+
+# Run the TAP reset skew bench of the patched RTL, which forces a late BIST
+# reset inside the block and so stands outside the sign-off bench
+.PHONY: eco_skew eco2_skew
+eco_skew: eco_source
+	SKEW_BUILD=$(ECO_BUILD)/tap_skew bash $(ECO_SRC)/tb/tap_skew.sh
+
+eco2_skew:
+	$(MAKE) --no-print-directory ECO=eco2 eco_skew
 
 # Run the four-state reset simulation on the patched RTL
 eco_reset_sim: eco_source
@@ -50,8 +94,8 @@ eco_synth: eco_source views
 # between the release's and the patched synthesized netlists
 ECO_REGISTERS_ARGS := --views $(VIEWS_DIR) --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --jobs $(FLOW_THREADS)
 
-eco_registers: views synth eco_synth
-	python3 eco/changed_registers.py --release $(FLOW_RUN_DIR)/1_synth.v --patched $(ECO_RUN_DIR)/1_synth.v \
+eco_registers: views $(ECO_BASE_BUILT) eco_synth
+	python3 eco/changed_registers.py --release $(ECO_BASE_DIR)/1_synth.v --patched $(ECO_RUN_DIR)/1_synth.v \
 	    --work $(ECO_RUN_DIR)/registers --out $(ECO_RUN_DIR)/changed_registers.txt $(ECO_REGISTERS_ARGS)
 
 # Show the comparison finding nothing, finding one changed gate, and failing
@@ -60,7 +104,7 @@ eco_registers_cases: views synth
 	bash eco/registers_cases.sh $(FLOW_RUN_DIR)/1_synth.v $(VIEWS_DIR) $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Dump the start database and both synthesized netlists for the patch
-ECO_START := $(FLOW_RUN_DIR)/final.odb
+ECO_START := $(ECO_BASE_DIR)/final.odb
 ECO_LIBERTY := '$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*' '$(VIEWS_DIR)/*.lib'
 ECO_ENV := $(FLOW_ENV) FLOW_RUN_DIR=$(ECO_RUN_DIR) ECO_START=$(ECO_START)
 eco_dump = cd $(FLOW_PROJECT) && ECO_DUMP_SOURCE=$(1) ECO_DUMP_OUT=$(2) VIEWS_DIR=$(VIEWS_DIR) FLOW_HOME=$(FLOW_HOME) \
@@ -68,20 +112,21 @@ eco_dump = cd $(FLOW_PROJECT) && ECO_DUMP_SOURCE=$(1) ECO_DUMP_OUT=$(2) VIEWS_DI
 
 .PHONY: eco_estimate eco_patch eco_route eco_repair eco_final eco_gds eco1 eco_hit_timing eco_signoff eco_checks eco_image eco_patch_cases
 
-eco_estimate: eco_registers final
-	$(call flow_stage,eco_estimate,$(ECO_RUN_DIR)/eco_synth.sha $(FLOW_RUN_DIR)/synth.sha eco/dump_netlist.tcl eco/cone_patch.py $(ECO_RUN_DIR)/changed_registers.txt,$(ECO_RUN_DIR)/estimate.txt,\
-	  $(call eco_dump,$(FLOW_RUN_DIR)/1_synth.v,$(ECO_RUN_DIR)/release_synth.dump) && \
+eco_estimate: eco_registers $(ECO_BASE_BUILT)
+	$(call flow_stage,eco_estimate,$(ECO_RUN_DIR)/eco_synth.sha $(ECO_BASE_SYNTH_STAMP) eco/dump_netlist.tcl eco/cone_patch.py $(ECO_RUN_DIR)/changed_registers.txt,$(ECO_RUN_DIR)/estimate.txt,\
+	  $(call eco_dump,$(ECO_BASE_DIR)/1_synth.v,$(ECO_RUN_DIR)/release_synth.dump) && \
 	  $(call eco_dump,$(ECO_RUN_DIR)/1_synth.v,$(ECO_RUN_DIR)/patched_synth.dump) && \
 	  python3 eco/cone_patch.py --start $(ECO_RUN_DIR)/release_synth.dump --patched $(ECO_RUN_DIR)/patched_synth.dump \
-	    --liberty $(ECO_LIBERTY) --registers $(ECO_RUN_DIR)/changed_registers.txt --report $(ECO_RUN_DIR)/estimate.txt,,$(ECO_RUN_DIR))
+	    --liberty $(ECO_LIBERTY) --registers $(ECO_RUN_DIR)/changed_registers.txt --prefix $(ECO) \
+	    --report $(ECO_RUN_DIR)/estimate.txt,,$(ECO_RUN_DIR))
 
-# Copy the changed cones into release 1.1's final database, stitch the new
-# flops into the chains and place them
+# Copy the changed cones into the start database, stitch the new flops into
+# the chains and place them
 eco_patch: eco_estimate
-	$(call flow_stage,eco_patch,$(ECO_RUN_DIR)/eco_estimate.sha $(FLOW_RUN_DIR)/final.sha $(FLOW_COMMON) eco/patch.tcl,$(ECO_RUN_DIR)/2_patched.odb,\
+	$(call flow_stage,eco_patch,$(ECO_RUN_DIR)/eco_estimate.sha $(ECO_BASE_FINAL_STAMP) $(FLOW_COMMON) eco/patch.tcl,$(ECO_RUN_DIR)/2_patched.odb,\
 	  $(call eco_dump,$(ECO_START),$(ECO_RUN_DIR)/start.dump) && \
 	  python3 eco/cone_patch.py --start $(ECO_RUN_DIR)/start.dump --patched $(ECO_RUN_DIR)/patched_synth.dump \
-	    --liberty $(ECO_LIBERTY) --registers $(ECO_RUN_DIR)/changed_registers.txt \
+	    --liberty $(ECO_LIBERTY) --registers $(ECO_RUN_DIR)/changed_registers.txt --prefix $(ECO) \
 	    --report $(ECO_RUN_DIR)/patch.txt --edits $(ECO_RUN_DIR)/edits.tcl && \
 	  cd $(FLOW_PROJECT) && $(ECO_ENV) ECO_EDITS=$(ECO_RUN_DIR)/edits.tcl \
 	    openroad -threads $(FLOW_THREADS) -no_init -exit eco/patch.tcl,,$(ECO_RUN_DIR))
@@ -94,7 +139,8 @@ eco_route: eco_patch
 # Extract, time every mode at SS and FF, and repair new and touched cells
 eco_repair: eco_route
 	$(call flow_stage,eco_repair,$(ECO_RUN_DIR)/eco_route.sha $(FLOW_COMMON) $(FLOW_ECO_SCRIPTS) $(FLOW_MODE_SDC) eco/repair.sh eco/repair.tcl eco/common.tcl eco/hit_timing.tcl eco/hit_sizing.tcl eco/route.tcl eco/route.sh eco/route_pins.txt,$(ECO_RUN_DIR)/4_repaired.odb,\
-	  cd $(FLOW_PROJECT) && $(ECO_ENV) FLOW_THREADS=$(FLOW_THREADS) bash eco/repair.sh, ROUTE_THREADS=$(ROUTE_THREADS),$(ECO_RUN_DIR))
+	  cd $(FLOW_PROJECT) && $(ECO_ENV) FLOW_THREADS=$(FLOW_THREADS) ECO_HIT_CHECK=$(if $(filter eco1,$(ECO)),1,0) \
+	    bash eco/repair.sh, ROUTE_THREADS=$(ROUTE_THREADS),$(ECO_RUN_DIR))
 
 # Fill and write the final database and its GDS
 eco_final: eco_repair
@@ -105,7 +151,9 @@ eco_gds: eco_final
 	$(call flow_stage,eco_gds,$(ECO_RUN_DIR)/eco_final.sha $(FLOW_SCRIPTS)/gds.sh $(FLOW_VIEWS),$(ECO_RUN_DIR)/final.gds,\
 	  cd $(FLOW_PROJECT) && $(FLOW_ENV) FLOW_RUN_DIR=$(ECO_RUN_DIR) bash $(FLOW_SCRIPTS)/gds.sh,,$(ECO_RUN_DIR))
 
-eco1: eco_gds
+eco_layout: eco_gds
+
+eco1: eco_layout
 
 # Report setup into the hit registers before and after the ECO
 eco_hit_timing: eco_repair
@@ -120,16 +168,17 @@ eco_hit_timing: eco_repair
 	done
 
 # Sign off the ECO, and run the project's own checks on its database
-ECO_OUT := $(OUT)/bogor_mds_eco1
+ECO_OUT := $(OUT)/bogor_mds_$(ECO)
 ECO_HANDOFF := $(ECO_RUN_DIR)/handoff
-eco_signoff: views eco1
+eco_signoff: views eco_layout
 	signoff run $(ECO_CONFIG) $(RECORD) --seed $(ECO_MUTANT_SEED) --out $(ECO_OUT)
 
-eco_checks: views eco1 eco_hit_timing
+eco_checks: views eco_layout $(ECO_OWN_CHECKS)
 	@status=0; \
 	$(MAKE) -k handoff HANDOFF_ODB=$(ECO_BUILD)/final.odb HANDOFF_GDS=$(ECO_BUILD)/final.gds \
 	    HANDOFF_DIR=$(ECO_HANDOFF) HANDOFF_SIGNOFF_REPORT=$(ECO_OUT)/report.json || status=1; \
 	SIM_BUILD=$(ECO_BUILD)/sim $(MAKE) -k scan_shift_sim capture_sim bist_netlist_sim NETLIST_ODB=$(ECO_BUILD)/final.odb \
+	    BENCH_DIR=$(ECO_BIST_BENCH) \
 	    SCANDEF=$(ECO_HANDOFF)/bogor_mds.scandef SCAN_LISTING=$(ECO_HANDOFF)/bogor_mds_scan_chains.txt || status=1; \
 	$(MAKE) targets TARGETS_ODB=$(ECO_BUILD)/final.odb TARGETS_REPORT=$(ECO_OUT)/report.json \
 	    TARGETS_DIR=$(ECO_BUILD)/targets || status=1; \
@@ -140,7 +189,7 @@ eco_image: eco_final
 	cd $(FLOW_PROJECT) && $(FLOW_ENV) FLOW_RUN_DIR=$(ECO_RUN_DIR) openroad -no_init -exit $(FLOW_SCRIPTS)/block_image.tcl \
 	    > $(ECO_RUN_DIR)/logs/block_image.log 2>&1
 	klayout -b -r $(FLOW_SCRIPTS)/block_image.py -rd shapes=$(ECO_RUN_DIR)/final.block \
-	  -rd marked=$(ECO_RUN_DIR)/new_cells.txt -rd png=$(FLOW_PROJECT)/runs/eco1.png
+	  -rd marked=$(ECO_RUN_DIR)/new_cells.txt -rd png=$(FLOW_PROJECT)/runs/$(ECO).png
 
 # Run the cone copy and the hit sizing on bad inputs, each of which must fail
 eco_patch_cases: eco_repair

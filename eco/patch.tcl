@@ -1,4 +1,4 @@
-# Bogor-MDS ECO 1 netlist patch and placement
+# Bogor-MDS ECO netlist patch and placement
 
 source [file join [file dirname [info script]] .. flow common.tcl]
 
@@ -17,6 +17,7 @@ set new_cells {}
 set registers {}
 set siblings {}
 set touched {}
+set dropped {}
 proc find_net {name} {
     set net [[ord::get_db_block] findNet $name]
     if {$net eq "NULL"} {
@@ -69,6 +70,11 @@ proc eco_reconnect {cell pin net} {
     $iterm connect [find_net $net]
     dict set touched $net 1
     puts "ECO: $cell/$pin now reads $net"
+}
+proc eco_drop_register {cell} {
+    global dropped
+    find_cell $cell
+    lappend dropped $cell
 }
 proc eco_remove {cell} {
     global touched
@@ -251,6 +257,82 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     dict set chains $chain $elements
 }
 
+# Take each removed register out of its chain
+# The next element's scan input takes the removed register's own link, and
+# the buffers that carried its output along the chain go with it.
+proc has_no_loads {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return 0
+        }
+    }
+    return [expr {[llength [$net getBTerms]] == 0}]
+}
+foreach name $dropped {
+    set inst [find_cell $name]
+    set found ""
+    dict for {chain elements} $chains {
+        for {set position 0} {$position < [llength $elements]} {incr position} {
+            if {[lindex $elements $position 0] eq $inst} {
+                set found [list $chain $position]
+            }
+        }
+    }
+    if {$found eq ""} {
+        if {[string match SDF* [[$inst getMaster] getName]]} {
+            error "removed scan register $name is in no chain"
+        }
+        eco_remove $name
+        continue
+    }
+    lassign $found chain position
+    set elements [dict get $chains $chain]
+    set link [lindex $elements $position 1]
+    if {$position + 1 >= [llength $elements]} {
+        error "removed register $name ends chain $chain, which drives scan_out"
+    }
+    lassign [lindex $elements [expr {$position + 1}]] next next_link
+    set pin [expr {[string match DLL* [[$next getMaster] getName]] ? "D" : "SI"}]
+    set scan_input [$next findITerm $pin]
+    $scan_input disconnect
+    $scan_input connect $link
+    dict set touched [$link getName] 1
+    set output [scan_output $inst]
+    set queue [list $next_link]
+    while {$queue ne {}} {
+        set queue [lassign $queue net]
+        if {$net eq $output || ![has_no_loads $net]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set buffer [$iterm getInst]
+                set buffer_input [[$buffer findITerm A] getNet]
+                puts "ECO: removed chain buffer [$buffer getName]"
+                odb::dbInst_destroy $buffer
+                lappend queue $buffer_input
+            }
+        }
+        odb::dbNet_destroy $net
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isOutputSignal] && ![has_no_loads $net]} {
+            error "removed register $name still drives [$net getName]"
+        }
+    }
+    set elements [lreplace $elements $position [expr {$position + 1}] [list $next $link]]
+    dict set chains $chain $elements
+    eco_remove $name
+}
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+        dict unset touched $name
+    }
+}
+
 # Count each chain's flops and note its tail's clock
 set lengths {}
 dict for {chain elements} $chains {
@@ -267,19 +349,21 @@ dict for {chain elements} $chains {
 puts "ECO: chain lengths before [join [dict values $lengths] { }]"
 
 # Insert each new register into the nearest link of its own clock
-# A ring_clk register joins a chain whose tail is on ring_clk, a clk
-# register a chain of the shortest length, and no chain takes two, so the
-# chains stay within two flops of each other. A link between two elements
-# of the register's clock needs no lockup latch.
-set minimum [tcl::mathfunc::min {*}[dict values $lengths]]
+# A ring_clk register joins a chain whose tail is on ring_clk, and no such
+# chain takes more than its share of them. A clk register joins a chain of
+# the shortest length, so the chains that lost removed registers fill up
+# first and the chains stay within two flops of each other. A link between
+# two elements of the register's clock needs no lockup latch.
+set share [expr {([llength $registers] + $scan_chains - 1) / $scan_chains}]
 set used {}
 set ordered [concat [lsearch -all -inline $registers *ring_config*] [lsearch -all -inline -not $registers *ring_config*]]
 foreach name $ordered {
     set inst [$block findInst $name]
     set clock [clock_root [[$inst findITerm CLK] getNet]]
+    set minimum [tcl::mathfunc::min {*}[dict values $lengths]]
     set best ""
     dict for {chain elements} $chains {
-        if {$chain in $used} {
+        if {$clock eq "ring_clk" && [llength [lsearch -all $used $chain]] >= $share} {
             continue
         }
         if {$clock eq "ring_clk" && [dict get $tails $chain] ne "ring_clk"} {
@@ -310,6 +394,9 @@ foreach name $ordered {
     [$inst findITerm SI] connect $link
     $scan_input connect [[$inst findITerm QN] getNet]
     dict set touched [$link getName] 1
+    set elements [dict get $chains $chain]
+    set position [lsearch -exact -index 0 $elements $next]
+    dict set chains $chain [lreplace $elements $position $position [list $inst $link] [list $next [[$inst findITerm QN] getNet]]]
     lappend used $chain
     dict incr lengths $chain
     puts [format "ECO: %s joins chain %d between %s and %s, %.1f um of detour" $name $chain \

@@ -35,7 +35,7 @@ expect() {
         if [ -e "$out/$name.txt" ]; then
             problem="a failed run left a list"
         fi
-    elif [ "$(grep -vE '^(#|count:)' "$out/$name.txt" | awk '{print $1, $2, $3, $5}')" != "$rows" ]; then
+    elif [ "$(grep -vE '^(#|count:|paired)' "$out/$name.txt" | awk '{print $1, $2, $3, $5}')" != "$rows" ]; then
         problem="another list"
     elif ! grep -qE "^count: $count" "$out/$name.txt"; then
         problem="another count line"
@@ -56,6 +56,21 @@ expect same "$release" 0 "" "0 registers \(0 added, 0 removed, 0 changed\)"
 awk -f tests/cases/eco_registers_gate.awk "$release" "$release" > "$out/gate.v" || exit 1
 expect gate "$out/gate.v" 0 "changed register u_register_ring.core_config[3] D" \
     "1 registers \(0 added, 0 removed, 1 changed\)"
+
+# Name a register array by another view of its bits and a merged register
+# by its twin, which must pair with nothing changed (the 28 bits whose names
+# agree in both views are not counted as paired). Then trade the names of
+# two bits, which must show as changed registers: the two bits and the two
+# grant registers that read them.
+awk -f tests/cases/eco_registers_rename.awk "$release" > "$out/rename.v" || exit 1
+expect rename "$out/rename.v" 0 "" \
+    "0 registers \(0 added, 0 removed, 0 changed\), [0-9]+ proven unchanged, 309 paired"
+awk -v swap=1 -f tests/cases/eco_registers_rename.awk "$release" > "$out/rename_swap.v" || exit 1
+expect rename_swap "$out/rename_swap.v" 0 "changed register u_forward_lane_1.grant_lq_index[0] D
+changed register u_forward_lane_1.grant_lq_index[1] D
+changed register u_queue_bank_1.slot_lq_index[0][0] D
+changed register u_queue_bank_1.slot_lq_index[0][1] D" \
+    "4 registers \(0 added, 0 removed, 4 changed\)"
 
 # Cut the netlist short, which yosys can't read
 head -n 100000 "$release" > "$out/truncated.v"

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Bogor-MDS ECO 1 timing rounds on the routed patch
+# Bogor-MDS ECO timing rounds on the routed patch
 
 set -u
 flow_dir=$(cd "$(dirname "$0")/../flow" && pwd)
@@ -43,21 +43,23 @@ for round in $(seq 1 $rounds); do
         cp "$run_dir/$stage.odb" "$run_dir/4_repaired.odb"
         cp "$run_dir/$stage.spef" "$run_dir/4_repaired.spef"
 
-        # Hold setup into the hit registers to release 1.1's
-        HIT_ODB=$ECO_START HIT_SPEF=$(dirname "$ECO_START")/5_eco.spef \
-            openroad -threads 1 -no_init -exit "$eco_dir/hit_timing.tcl" > "$logs/hit_release.log" 2>&1 || {
-            tail -n 20 "$logs/hit_release.log"; exit 1; }
-        limits=$(sed -n 's/^hit: setup into predict_[01]_hit at SS \(-\{0,1\}[0-9.]*\) ps.*/\1/p' "$logs/hit_release.log" | paste -sd' ')
-        if [ "$(echo "$limits" | wc -w)" -ne 2 ]; then
-            echo "eco: can't read release 1.1's setup into the hit registers from $logs/hit_release.log"
-            exit 1
-        fi
-        ECO_SIZING_STAGE=4_repaired ECO_HIT_LIMITS="$limits" \
-            openroad -threads 1 -no_init -exit "$eco_dir/hit_sizing.tcl" > "$logs/hit_sizing.log" 2>&1 || {
-            tail -n 20 "$logs/hit_sizing.log"; exit 1; }
-        grep '^ECO:' "$logs/hit_sizing.log"
-        if ! grep -q '^ECO: 0 cells swapped' "$logs/hit_sizing.log"; then
-            check_stage 4_repaired "$round-sized" || { echo "eco: the swapped thresholds miss a check"; exit 1; }
+        # Hold setup into the hit registers to release 1.1's (ECO 1 only)
+        if [ "${ECO_HIT_CHECK:-1}" = 1 ]; then
+            HIT_ODB=$ECO_START HIT_SPEF=$(dirname "$ECO_START")/5_eco.spef \
+                openroad -threads 1 -no_init -exit "$eco_dir/hit_timing.tcl" > "$logs/hit_release.log" 2>&1 || {
+                tail -n 20 "$logs/hit_release.log"; exit 1; }
+            limits=$(sed -n 's/^hit: setup into predict_[01]_hit at SS \(-\{0,1\}[0-9.]*\) ps.*/\1/p' "$logs/hit_release.log" | paste -sd' ')
+            if [ "$(echo "$limits" | wc -w)" -ne 2 ]; then
+                echo "eco: can't read release 1.1's setup into the hit registers from $logs/hit_release.log"
+                exit 1
+            fi
+            ECO_SIZING_STAGE=4_repaired ECO_HIT_LIMITS="$limits" \
+                openroad -threads 1 -no_init -exit "$eco_dir/hit_sizing.tcl" > "$logs/hit_sizing.log" 2>&1 || {
+                tail -n 20 "$logs/hit_sizing.log"; exit 1; }
+            grep '^ECO:' "$logs/hit_sizing.log"
+            if ! grep -q '^ECO: 0 cells swapped' "$logs/hit_sizing.log"; then
+                check_stage 4_repaired "$round-sized" || { echo "eco: the swapped thresholds miss a check"; exit 1; }
+            fi
         fi
         exit 0
     elif [ $status -ne 1 ]; then

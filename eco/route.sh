@@ -1,5 +1,5 @@
 #!/bin/bash
-# Bogor-MDS ECO 1 route with retries on pins without access
+# Bogor-MDS ECO route with retries on pins without access
 
 set -u
 run_dir=$FLOW_RUN_DIR

@@ -8,6 +8,8 @@ source scripts/sim/common.sh
 start=$SECONDS
 
 BIST_NETLIST=${BIST_NETLIST:-}
+# An ECO whose patch changes the testbench runs its own copy of tb/ and model/
+BENCH_DIR=${BENCH_DIR:-.}
 FAULT_INSTANCE=${FAULT_INSTANCE:-u_data_q1_odd}
 FAULT_MACRO=${FAULT_MACRO:-9}
 CYCLE_LIMIT=40000
@@ -46,8 +48,9 @@ progress "14 macros found; the fault goes into ${macros[$FAULT_MACRO]} (macro $F
 # Build the testbench against the netlist
 prepare_cells
 model=$folder/model_$(basename "$BIST_NETLIST" .v)
-verilate "$model" bogor_mds_tb "${CELL_FILES[@]}" tb/macro_fault_pkg.sv model/reference_model.sv \
-    model/fakeram7_256x32.sv model/fakeregfile_64x64.sv "$BIST_NETLIST" tb/bogor_mds_tb.sv
+progress "testbench from $BENCH_DIR/tb"
+verilate "$model" bogor_mds_tb "${CELL_FILES[@]}" "$BENCH_DIR/tb/macro_fault_pkg.sv" "$BENCH_DIR/model/reference_model.sv" \
+    model/fakeram7_256x32.sv model/fakeregfile_64x64.sv "$BIST_NETLIST" "$BENCH_DIR/tb/bogor_mds_tb.sv"
 
 # Run one test of the bench and keep its status
 run_test() {

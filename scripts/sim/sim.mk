@@ -33,7 +33,7 @@ capture_cases: views scan_definition
 
 # Run BIST through the TAP on the netlist, passing and with a stuck bit
 bist_netlist_sim: views
-	NETLIST_ODB=$(NETLIST_ODB) bash scripts/sim/bist_netlist.sh
+	NETLIST_ODB=$(NETLIST_ODB) BENCH_DIR=$(or $(BENCH_DIR),.) bash scripts/sim/bist_netlist.sh
 
 # Check the control outputs of the RTL after each reset from the all-X start
 reset_sim:
