@@ -413,8 +413,9 @@ fixed or documented.
      - A new ``clk`` flop joins any chain of the shortest length, so the
        chains that lost flops take as many of the new ones as they need.
        Only ``ring_clk`` flops keep the limit of one share per chain.
-     - Chain lengths in the ECO's patch log and the scan shift simulation
-       on the ECO's database (runs/eco2.rst)
+     - Chain lengths of 440 to 442 flops in run 32's patch log
+       (runs/eco2.rst). The scan shift simulation waits for ECO 2's routed
+       database
    * - V2
      - Minor
      - Node 5 counts a queued retraining that leaves unwritten after its read

@@ -633,6 +633,25 @@ SS, TT and FF, with its [frozen] check against release 1.1's database, and
 before, as run 29 and sign-off s13 on a copy of run 27's database, with the
 same database and figures.
 
+ECO 2, not yet released
+-----------------------
+
+ECO 2 mends five faults of release 1.2 and is not released: it has no
+routed database yet (runs/eco2.rst), so every view and figure on this page is
+still release 1.2's or release 1.1's. When it is released, these points of
+the interface specification change for the chip:
+
+* The TAP loads the instruction register in Update-IR and starts BIST in
+  Update-DR on the falling edge of ``tck``, as IEEE 1149.1 asks. Every ready
+  output is low at most 6 rising ``clk`` edges after that edge.
+* ``trst_n`` never starts BIST, so the TAP reset can be asserted alone at any
+  time without closing the functional ports.
+* A core reset during a ring capture never makes the capture read counts
+  taken after the reset if the request had been answered before it.
+* Every queued training is written within ``train_wait`` + 4 cycles of its
+  arrival, plus 2 cycles for each forced write of an older training, and a
+  retraining lowers an entry only while it still makes the failed prediction.
+
 Changes from release 1.0
 ------------------------
 

@@ -501,6 +501,16 @@ def main():
         edits.append(f"eco_cell {tcl(name)} {master}")
         return name
 
+    # Read an input port behind its port buffer, since the port's own net
+    # feeds only that buffer
+    def port_net(port):
+        net = start.ports[port][1]
+        buffers = [cell for cell, pin in start.loads.get(net, []) if cell.startswith("port_buffer_")]
+        if not buffers:
+            return net
+        outputs = [pin_net for direction, pin_net in start.cells[buffers[0]]["pins"].values() if direction == "OUTPUT"]
+        return outputs[0]
+
     def copy(net):
         if net in new_nets:
             return new_nets[net]
@@ -508,7 +518,7 @@ def main():
         if driver is None:
             fail(f"net {net} of the patched netlist has no driver")
         if driver[0] == "port":
-            return start.ports[driver[1]][1]
+            return port_net(driver[1])
         cell, pin = driver
         kind = patched.kind(cell)
         if kind != "logic":

@@ -14,6 +14,7 @@ ECO_BASE_FINAL_STAMP := $(FLOW_RUN_DIR)/final.sha
 ECO_BASE_BUILT := synth final
 ECO_OWN_CHECKS := eco_hit_timing
 ECO_BIST_BENCH := .
+ECO_PLACE := mean
 # Seed 5 draws mutants in the new hold compare and in the configuration path,
 # which the default draw misses.
 ECO_MUTANT_SEED := 5
@@ -26,6 +27,7 @@ ECO_BASE_FINAL_STAMP := $(ECO_BASE_DIR)/eco_final.sha
 ECO_BASE_BUILT := eco1_layout
 ECO_OWN_CHECKS := eco_skew
 ECO_BIST_BENCH := $(FLOW_PROJECT)/build/eco2/src
+ECO_PLACE := global
 ECO_MUTANT_SEED := 1
 else
 $(error ECO must be eco1 or eco2, not $(ECO))
@@ -128,8 +130,8 @@ eco_patch: eco_estimate
 	  python3 eco/cone_patch.py --start $(ECO_RUN_DIR)/start.dump --patched $(ECO_RUN_DIR)/patched_synth.dump \
 	    --liberty $(ECO_LIBERTY) --registers $(ECO_RUN_DIR)/changed_registers.txt --prefix $(ECO) \
 	    --report $(ECO_RUN_DIR)/patch.txt --edits $(ECO_RUN_DIR)/edits.tcl && \
-	  cd $(FLOW_PROJECT) && $(ECO_ENV) ECO_EDITS=$(ECO_RUN_DIR)/edits.tcl \
-	    openroad -threads $(FLOW_THREADS) -no_init -exit eco/patch.tcl,,$(ECO_RUN_DIR))
+	  cd $(FLOW_PROJECT) && $(ECO_ENV) ECO_EDITS=$(ECO_RUN_DIR)/edits.tcl ECO_PLACE=$(ECO_PLACE) \
+	    openroad -threads $(FLOW_THREADS) -no_init -exit eco/patch.tcl, ECO_PLACE=$(ECO_PLACE),$(ECO_RUN_DIR))
 
 # Route the touched nets, never the whole block
 eco_route: eco_patch

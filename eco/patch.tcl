@@ -53,21 +53,33 @@ proc eco_siblings {name names} {
     global siblings
     dict set siblings $name $names
 }
+# Connect a pin, also to a net that the flow keeps from repair (a port net
+# such as trst_n), which stays kept
+proc connect_kept {iterm net} {
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $kept
+}
 proc eco_connect {cell pin net} {
     global touched
     set iterm [[find_cell $cell] findITerm $pin]
     if {$iterm eq "NULL"} {
         error "cell $cell has no pin $pin"
     }
-    $iterm connect [find_net $net]
+    connect_kept $iterm [find_net $net]
     dict set touched $net 1
 }
 proc eco_reconnect {cell pin net} {
     global touched
     set iterm [[find_cell $cell] findITerm $pin]
-    dict set touched [[$iterm getNet] getName] 1
+    set old_net [$iterm getNet]
+    dict set touched [$old_net getName] 1
+    set kept [$old_net isDoNotTouch]
+    $old_net setDoNotTouch 0
     $iterm disconnect
-    $iterm connect [find_net $net]
+    $old_net setDoNotTouch $kept
+    connect_kept $iterm [find_net $net]
     dict set touched $net 1
     puts "ECO: $cell/$pin now reads $net"
 }
@@ -145,6 +157,31 @@ foreach name $new_cells {
     set inst [$block findInst $name]
     $inst setLocation {*}[dict get $places $name]
     $inst setPlacementStatus PLACED
+}
+
+# Spread a large patch by global placement with every start cell locked
+# Placed at their means, ECO 2's 2,563 cells crowd one band of the core and
+# its route can't finish (runs/eco2.rst, runs 32 and 33). ECO 1 keeps the
+# means, which its 44 cells were released with.
+if {$::env(ECO_PLACE) eq "global"} {
+    foreach inst [$block getInsts] {
+        if {[dict exists $start_status [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    foreach name $new_cells {
+        [$block findInst $name] setPlacementStatus NONE
+    }
+    global_placement -incremental -routability_driven -skip_io -density 0.7
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $start_status $name]} {
+            $inst setPlacementStatus [dict get $start_status $name]
+        }
+    }
+    puts "ECO: placed [llength $new_cells] new cells by global placement"
+} elseif {$::env(ECO_PLACE) ne "mean"} {
+    error "ECO_PLACE is $::env(ECO_PLACE), not mean or global"
 }
 
 # Clock each new register from its nearest sibling, with the sibling's scan enable
@@ -313,6 +350,7 @@ foreach name $dropped {
                 lappend queue $buffer_input
             }
         }
+        dict unset touched [$net getName]
         odb::dbNet_destroy $net
     }
     foreach iterm [$inst getITerms] {

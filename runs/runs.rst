@@ -143,6 +143,19 @@ Run  Change                    Stage reached    GR setup / hold  Signed setup / 
 30   Release 1.2 from a fresh  GDS, sign-off    +12.1 / +3.3     +27.3 / +6.9    0 (0)     0         40,023  61.2%     eco1.rst,
      clone, ``make signoff``   s14 and s15      (0 / 0)                                                                signoff.rst
      at 44829a6
+31   Release 1.1 and ECO 1 on  GDS of both      +12.1 / +3.3     not run         0 (0)     0                 not       this file
+     a new machine, main                        (0 / 0)                                                      measured
+     checkout, ``make eco1``
+32   ECO 2 on run 31's ECO 1   ECO route,       not run          not run         3 (ECO)   25,235            not       eco2.rst
+     database                  stopped                                                     after 3           measured
+                                                                                           passes
+33   Run 32's patch, whole-    detailed route   not run          not run         487 (GR)  69,645            not       eco2.rst
+     block route (trial)                                                                                     measured
+34   Run 32's patch, new       global route     not run          not run         0 (GR)    not run           not       eco2.rst
+     cells by global           (trial)                                                                       measured
+     placement (trial)
+35   ECO 2 with new cells by   ECO route,       not run          not run         0 (ECO)   running           not       eco2.rst
+     global placement          running                                                                       measured
 ===  ========================  ===============  ===============  ==============  ========  ========  ======  ========  ============
 
 Run 18 was the working build of this pass's scripts. Its ECO was stopped by
@@ -154,6 +167,23 @@ run 18's figures exactly. Both of its ECO rounds took the whole-block route
 after the incremental route stopped with DRT-1231 (closure.rst), and the
 second round met every check. It ran at four threads a stage and twelve for
 detailed routing, and took 3 h 43 min (13,406 s) while other runs shared the machine.
+
+Run 31 is ``make eco1`` in the main checkout on a new machine with an empty
+build folder, from synthesis through release 1.1's GDS and ECO 1's, at four
+threads a stage and twelve for detailed routing. Its global route and the
+release 1.1 ECO's round give run 27's figures (the ECO's incremental route
+again stopped with DRT-1231 and routed the whole block), and ECO 1's patch
+added the same 44 cells to the same chain links as run 29. ECO 1's stages ran
+a second time within the run, because the register comparison's list gained
+a count of paired registers, and again met every check at SS and FF with
+release 1.2's slacks (+27.3 ps of setup, +6.9 ps of hold at FF). Its
+databases were not compared byte for byte with run 30's, which this machine
+does not hold, and no sign-off ran on them.
+
+Run 32 is ECO 2's first layout, on run 31's ECO 1 database. Runs 33 and 34
+are trials by hand on its patched database, a whole-block route and a global
+placement of the new cells, and run 35 is ECO 2's layout with that placement
+(eco2.rst).
 
 Runs 19a to 19c are trials of the tree stage on run 19's placed database,
 through global route only, at four threads; closure.rst compares their clock

@@ -1,0 +1,297 @@
+ECO 2: five faults of release 1.2
+=================================
+
+ECO 2 mends five faults of release 1.2 as a change on ECO 1's routed
+database. The RTL, testbench and reference-model change is
+eco/fault_fixes.patch, which ``make ECO=eco2 eco_source`` applies after
+eco/min_confidence.patch to a copy in build/eco2/src. Release 1.1's sources
+stay as they are, and ``make`` still builds release 1.1 and ECO 1 from them.
+Figures through the macros, the power and the IR drop rest on the macros'
+typical-only views and are estimates.
+
+Faults and mends
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Fault of release 1.2
+     - Cause
+     - Mend and its test
+   * - ``trst_n`` alone after a BIST run could close every functional port
+     - ``trst_n`` cleared ``start_toggle`` at the TAP, an edge after an odd
+       number of starts, while the BIST reset reached ``clk`` through its own
+       synchronizer with a free skew
+     - The TAP raises ``start_request`` for one ``tck`` period and mbist
+       starts on its rising edge only, so ``trst_n`` makes no start.
+       tb/tap_skew.sh forces the BIST reset 1 and 2 edges late
+   * - Update-DR and Update-IR acted half a ``tck`` period late
+     - The registers loaded on the rising edge that leaves the update state
+     - ``instruction``, ``start_request`` and ``start_pending`` load on the
+       falling edge. ``+update_edge`` on the bist run
+   * - A core reset during a capture retook the snapshot while the ring
+       loaded it
+     - The reset dropped ``acknowledge``, and ``clk`` took the snapshot again
+       on its first edge out of reset
+     - In reset ``acknowledge`` only follows the request down.
+       ``+capture_reset`` on the ring run
+   * - A younger queued training counted its wait only as the oldest
+     - One wait counter served only the head
+     - A wait counter for each entry, and forced cycles for the entry that
+       will be the oldest. ``+training_wait``
+   * - A retraining wrote back the value its load had read
+     - The verify lane carried the value that the load had read, and the
+       queue wrote it blind
+     - The retraining lowers the entry only while it still makes the failed
+       prediction, by a read before the write. ``+stale_retraining``
+
+Each new case fails on release 1.2's sources and passes on the patched
+ones. On release 1.2 the bench and tb/tap_skew.sh printed, for example::
+
+    ERROR cycle 40599: the readies fell 21 rising clk edges after the falling tck edge in Update-DR, expected at most 6
+    ERROR cycle 101404: capture_reset: core in reset from clk edge 4 after the request, which clk took on edge 3, counters 0 0 0 0, expected 68 3 6 13
+    ERROR cycle 10818: train_wait 8: training 1 of cycle 10800 not written by cycle 10814, its load accepted in cycle 10814 is released
+    ERROR 6667.6 ns: lag 1: dispatch_ready 0 store_ready 00 train_ready 0, a ready low in 1997 of 2000 cycles after trst_n
+
+``+cancel_regrant`` (review run) and ``+rewritten_store`` (wrap run) were
+added for mutants that the first draw left alive in release logic. They
+pass on release 1.2 too.
+
+Changed registers
+-----------------
+
+``make ECO=eco2 eco_registers`` compares ECO 1's synthesized netlist with
+the patched one, register by register, as for ECO 1. The patched synthesis
+named two groups of unchanged registers otherwise: the 336 flops of
+``u_queue_bank_1.slot_lq_index``, which it named by a [12][28] view of the
+bits where ECO 1's synthesis used [3][112], and three registers that
+synthesis merges with an equivalent twin and names after either
+(``u_mbist.bist_mode`` and ``running``, and two BIST collar flops). The
+comparison now pairs such names by flat bit index, or by type, clock and
+neighbours, and proves each pairing like a named one, so a wrong pairing
+shows as changed registers and never as a false match
+(``make eco_registers_cases`` shows both). It took 30 s::
+
+    count: 299 registers (16 added, 14 removed, 269 changed), 6927 proven unchanged, 311 paired by another name, 4 other cells or ports changed
+
+========  ====================================================  ========  ============================
+Kind      Registers                                             Clock     Why
+========  ====================================================  ========  ============================
+added     ``u_predictor.u_training_queue.wait_count[15:4]``,    ``clk``   A wait counter for each entry
+          ``force_free``
+added     ``u_predictor.fetch_valid``, ``fetch_copy``           ``clk``   The read before a retraining
+added     ``u_tap.start_request``                               ``tck``   The start request level,
+                                                                          falling edge
+removed   ``u_forward_lane_k.s4_payload[36:35]``,               ``clk``   The lane entry's confidence,
+          ``lane_entry[33:32]``,                                          which nothing reads now
+          ``u_verify_lane_k.retrain_entry[33:32]``
+removed   ``u_predictor.u_training_queue.forced``               ``clk``   Replaced by ``force_free``
+removed   ``u_tap.start_toggle``                                ``tck``   Replaced by ``start_request``
+changed   143 in ``u_mbist``                                    ``clk``   They read ``start``
+changed   115 in ``u_predictor``                                ``clk``   The training queue
+changed   9 in ``u_register_ring``                              ``clk``   ``acknowledge`` and the
+                                                                          configuration copy
+changed   ``u_tap.instruction[3:0]``, ``start_pending``         ``tck``   Clock pin: falling edge
+changed   the address, enable and write-enable pins of the      ``clk``   The read before a retraining
+          four predictor banks
+========  ====================================================  ========  ============================
+
+Cone copy
+---------
+
+``eco/cone_patch.py`` copies the cone of every changed register and macro
+pin into ECO 1's final database down to nets that the database already
+holds, as in ECO 1. It now also rebuilds changed macro inputs, moves the
+clock pin of a TAP flop to the database's inverted ``tck`` net, adds a new
+TAP flop as synthesis mapped it (it is not scanned), reads an input port
+behind its port buffer, and removes each removed register from its chain.
+On the synthesized netlist it estimates 2,555 added cells. On the routed
+database it added 2,563 (2,433 copied gates, 113 inverters, 1 tie cell, 16
+registers) with 2,281 cuts, and swept 985 gates that drive nothing after
+the change. ``start`` feeds the next state of most of the sequencer, so
+every gate between it and the 143 sequencer flops is copied, which is about
+a third of the added cells.
+
+Scan
+----
+
+The 13 removed scan flops (the lane flops and ``forced``) sat in chains 4,
+6 and 7. Each leaves its chain
+with the hold buffers that carried its output, and the next element's scan
+input takes its link. A new ``clk`` flop joins a chain of the shortest
+length at the nearest link of its clock, so the chains that lost flops fill
+up first::
+
+    ECO: chain lengths before 440 441 442 441 435 440 440 435 441 441 441 440 441 441 441 440
+    ECO: chain lengths after 440 441 442 441 441 441 441 441 441 441 441 441 441 441 441 440
+
+The training queue stands in the north-west, so the flops that chains 4
+and 7 need join them far from their own cells: the three longest detours
+are 90.2, 116.9 and 146.8 um. Shift runs at 10 ns, so the detours cost no
+setup, and their hold is checked like any other path.
+
+Route (run 32)
+--------------
+
+Run 32 is ``make ECO=eco2 eco_layout`` in the main checkout, on ECO 1's
+final database as run 31 rebuilt it. Synthesis, the register comparison, the
+estimate and the patch ran as above, and the patch left the new cells
+placed, 8.8 um from the mean of their pins at the median and 22.5 um at
+most. The route then took the 3,571 touched nets with their pins, 2,563 of
+them new and without a wire, in one incremental global route and one
+detailed route, as ECO 1 does::
+
+    flow: ECO global route overflow in 3 gcells
+    [INFO DRT-0199]   Number of violations = 71194.
+    [INFO DRT-0199]   Number of violations = 30561.
+    [INFO DRT-0199]   Number of violations = 25235.
+
+The first pass left 71,194 violations (shorts and spacing on M2 to M7, the
+most on M2 to M4), and each optimization pass took about 8 minutes on 12
+threads and removed less than the one before. The route was stopped after
+54 minutes, as not converging, and no later stage ran.
+
+ECO 1 copied 44 cells. ECO 2 copies 2,563, whose new nets need 154.8 mm of
+global route (run 33), against 402 mm of wire in the whole block before the
+ECO. The copied gates stand next to the registers that they feed, and their
+2,840 inputs from the database's nets reach drivers 12 um away at the median
+and 47.5 um at the 90th percentile. The cone copy picks a cut net by its
+value and not by its place, so an input may come from a distant copy of a
+signal. The incremental route keeps every wire of the untouched nets, so the
+new wires must pass between them, over cells that stand under full tracks.
+
+Trial of a whole-block route (run 33)
+-------------------------------------
+
+Run 33 asks whether the incremental mode is the cause. It took run 32's
+patched database, routed the 2,563 new nets globally against the existing
+wires, destroyed every signal and clock wire and routed the whole block in
+detail, as release 1.1's own ECO stage does after DRT-1231. It was a trial by
+hand (a scratch script, not in the repository), at 12 threads::
+
+    Total        1346626        220787           16.40%             8 /  5 / 487
+    [INFO GRT-0018] Total wirelength: 154768 um
+    [INFO GRT-0014] Routed nets: 2563
+    [INFO DRT-0199]   Number of violations = 69645.
+
+The first pass of the whole-block route left 69,645 violations, where
+release 1.1's own whole-block route in run 31 left 18,107 and then reached 0.
+The trial was stopped after its first optimization pass, 28 minutes in, at
+about 60,000. The whole-block route is therefore no way out. The global
+route alone finds 487 gcells over capacity (218 on M6, 125 on M4, 85 on M2),
+and 429 of the 450 that its report lists lie between x = 60 and 80 um, over
+the whole height of the core. 1,065 of the 2,547 copied gates stand in that
+band (median x 71.3 um), between the sequencer's registers in the west band
+(median x 45.6 um) and the training queue (median x 79.7 um), because each
+copied gate is placed at the mean of its pins.
+
+Placement by global placement (run 34)
+--------------------------------------
+
+Run 34 is a second trial by hand on run 32's patched database. It locked
+every start cell, released the 2,563 new cells, placed them by OpenROAD's
+global placement (``-incremental -routability_driven``, target density
+0.7), legalized them and routed their nets globally against the existing
+wires::
+
+    [INFO GRT-0018] Total wirelength: 54112 um
+    Total        1346639          81690            6.07%             0 /  0 /  0
+
+==============================  ================  ================
+Figure                          Placed at means   Global placement
+                                (runs 32, 33)     (run 34)
+==============================  ================  ================
+Global route of the new nets    154.8 mm          54.1 mm
+Gcells over capacity            487               0
+New cells in x = 60 to 80 um    1,065             231
+==============================  ================  ================
+
+The patch script now places ECO 2's new cells this way (``ECO_PLACE =
+global`` in eco/eco.mk), with every start cell locked, before the scan
+stitch and the legalization. ECO 1 keeps the mean of the pins, which its 44
+cells were released with. The copied gates of the training queue (2,046 of
+the 2,563, against 279 for the BIST sequencer) are most of the patch, so a
+leaner cone copy would help less than the placement.
+
+Route with the new placement (run 35)
+-------------------------------------
+
+Run 35 is ``make ECO=eco2 eco_layout`` with the global placement of the new
+cells. Its patch gave the same cells and chain lengths of 440 to 442 flops,
+its incremental global route found no gcell over capacity, and the first
+pass of its detailed route left 51,462 violations, against 71,194 in run
+32::
+
+    flow: ECO global route overflow in 0 gcells
+    [INFO DRT-0199]   Number of violations = 51462.
+
+Shorts on M2 to M4 are still most of them, now spread over the core, where
+the new cells stand under wires of untouched nets that the incremental route
+keeps. Its optimization passes did not end within
+this session's time for the ECO, so run 35 gives no routed database.
+
+Mutants and coverage
+--------------------
+
+``make eco2_function`` runs the bench, coverage and mutants of the patched
+design with seed 1, which draws 23 of its 50 mutants in the files that the
+patch changes (10 in the training queue, 3 in the verify lanes, 3 in the
+forward lanes, 3 in the ring, 2 in
+mbist, 1 in the TAP and 1 in the predictor).
+After the new cases below it gives 29 of 30 caught (96.7%) and 17 of 20 in
+control (85%), and coverage of 100% of lines and branches. The first draw
+left four survivors that had no test, and each got one: the guard of a
+retraining that meets a queued port training, in every queue entry
+(``+stale_retraining`` cases F and G), a TAP state decoded as Update-DR
+(``+update_edge`` now also checks an IR scan that leaves BIST_CONTROL holding
+1), the stored-tag check of forward lane 0 (``+rewritten_store``), and a
+cancelled grant's slot in queue bank 1 (``+cancel_regrant``).
+
+==========  =========================================================  ==============================================
+Survivor    Change                                                     Why no test catches it
+==========  =========================================================  ==============================================
+29          one ``row_older`` bit of bank 0's age matrix (rows 37      The two slots must hold ready loads of one
+            and 41) stuck at 1                                         age order at once, which no run builds
+90          ``bist_read`` stuck at 1 in a payload macro's read         An extra read during BIST that no output uses
+            enable
+94          the ring's start state stops waiting for                   A ring reset lasts at least 4 ``ring_clk``
+            ``acknowledge`` low                                        cycles, and ``acknowledge`` falls within a
+                                                                       few ``clk`` cycles of the request, so the
+                                                                       wait is already over when the ring leaves it
+109         a BIST collar's ``check_pending`` reset value inverted     The collar compares nothing until BIST
+                                                                       starts, and a start clears it
+==========  =========================================================  ==============================================
+
+Design review
+-------------
+
+The plan was reviewed by reading and by simulating the predictor alone
+(doc/design_review.rst, rows V1 to V4). V1, the chain balance after the
+removed flops, changed the scan stitch before run 32, which then gave chains
+of 440 to 442 flops. V2 and V3 are stated in the interface specification,
+and V4 corrected the plan's count of reclocked TAP flops.
+
+How release 1.2 differs
+-----------------------
+
+Release 1.2's database has the five faults that the table at the top lists.
+The interface and the specification describe the patched design, so they
+differ from release 1.2 in these points: the BIST start is a request level
+started on the falling edge of ``tck`` in Update-DR (release 1.2: a toggle on
+the rising edge that leaves it), the instruction register loads on the
+falling edge in Update-IR, a core reset holds ``acknowledge`` while the ring
+request is high, every queued training counts its own wait, and a retraining
+lowers the entry as it stands instead of writing back the value that the load
+read.
+
+Not run
+-------
+
+ECO 2 has no routed database yet, so none of these ran on it: the repair
+rounds, the final database and GDS, sign-off, ``signoff run --release``, the
+hand-off views, the scan shift and capture simulations, BIST on the routed
+netlist, and the targets. ``make signoff`` from a fresh clone, which builds
+release 1.1, ECO 1 and ECO 2 in one command, was not run. The patched RTL
+passes the four-state reset simulation (15 of 15 control outputs known) and
+the TAP skew bench, and CI runs both.

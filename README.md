@@ -20,8 +20,47 @@ that decided something, and the figures of the last whole sign-off run
 (runs/signoff.csv).
 
 The RTL is frozen at commit b6c1cc7. A later RTL change needs a reason from a
-report, a review or a failing test, given in its commit message. ECO 1 changes
-it only through the patch in eco/, which make applies to a copy.
+report, a review or a failing test, given in its commit message. ECO 1 and
+ECO 2 change it only through their patches in eco/, which make applies to a
+copy.
+
+## ECO 2, not yet released
+
+ECO 2 mends five faults of release 1.2: a TAP reset alone after a BIST run
+could start a run and close every functional port, Update-DR and Update-IR
+acted on the wrong edge of `tck`, a core reset during a ring capture let
+`clk` take the counter snapshot again while the ring loaded it, a queued
+training counted its wait only once it became the oldest, and a retraining
+wrote back the value that its load had read. The interface and the
+specification in doc/ describe the patched design. runs/eco2.rst gives each
+cause and mend and how release 1.2 differs.
+
+* eco/fault_fixes.patch holds the RTL, testbench and reference-model
+  change, and `make ECO=eco2 eco_source` applies it after ECO 1's patch to a
+  copy in build/eco2/src.
+* `make eco2_function` checks the patched design's bench, coverage (100% of
+  lines and branches) and mutants (seed 1: 29 of 30, 17 of 20 in control),
+  and `make eco2_skew` runs tb/tap_skew_tb.sv, which forces a late BIST reset
+  inside the block. Both run in CI. Each new bench case fails on release
+  1.2's sources and passes on the patched ones.
+* `make ECO=eco2 eco_layout` copies the changed cones into ECO 1's final
+  database with the ECO 1 scripts, which now serve both ECOs, and
+  signoff/bogor_mds_eco2.toml signs it off with the same locked limits, a
+  [frozen] table from ECO 1's final database and goals on added and moved
+  cells, `clk` arrival and port register skew.
+
+ECO 2 is not signed off. Its patch adds 2,563 cells, where ECO 1 added 44,
+and the incremental route of its 3,571 touched nets did not converge in run
+32 (25,235 violations after three passes, stopped after 54 minutes). A
+whole-block route of the same database, tried as run 33, left 69,645
+violations after its first pass: 1,065 of the copied gates crowd one band of
+the core, where the global route finds 429 of its 450 listed overflow gcells.
+Placed by global placement with every start cell locked, the new nets need a
+third of the global route and no gcell overflows (run 34), and the patch now
+places ECO 2 that way. Its incremental route still left 51,462 violations
+after the first pass (run 35), with the new cells under the kept wires of
+untouched nets (runs/eco2.rst). Release 1.2 below stays the signed-off
+product, and `make signoff` does not build ECO 2 yet.
 
 ## Release 1.2
 
@@ -266,6 +305,13 @@ Open:
 * ECO 1's cone copy matches nets by their values on random vectors, which is
   not a proof. Sign-off's `equiv` proves the result against the patched
   synthesized netlist.
+* ECO 2 has no routed database (runs/eco2.rst). With its new cells spread
+  by global placement, the next step is a route that may also move the wires
+  of untouched nets over and beside the new cells, or a whole-block route,
+  which the ECO 1 plan ruled out because it moves the clock trees' wires
+  (design review E5) and whose effect the goals on `clk` arrival and port
+  skew would then have to show. Until then ECO 2 has no sign-off, hand-off
+  views or netlist checks, and no release.
 * The ECO's route stopped with DRT-1231 on two untouched pins of release
   1.1's database. eco/route_pins.txt lists them, and the route destroys
   their nets' wires from its first attempt. A new pin without access would
