@@ -226,10 +226,24 @@ pass of its detailed route left 51,462 violations, against 71,194 in run
     flow: ECO global route overflow in 0 gcells
     [INFO DRT-0199]   Number of violations = 51462.
 
-Shorts on M2 to M4 are still most of them, now spread over the core, where
-the new cells stand under wires of untouched nets that the incremental route
-keeps. Its optimization passes did not end within
-this session's time for the ECO, so run 35 gives no routed database.
+Shorts on M2 to M4 were most of them, spread over the core, where the new
+cells stand under wires of untouched nets that the incremental route keeps.
+Unlike run 32, the first optimization pass removed most of them::
+
+    [INFO DRT-0199]   Number of violations = 8208.
+    flow: ECO route stopped: DRT-1231
+    eco: the router named 1 pins without access:
+        u_queue_bank_1.slot_lq_index\[0\]\[42\]$_DFFE_PP_/SI
+
+In its second pass the router stopped on the scan input of a flop whose
+chain link the patch had moved, with no access point left beside the new
+cells. eco/route.sh then started again with that pin's net destroyed as
+well. The second attempt's passes left 8,220, 6,339 and 1,969 violations,
+at 4 to 8 minutes a pass, and it was still routing when this record was
+written, so run 35 has given no routed database yet. Each attempt repeats
+the whole route, so a pin that stops the router costs about 25 minutes. A
+route that clears the wires around every moved chain link before it starts
+would avoid that.
 
 Mutants and coverage
 --------------------

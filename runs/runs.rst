@@ -154,7 +154,7 @@ Run  Change                    Stage reached    GR setup / hold  Signed setup / 
 34   Run 32's patch, new       global route     not run          not run         0 (GR)    not run           not       eco2.rst
      cells by global           (trial)                                                                       measured
      placement (trial)
-35   ECO 2 with new cells by   ECO route,       not run          not run         0 (ECO)   running           not       eco2.rst
+35   ECO 2 with new cells by   ECO route,       not run          not run         0 (ECO)   1,969             not       eco2.rst
      global placement          running                                                                       measured
 ===  ========================  ===============  ===============  ==============  ========  ========  ======  ========  ============
 

@@ -57,9 +57,11 @@ violations after its first pass: 1,065 of the copied gates crowd one band of
 the core, where the global route finds 429 of its 450 listed overflow gcells.
 Placed by global placement with every start cell locked, the new nets need a
 third of the global route and no gcell overflows (run 34), and the patch now
-places ECO 2 that way. Its incremental route still left 51,462 violations
-after the first pass (run 35), with the new cells under the kept wires of
-untouched nets (runs/eco2.rst). Release 1.2 below stays the signed-off
+places ECO 2 that way. Its incremental route then came down from 51,462 to
+8,208 violations in one optimization pass, stopped on a scan input without
+an access point (DRT-1231), and started again with that pin's net, whose
+route was down to 1,969 violations after three passes when these records
+were written (run 35, runs/eco2.rst). Release 1.2 below stays the signed-off
 product, and `make signoff` does not build ECO 2 yet.
 
 ## Release 1.2
