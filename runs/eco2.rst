@@ -239,11 +239,15 @@ In its second pass the router stopped on the scan input of a flop whose
 chain link the patch had moved, with no access point left beside the new
 cells. eco/route.sh then started again with that pin's net destroyed as
 well. The second attempt's passes left 8,220, 6,339 and 1,969 violations,
-at 4 to 8 minutes a pass, and it was still routing when this record was
-written, so run 35 has given no routed database yet. Each attempt repeats
-the whole route, so a pin that stops the router costs about 25 minutes. A
-route that clears the wires around every moved chain link before it starts
-would avoid that.
+at 4 to 8 minutes a pass, then 218 after the seventh and 130 after the
+ninth, and the route ended clean after 57 minutes::
+
+    flow: ECO route left 0 violations
+
+Each attempt repeats the whole route, so a pin that stops the router costs
+about 25 minutes. A route that clears the wires around every moved chain link
+before it starts would avoid that. Run 35 went on to the repair rounds; what
+follows the route is not recorded here yet.
 
 Mutants and coverage
 --------------------
@@ -302,7 +306,8 @@ read.
 Not run
 -------
 
-ECO 2 has no routed database yet, so none of these ran on it: the repair
+ECO 2's routed database (run 35) has not been through the stages after the
+route in this record, so none of these ran on it: the repair
 rounds, the final database and GDS, sign-off, ``signoff run --release``, the
 hand-off views, the scan shift and capture simulations, BIST on the routed
 netlist, and the targets. ``make signoff`` from a fresh clone, which builds

@@ -154,8 +154,8 @@ Run  Change                    Stage reached    GR setup / hold  Signed setup / 
 34   Run 32's patch, new       global route     not run          not run         0 (GR)    not run           not       eco2.rst
      cells by global           (trial)                                                                       measured
      placement (trial)
-35   ECO 2 with new cells by   ECO route,       not run          not run         0 (ECO)   1,969             not       eco2.rst
-     global placement          running                                                                       measured
+35   ECO 2 with new cells by   ECO route        not run          not run         0 (ECO)   0                 not       eco2.rst
+     global placement          done                                                                          measured
 ===  ========================  ===============  ===============  ==============  ========  ========  ======  ========  ============
 
 Run 18 was the working build of this pass's scripts. Its ECO was stopped by

@@ -59,9 +59,9 @@ Placed by global placement with every start cell locked, the new nets need a
 third of the global route and no gcell overflows (run 34), and the patch now
 places ECO 2 that way. Its incremental route then came down from 51,462 to
 8,208 violations in one optimization pass, stopped on a scan input without
-an access point (DRT-1231), and started again with that pin's net, whose
-route was down to 1,969 violations after three passes when these records
-were written (run 35, runs/eco2.rst). Release 1.2 below stays the signed-off
+an access point (DRT-1231), started again with that pin's net and ended with
+0 violations (run 35, runs/eco2.rst). Its repair rounds, final database,
+sign-off and checks are still to come. Release 1.2 below stays the signed-off
 product, and `make signoff` does not build ECO 2 yet.
 
 ## Release 1.2
@@ -307,13 +307,9 @@ Open:
 * ECO 1's cone copy matches nets by their values on random vectors, which is
   not a proof. Sign-off's `equiv` proves the result against the patched
   synthesized netlist.
-* ECO 2 has no routed database (runs/eco2.rst). With its new cells spread
-  by global placement, the next step is a route that may also move the wires
-  of untouched nets over and beside the new cells, or a whole-block route,
-  which the ECO 1 plan ruled out because it moves the clock trees' wires
-  (design review E5) and whose effect the goals on `clk` arrival and port
-  skew would then have to show. Until then ECO 2 has no sign-off, hand-off
-  views or netlist checks, and no release.
+* ECO 2 is routed (run 35) but has not been through its repair rounds,
+  sign-off, hand-off views or netlist checks, and has no release
+  (runs/eco2.rst).
 * The ECO's route stopped with DRT-1231 on two untouched pins of release
   1.1's database. eco/route_pins.txt lists them, and the route destroys
   their nets' wires from its first attempt. A new pin without access would
