@@ -246,8 +246,30 @@ ninth, and the route ended clean after 57 minutes::
 
 Each attempt repeats the whole route, so a pin that stops the router costs
 about 25 minutes. A route that clears the wires around every moved chain link
-before it starts would avoid that. Run 35 went on to the repair rounds; what
-follows the route is not recorded here yet.
+before it starts would avoid that.
+
+Timing of the routed patch (run 35)
+-----------------------------------
+
+The first check of the repair stage, on the extracted route, misses by far
+in every mode but ``shift``::
+
+    flow: check func SS setup -3091.7 ps (260 failing), hold -20.3 ps (1 failing)
+    flow: check func FF setup -917.1 ps (156 failing), hold -19.6 ps (4 failing)
+    flow: check shift SS setup 347.3 ps (0 failing), hold -20.3 ps (1 failing)
+
+Every failing setup endpoint is in the predictor, most of them the training
+queue's entry and head registers, from ``entry_valid[0]`` and
+``entry_valid[2]``. On the worst path an ``INVx1`` of the database takes
+754 ps and a copied ``NAND2x1`` 642 ps, because the cone copy hangs its new
+gates on nets that small cells already drive: its 2,843 connections to cut
+nets put 10 or more new loads on 47 nets and up to 111 on one. The ECO's
+repair only sizes cells and swaps thresholds (README), so it can't buffer
+those nets, and a miss of 3 ns is far beyond sizing. The cone copy must
+therefore take a new driver (a buffer or its own copy of the gate) for a
+cut net that would gain more than a few loads, before the next route. The
+repair rounds of run 35 were still running when this record was written,
+and no stage after them has run.
 
 Mutants and coverage
 --------------------

@@ -60,8 +60,10 @@ third of the global route and no gcell overflows (run 34), and the patch now
 places ECO 2 that way. Its incremental route then came down from 51,462 to
 8,208 violations in one optimization pass, stopped on a scan input without
 an access point (DRT-1231), started again with that pin's net and ended with
-0 violations (run 35, runs/eco2.rst). Its repair rounds, final database,
-sign-off and checks are still to come. Release 1.2 below stays the signed-off
+0 violations (run 35). Its first timing check then missed setup by 3.1 ns at
+SS in the training queue, because the cone copy hangs up to 111 new loads on
+nets that small cells of the database drive, which sizing alone can't repair
+(runs/eco2.rst). Release 1.2 below stays the signed-off
 product, and `make signoff` does not build ECO 2 yet.
 
 ## Release 1.2
@@ -307,9 +309,10 @@ Open:
 * ECO 1's cone copy matches nets by their values on random vectors, which is
   not a proof. Sign-off's `equiv` proves the result against the patched
   synthesized netlist.
-* ECO 2 is routed (run 35) but has not been through its repair rounds,
-  sign-off, hand-off views or netlist checks, and has no release
-  (runs/eco2.rst).
+* ECO 2 is routed (run 35) but misses setup by 3.1 ns at SS, because its
+  copied cones overload nets of the database. The cone copy must give such a
+  cut net its own driver before the next attempt. ECO 2 has no sign-off,
+  hand-off views or netlist checks, and no release (runs/eco2.rst).
 * The ECO's route stopped with DRT-1231 on two untouched pins of release
   1.1's database. eco/route_pins.txt lists them, and the route destroys
   their nets' wires from its first attempt. A new pin without access would
