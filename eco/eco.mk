@@ -50,11 +50,11 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.sv)
 eco_source: $(ECO_SRC)/applied
 
 # Build ECO 1's layout, the start of ECO 2
-.PHONY: eco1_layout eco2_function eco2_layout eco2_signoff eco2_checks eco2_reset_sim
+.PHONY: eco1_layout eco2_function eco2_skew eco2_layout eco2_route_image eco2_signoff eco2_checks eco2_reset_sim
 eco1_layout:
 	$(MAKE) --no-print-directory ECO=eco1 eco_layout
 
-eco2_function eco2_layout eco2_signoff eco2_checks eco2_reset_sim: eco2_%:
+eco2_function eco2_skew eco2_layout eco2_route_image eco2_signoff eco2_checks eco2_reset_sim: eco2_%:
 	$(MAKE) --no-print-directory ECO=eco2 eco_$*
 
 # Check the patched design, its bench, mutants and coverage
@@ -65,12 +65,9 @@ eco_function: views eco_source
 
 # Run the TAP reset skew bench of the patched RTL, which forces a late BIST
 # reset inside the block and so stands outside the sign-off bench
-.PHONY: eco_skew eco2_skew
+.PHONY: eco_skew
 eco_skew: eco_source
 	SKEW_BUILD=$(ECO_BUILD)/tap_skew bash $(ECO_SRC)/tb/tap_skew.sh
-
-eco2_skew:
-	$(MAKE) --no-print-directory ECO=eco2 eco_skew
 
 # Run the four-state reset simulation on the patched RTL
 eco_reset_sim: eco_source
@@ -192,6 +189,14 @@ eco_image: eco_final
 	    > $(ECO_RUN_DIR)/logs/block_image.log 2>&1
 	klayout -b -r $(FLOW_SCRIPTS)/block_image.py -rd shapes=$(ECO_RUN_DIR)/final.block \
 	  -rd marked=$(ECO_RUN_DIR)/new_cells.txt -rd png=$(FLOW_PROJECT)/runs/$(ECO).png
+
+# Picture of the routed patch, before its repair, with the new cells marked
+.PHONY: eco_route_image
+eco_route_image: eco_route
+	cd $(FLOW_PROJECT) && $(FLOW_ENV) FLOW_RUN_DIR=$(ECO_RUN_DIR) IMAGE_STAGE=3_routed \
+	    openroad -no_init -exit $(FLOW_SCRIPTS)/block_image.tcl > $(ECO_RUN_DIR)/logs/route_image.log 2>&1
+	klayout -b -r $(FLOW_SCRIPTS)/block_image.py -rd shapes=$(ECO_RUN_DIR)/3_routed.block \
+	  -rd marked=$(ECO_RUN_DIR)/new_cells.txt -rd png=$(FLOW_PROJECT)/runs/$(ECO)_routed.png
 
 # Run the cone copy and the hit sizing on bad inputs, each of which must fail
 eco_patch_cases: eco_repair

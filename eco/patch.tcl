@@ -104,13 +104,17 @@ source $::env(ECO_EDITS)
 puts "ECO: [llength $new_cells] cells added, [llength $registers] of them registers"
 
 # Remove the nets that the removed cells leave without pins
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-        odb::dbNet_destroy $net
-        dict unset touched $name
+proc remove_empty_nets {} {
+    global touched
+    foreach name [dict keys $touched] {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+            odb::dbNet_destroy $net
+            dict unset touched $name
+        }
     }
 }
+remove_empty_nets
 
 # Place each new cell at the mean of the placed pins on its nets
 # Cells that only reach other new cells take their neighbours' places,
@@ -363,13 +367,7 @@ foreach name $dropped {
     dict set chains $chain $elements
     eco_remove $name
 }
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-        odb::dbNet_destroy $net
-        dict unset touched $name
-    }
-}
+remove_empty_nets
 
 # Count each chain's flops and note its tail's clock
 set lengths {}

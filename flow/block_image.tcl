@@ -2,9 +2,11 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-read_db $run_dir/final.odb
+# Draw the final database unless IMAGE_STAGE names another stage
+set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "final"}]
+read_db $run_dir/$stage.odb
 set block [ord::get_db_block]
-set shapes $run_dir/final.block
+set shapes $run_dir/$stage.block
 set out [open $shapes w]
 
 proc put_box {out kind name box} {

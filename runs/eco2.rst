@@ -251,6 +251,15 @@ before it starts would avoid that.
 Timing of the routed patch (run 35)
 -----------------------------------
 
+.. image:: eco2_routed.png
+   :alt: Block after ECO 2's route, by unit, with the 2,563 cells that the patch added ringed in red over almost the whole core.
+
+``make eco2_route_image`` draws the routed patch of run 35 before its repair,
+with the new cells ringed in red. Global placement, with free sites all over
+the core and a target density of 0.7, spread the copied gates over almost
+the whole core, far from the training queue and the sequencer whose
+registers they feed.
+
 The first check of the repair stage, on the extracted route, misses by far
 in every mode but ``shift``::
 
@@ -263,11 +272,13 @@ queue's entry and head registers, from ``entry_valid[0]`` and
 ``entry_valid[2]``. On the worst path an ``INVx1`` of the database takes
 754 ps and a copied ``NAND2x1`` 642 ps, because the cone copy hangs its new
 gates on nets that small cells already drive: its 2,843 connections to cut
-nets put 10 or more new loads on 47 nets and up to 111 on one. The ECO's
-repair only sizes cells and swaps thresholds (README), so it can't buffer
-those nets, and a miss of 3 ns is far beyond sizing. The cone copy must
-therefore take a new driver (a buffer or its own copy of the gate) for a
-cut net that would gain more than a few loads, before the next route. The
+nets put 10 or more new loads on 47 nets and up to 111 on one, and the
+spread placement makes those nets long. The ECO's repair only sizes cells
+and swaps thresholds (README), so it can't buffer those nets, and a miss of
+3 ns is far beyond sizing. Before the next route the cone copy must take a
+new driver (a buffer or its own copy of the gate) for a cut net that would
+gain more than a few loads, and the placement must keep the new cells near
+their loads (a region around each unit, or a higher target density). The
 repair rounds of run 35 were still running when this record was written,
 and no stage after them has run.
 

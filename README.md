@@ -309,10 +309,13 @@ Open:
 * ECO 1's cone copy matches nets by their values on random vectors, which is
   not a proof. Sign-off's `equiv` proves the result against the patched
   synthesized netlist.
-* ECO 2 is routed (run 35) but misses setup by 3.1 ns at SS, because its
-  copied cones overload nets of the database. The cone copy must give such a
-  cut net its own driver before the next attempt. ECO 2 has no sign-off,
-  hand-off views or netlist checks, and no release (runs/eco2.rst).
+* ECO 2 is routed (run 35, runs/eco2_routed.png) but misses setup by 3.1 ns
+  at SS, because its copied cones overload nets of the database and global
+  placement spread them over the core. The cone copy must give such a cut
+  net its own driver, and the placement must keep new cells near their
+  loads, before the next attempt. ECO 2 has no sign-off, hand-off views or
+  netlist checks, and no release (runs/eco2.rst). signoff/pending lists its
+  misses under the project's own keys.
 * The ECO's route stopped with DRT-1231 on two untouched pins of release
   1.1's database. eco/route_pins.txt lists them, and the route destroys
   their nets' wires from its first attempt. A new pin without access would
