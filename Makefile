@@ -79,8 +79,8 @@ clock_slew: views
 
 # Rebuild every result from a clean checkout through GDS, run the whole
 # sign-off and the project's own checks on release 1.1, then apply ECO 1
-# and do the same on its database. It takes hours and runs outside CI.
-# ECO 2 joins once its route finishes (runs/eco2.rst).
+# and do the same on its database, then ECO 2 on ECO 1's. It takes hours
+# and runs outside CI.
 # RECORD=--record writes runs/signoff.csv.
 signoff: views route
 	@status=0; \
@@ -88,6 +88,8 @@ signoff: views route
 	$(MAKE) -k handoff scan_shift_sim capture_sim bist_netlist_sim reset_sim targets || status=1; \
 	$(MAKE) eco_signoff || status=1; \
 	$(MAKE) -k eco_checks eco_reset_sim eco_patch_cases eco_registers_cases || status=1; \
+	$(MAKE) eco2_signoff || status=1; \
+	$(MAKE) -k eco2_checks eco2_reset_sim || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some checks failed, see above"; fi; \
 	exit $$status
 

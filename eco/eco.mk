@@ -14,7 +14,11 @@ ECO_BASE_FINAL_STAMP := $(FLOW_RUN_DIR)/final.sha
 ECO_BASE_BUILT := synth final
 ECO_OWN_CHECKS := eco_hit_timing
 ECO_BIST_BENCH := .
-ECO_PLACE := mean
+ECO_PLACE := ECO_PLACE=mean
+ECO_ROUTE_AFTER := eco_patch
+ECO_ROUTE_SOURCE := 2_patched
+ECO_CELLS := new_cells.txt
+ECO_NETS := touched_nets.txt
 # Seed 5 draws mutants in the new hold compare and in the configuration path,
 # which the default draw misses.
 ECO_MUTANT_SEED := 5
@@ -23,11 +27,19 @@ ECO_PATCHES := eco/min_confidence.patch eco/fault_fixes.patch
 ECO_CONFIG := signoff/bogor_mds_eco2.toml
 ECO_BASE_DIR := $(FLOW_PROJECT)/build/eco1
 ECO_BASE_SYNTH_STAMP := $(ECO_BASE_DIR)/eco_synth.sha
-ECO_BASE_FINAL_STAMP := $(ECO_BASE_DIR)/eco_final.sha
+# ECO 1's final database itself stands for its stamp, so that a change of a
+# script that leaves it the same byte for byte does not start ECO 2 again.
+ECO_BASE_FINAL_STAMP := $(ECO_BASE_DIR)/final.odb
 ECO_BASE_BUILT := eco1_layout
 ECO_OWN_CHECKS := eco_skew
 ECO_BIST_BENCH := $(FLOW_PROJECT)/build/eco2/src
-ECO_PLACE := global
+# A target density above the start cells' own lets the new cells stand near
+# their loads (runs/eco2.rst, run 36).
+ECO_PLACE := ECO_PLACE=global ECO_DENSITY=0.9
+ECO_ROUTE_AFTER := eco_buffer
+ECO_ROUTE_SOURCE := 2_buffered
+ECO_CELLS := buffered_cells.txt
+ECO_NETS := buffered_nets.txt
 ECO_MUTANT_SEED := 1
 else
 $(error ECO must be eco1 or eco2, not $(ECO))
@@ -50,11 +62,11 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.sv)
 eco_source: $(ECO_SRC)/applied
 
 # Build ECO 1's layout, the start of ECO 2
-.PHONY: eco1_layout eco2_function eco2_skew eco2_layout eco2_route_image eco2_signoff eco2_checks eco2_reset_sim
+.PHONY: eco1_layout eco2_function eco2_skew eco2_layout eco2_route_image eco2_signoff eco2_checks eco2_reset_sim eco2_frozen
 eco1_layout:
 	$(MAKE) --no-print-directory ECO=eco1 eco_layout
 
-eco2_function eco2_skew eco2_layout eco2_route_image eco2_signoff eco2_checks eco2_reset_sim: eco2_%:
+eco2_function eco2_skew eco2_layout eco2_route_image eco2_signoff eco2_checks eco2_reset_sim eco2_frozen: eco2_%:
 	$(MAKE) --no-print-directory ECO=eco2 eco_$*
 
 # Check the patched design, its bench, mutants and coverage
@@ -109,7 +121,7 @@ ECO_ENV := $(FLOW_ENV) FLOW_RUN_DIR=$(ECO_RUN_DIR) ECO_START=$(ECO_START)
 eco_dump = cd $(FLOW_PROJECT) && ECO_DUMP_SOURCE=$(1) ECO_DUMP_OUT=$(2) VIEWS_DIR=$(VIEWS_DIR) FLOW_HOME=$(FLOW_HOME) \
            openroad -no_init -exit eco/dump_netlist.tcl
 
-.PHONY: eco_estimate eco_patch eco_route eco_repair eco_final eco_gds eco1 eco_hit_timing eco_signoff eco_checks eco_image eco_patch_cases
+.PHONY: eco_estimate eco_patch eco_buffer eco_route eco_repair eco_final eco_gds eco1 eco_hit_timing eco_signoff eco_checks eco_image eco_patch_cases
 
 eco_estimate: eco_registers $(ECO_BASE_BUILT)
 	$(call flow_stage,eco_estimate,$(ECO_RUN_DIR)/eco_synth.sha $(ECO_BASE_SYNTH_STAMP) eco/dump_netlist.tcl eco/cone_patch.py $(ECO_RUN_DIR)/changed_registers.txt,$(ECO_RUN_DIR)/estimate.txt,\
@@ -127,18 +139,32 @@ eco_patch: eco_estimate
 	  python3 eco/cone_patch.py --start $(ECO_RUN_DIR)/start.dump --patched $(ECO_RUN_DIR)/patched_synth.dump \
 	    --liberty $(ECO_LIBERTY) --registers $(ECO_RUN_DIR)/changed_registers.txt --prefix $(ECO) \
 	    --report $(ECO_RUN_DIR)/patch.txt --edits $(ECO_RUN_DIR)/edits.tcl && \
-	  cd $(FLOW_PROJECT) && $(ECO_ENV) ECO_EDITS=$(ECO_RUN_DIR)/edits.tcl ECO_PLACE=$(ECO_PLACE) \
-	    openroad -threads $(FLOW_THREADS) -no_init -exit eco/patch.tcl, ECO_PLACE=$(ECO_PLACE),$(ECO_RUN_DIR))
+	  cd $(FLOW_PROJECT) && $(ECO_ENV) ECO_EDITS=$(ECO_RUN_DIR)/edits.tcl $(ECO_PLACE) \
+	    openroad -threads $(FLOW_THREADS) -no_init -exit eco/patch.tcl, $(ECO_PLACE),$(ECO_RUN_DIR))
+
+# Split the new loads off start nets, and repair the new logic before routing
+eco_buffer: eco_patch
+	$(call flow_stage,eco_buffer,$(ECO_RUN_DIR)/eco_patch.sha $(FLOW_COMMON) $(FLOW_SCRIPTS)/corners.tcl eco/common.tcl eco/buffer.tcl,$(ECO_RUN_DIR)/2_buffered.odb,\
+	  cd $(FLOW_PROJECT) && $(ECO_ENV) ECO_PREFIX=$(ECO) openroad -threads $(FLOW_THREADS) -no_init -exit eco/buffer.tcl,,$(ECO_RUN_DIR))
+
+# Write the ECO's [frozen] table from its patch, a generated file that is
+# committed as signoff/bogor_mds_$(ECO)_frozen.toml
+.PHONY: eco_frozen
+eco_frozen: eco_patch
+	python3 eco/frozen_except.py --patch $(ECO_RUN_DIR)/patch.txt --log $(ECO_RUN_DIR)/logs/eco_patch.log \
+	    --new-cells $(ECO_RUN_DIR)/new_cells.txt --prefix $(ECO) --start $(patsubst $(FLOW_PROJECT)/%,%,$(ECO_START)) \
+	    --out signoff/bogor_mds_$(ECO)_frozen.toml
 
 # Route the touched nets, never the whole block
-eco_route: eco_patch
-	$(call flow_stage,eco_route,$(ECO_RUN_DIR)/eco_patch.sha $(FLOW_COMMON) eco/route.tcl eco/route.sh eco/route_pins.txt,$(ECO_RUN_DIR)/3_routed.odb,\
-	  cd $(FLOW_PROJECT) && $(ECO_ENV) bash eco/route.sh 2_patched 3_routed, ROUTE_THREADS=$(ROUTE_THREADS),$(ECO_RUN_DIR))
+eco_route: $(ECO_ROUTE_AFTER)
+	$(call flow_stage,eco_route,$(ECO_RUN_DIR)/$(ECO_ROUTE_AFTER).sha $(FLOW_COMMON) eco/route.tcl eco/route.sh eco/route_pins.txt,$(ECO_RUN_DIR)/3_routed.odb,\
+	  cd $(FLOW_PROJECT) && $(ECO_ENV) bash eco/route.sh $(ECO_ROUTE_SOURCE) 3_routed $(ECO_NETS), ROUTE_THREADS=$(ROUTE_THREADS),$(ECO_RUN_DIR))
 
 # Extract, time every mode at SS and FF, and repair new and touched cells
 eco_repair: eco_route
 	$(call flow_stage,eco_repair,$(ECO_RUN_DIR)/eco_route.sha $(FLOW_COMMON) $(FLOW_ECO_SCRIPTS) $(FLOW_MODE_SDC) eco/repair.sh eco/repair.tcl eco/common.tcl eco/hit_timing.tcl eco/hit_sizing.tcl eco/route.tcl eco/route.sh eco/route_pins.txt,$(ECO_RUN_DIR)/4_repaired.odb,\
 	  cd $(FLOW_PROJECT) && $(ECO_ENV) FLOW_THREADS=$(FLOW_THREADS) ECO_HIT_CHECK=$(if $(filter eco1,$(ECO)),1,0) \
+	    ECO_CELLS=$(ECO_CELLS) ECO_NETS=$(ECO_NETS) \
 	    bash eco/repair.sh, ROUTE_THREADS=$(ROUTE_THREADS),$(ECO_RUN_DIR))
 
 # Fill and write the final database and its GDS
@@ -188,7 +214,7 @@ eco_image: eco_final
 	cd $(FLOW_PROJECT) && $(FLOW_ENV) FLOW_RUN_DIR=$(ECO_RUN_DIR) openroad -no_init -exit $(FLOW_SCRIPTS)/block_image.tcl \
 	    > $(ECO_RUN_DIR)/logs/block_image.log 2>&1
 	klayout -b -r $(FLOW_SCRIPTS)/block_image.py -rd shapes=$(ECO_RUN_DIR)/final.block \
-	  -rd marked=$(ECO_RUN_DIR)/new_cells.txt -rd png=$(FLOW_PROJECT)/runs/$(ECO).png
+	  -rd marked=$(ECO_RUN_DIR)/repaired_cells.txt -rd png=$(FLOW_PROJECT)/runs/$(ECO).png
 
 # Picture of the routed patch, before its repair, with the new cells marked
 .PHONY: eco_route_image
@@ -196,7 +222,7 @@ eco_route_image: eco_route
 	cd $(FLOW_PROJECT) && $(FLOW_ENV) FLOW_RUN_DIR=$(ECO_RUN_DIR) IMAGE_STAGE=3_routed \
 	    openroad -no_init -exit $(FLOW_SCRIPTS)/block_image.tcl > $(ECO_RUN_DIR)/logs/route_image.log 2>&1
 	klayout -b -r $(FLOW_SCRIPTS)/block_image.py -rd shapes=$(ECO_RUN_DIR)/3_routed.block \
-	  -rd marked=$(ECO_RUN_DIR)/new_cells.txt -rd png=$(FLOW_PROJECT)/runs/$(ECO)_routed.png
+	  -rd marked=$(ECO_RUN_DIR)/$(ECO_CELLS) -rd png=$(FLOW_PROJECT)/runs/$(ECO)_routed.png
 
 # Run the cone copy and the hit sizing on bad inputs, each of which must fail
 eco_patch_cases: eco_repair

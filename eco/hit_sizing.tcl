@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] common.tcl]
 set stage $::env(ECO_SIZING_STAGE)
 read_func_timing $run_dir/$stage.odb $run_dir/$stage.spef
 set block [ord::get_db_block]
-set new_cells [read_names $run_dir/new_cells.txt]
+set new_cells [read_names $run_dir/repaired_cells.txt]
 
 # Swap new cells on each hit register's worst path to SLVT
 # The copied hit term is a chain of AND5 cells, one level more than the

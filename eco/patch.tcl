@@ -166,7 +166,9 @@ foreach name $new_cells {
 # Spread a large patch by global placement with every start cell locked
 # Placed at their means, ECO 2's 2,563 cells crowd one band of the core and
 # its route can't finish (runs/eco2.rst, runs 32 and 33). ECO 1 keeps the
-# means, which its 44 cells were released with.
+# means, which its 44 cells were released with. Incremental mode is not used,
+# because it sets the target density from the new cells' area alone (0.077
+# for ECO 2) and so spreads them over the whole core (run 35).
 if {$::env(ECO_PLACE) eq "global"} {
     foreach inst [$block getInsts] {
         if {[dict exists $start_status [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -176,7 +178,7 @@ if {$::env(ECO_PLACE) eq "global"} {
     foreach name $new_cells {
         [$block findInst $name] setPlacementStatus NONE
     }
-    global_placement -incremental -routability_driven -skip_io -density 0.7
+    global_placement -skip_io -density $::env(ECO_DENSITY)
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $start_status $name]} {

@@ -41,7 +41,7 @@ expect_failure changed_cell "lists a change that is not a register" \
 # Sizing held to a setup that no threshold swap reaches
 cp "$run_dir/4_repaired.odb" "$out/case_hit.odb"
 cp "$run_dir/4_repaired.spef" "$out/case_hit.spef"
-cp "$run_dir/new_cells.txt" "$out/new_cells.txt"
+cp "$run_dir/repaired_cells.txt" "$out/repaired_cells.txt"
 expect_failure hit_out_of_reach "stays below release 1.1's" \
     env FLOW_RUN_DIR="$out" ECO_SIZING_STAGE=case_hit ECO_HIT_LIMITS="999 999" \
     openroad -threads 1 -no_init -exit eco/hit_sizing.tcl

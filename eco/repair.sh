@@ -34,6 +34,7 @@ check_stage() {
 }
 
 stage=3_routed
+cells=$ECO_CELLS
 for round in $(seq 1 $rounds); do
     echo "eco: round $round checks $stage"
     check_stage $stage $round
@@ -42,6 +43,7 @@ for round in $(seq 1 $rounds); do
         echo "eco: $stage met setup and hold in every mode at SS and FF in round $round"
         cp "$run_dir/$stage.odb" "$run_dir/4_repaired.odb"
         cp "$run_dir/$stage.spef" "$run_dir/4_repaired.spef"
+        cp "$run_dir/$cells" "$run_dir/repaired_cells.txt"
 
         # Hold setup into the hit registers to release 1.1's (ECO 1 only)
         if [ "${ECO_HIT_CHECK:-1}" = 1 ]; then
@@ -72,7 +74,7 @@ for round in $(seq 1 $rounds); do
 
     # Size new and touched cells, add hold cells on new paths, and route them
     echo "eco: round $round repairs, log in $logs/repair_$round.log"
-    ECO_REPAIR_SOURCE=$stage ECO_REPAIR_TARGET=3_repaired_$round \
+    ECO_REPAIR_SOURCE=$stage ECO_REPAIR_TARGET=3_repaired_$round ECO_CELLS=$cells \
         openroad -threads "$threads" -no_init -exit "$eco_dir/repair.tcl" > "$logs/repair_$round.log" 2>&1 || {
         tail -n 20 "$logs/repair_$round.log"; exit 1; }
     grep -E '^flow:|^ECO:' "$logs/repair_$round.log"
@@ -81,6 +83,7 @@ for round in $(seq 1 $rounds); do
         exit 1
     fi
     bash "$eco_dir/route.sh" 3_repaired_$round 3_routed_$round repaired_nets_$round.txt || exit 1
+    cells=3_repaired_${round}_cells.txt
     stage=3_routed_$round
 done
 echo "eco: the last round still misses"

@@ -1,4 +1,4 @@
-# Bogor-MDS ECO 1 timing repair of new and touched cells
+# Bogor-MDS ECO timing repair of new and touched cells
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] .. flow corners.tcl]
@@ -9,8 +9,8 @@ load_stage_corners $source
 set block [ord::get_db_block]
 
 # Collect the new cells, the touched nets and the cells on them
-set new_cells [read_names $run_dir/new_cells.txt]
-set touched_nets [read_names $run_dir/touched_nets.txt]
+set new_cells [read_names $run_dir/$::env(ECO_CELLS)]
+set touched_nets [read_names $run_dir/$::env(ECO_NETS)]
 set open_cells $new_cells
 dict for {name value} $touched_nets {
     set net [$block findNet $name]
@@ -37,8 +37,10 @@ set_dont_use $dont_use_cells
 report_corner_slack "ECO round $target, routed,"
 
 # Keep every other cell and every net that a new cell does not drive
-# Only new and touched cells may change size, and a hold cell may go only on
-# a net that a new cell drives, so every start path keeps its cells.
+# Only new and touched cells may change size, and a buffer or hold cell may
+# go only on a net that a new cell drives, so every start path keeps its
+# cells.
+set kept [kept_objects]
 set before {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -47,34 +49,18 @@ foreach inst [$block getInsts] {
         set_dont_touch [get_cells $name]
     }
 }
-set new_nets 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} {
-        continue
-    }
-    set driven_by_new 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [dict exists $new_cells [[$iterm getInst] getName]]} {
-            set driven_by_new 1
-        }
-    }
-    if {$driven_by_new} {
-        incr new_nets
-    } else {
-        set_dont_touch [get_nets -quiet [$net getName]]
-    }
-}
-puts "ECO: $new_nets nets driven by new cells may take hold cells"
+puts "ECO: [keep_start_nets $new_cells] nets driven by new cells may take buffers"
 
-# Size for setup with scan_enable low, then add hold cells
+# Size and buffer for setup with scan_enable low, then add hold cells
 set_case_analysis 0 [get_ports scan_enable]
 repair_timing -setup -setup_margin 25 -max_passes 10 -verbose \
-    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 unset_case_analysis [get_ports scan_enable]
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 10 -setup_margin 25 -verbose
 set_dont_use $dont_use_cells
 report_corner_slack "ECO round $target, repaired,"
+release_kept $kept
 
 # Legalize the changed cells with every other cell locked
 set changed {}
@@ -114,7 +100,7 @@ foreach inst $changed {
 set channel [open $run_dir/repaired_nets_[string range $target end end].txt w]
 puts $channel [join [dict keys $nets] \n]
 close $channel
-set channel [open $run_dir/new_cells.txt w]
+set channel [open $run_dir/${target}_cells.txt w]
 puts $channel [join [dict keys $new_cells] \n]
 close $channel
 save_stage $target

@@ -207,9 +207,9 @@ Gcells over capacity            487               0
 New cells in x = 60 to 80 um    1,065             231
 ==============================  ================  ================
 
-The patch script now places ECO 2's new cells this way (``ECO_PLACE =
-global`` in eco/eco.mk), with every start cell locked, before the scan
-stitch and the legalization. ECO 1 keeps the mean of the pins, which its 44
+The patch script then placed ECO 2's new cells this way, with every start
+cell locked, before the scan stitch and the legalization, and run 36 changed
+the mode of the placement. ECO 1 keeps the mean of the pins, which its 44
 cells were released with. The copied gates of the training queue (2,046 of
 the 2,563, against 279 for the BIST sequencer) are most of the patch, so a
 leaner cone copy would help less than the placement.
@@ -278,9 +278,70 @@ and swaps thresholds (README), so it can't buffer those nets, and a miss of
 3 ns is far beyond sizing. Before the next route the cone copy must take a
 new driver (a buffer or its own copy of the gate) for a cut net that would
 gain more than a few loads, and the placement must keep the new cells near
-their loads (a region around each unit, or a higher target density). The
-repair rounds of run 35 were still running when this record was written,
-and no stage after them has run.
+their loads (a region around each unit, or a higher target density). Run 35's repair rounds were stopped, and no stage after them ran on its
+database.
+
+Split nets and a compact placement (run 36)
+-------------------------------------------
+
+Run 36 holds trials by hand (a scratch script, not in the repository) on
+run 35's patched database, each through placement, with the slack read from
+the placement estimate and the flow SDC at SS, then one run of the new
+buffer stage. Each trial gave every new load of a start net a buffer of its
+own beside the driver, so that the start loads keep their timing and the
+new loads hang on a net that repair may change, and then ran
+``repair_design`` and ``repair_timing`` on the nets that new cells drive,
+with every start cell and every other net kept.
+
+Splitting only nets that gain four or more new loads failed:
+``repair_timing`` stopped on a copied gate whose input still sat on a kept
+start net (ODB-0372, a pin swap). Every cut net is therefore split, 873 nets
+with 2,842 new loads, 535 of them with a single new load.
+
+The placement was the larger cause. Two trials at target densities of 0.85
+and 0.95 gave results equal to the last digit, and the placer's log showed
+why::
+
+    [INFO GPL-0019] Utilization:                     6.679 %
+    [INFO GPL-0023] Placement target density:       0.0768
+
+In incremental mode the placer sets its target from the new cells' area
+alone (278 um2 over the 4,162 um2 that the start cells leave free) and
+ignores ``-density``, so it spread the new cells evenly over every free
+site. The mean distance of a new cell from the mean of its pins was 59.1 um
+in run 35. The same placement without ``-incremental``, with the start
+cells locked, honours the target of 0.9, and the new cells stand among the
+registers that they feed.
+
+=====================================  ==================  ==================
+Flow SDC at SS, placement estimate     Run 35 placement,   Target 0.9, not
+                                       every net split     incremental
+=====================================  ==================  ==================
+Placed, before repair                  -749.7 ps           -125.7 ps
+After ``repair_design``                -481.1 ps           -119.0 ps
+After ``repair_timing``                -259.0 ps           -49.2 ps
+Cells added by the repairs             209                 12
+Global route, gcells over capacity     not run             0
+=====================================  ==================  ==================
+
+With the compact placement, every failing endpoint left is a clock gate's
+test enable, timed from ``scan_enable`` at 444 ps in the flow SDC, which
+only ``shift`` times in sign-off (at 10 ns). The patch now places ECO 2's new
+cells without the incremental mode at a target density of 0.9
+(``ECO_PLACE`` in eco/eco.mk), and a new stage, ``eco_buffer``
+(eco/buffer.tcl), splits the cut nets and repairs the new logic before the
+route. Its run on the patched database gave::
+
+    flow: ECO split 2842 new loads off 873 start nets
+    flow: ECO placed, slow setup -127.0 ps (TNS -1393.0), hold -35.4 ps (TNS -35.4)
+    flow: ECO buffered, slow setup -49.2 ps (TNS -505.6), hold -35.4 ps (TNS -35.4)
+    flow: ECO 3449 new cells
+
+With ``scan_enable`` held low, the worst ``clk`` endpoint is
+``u_predictor.u_training_queue.entry_value[51]`` at +24.0 ps, and the worst
+hold is -35.4 ps between two ``s4_payload`` flops of forward lane 0, on a
+path through copied gates, which the repair rounds after the route may
+buffer.
 
 Mutants and coverage
 --------------------

@@ -1,6 +1,6 @@
 # Bogor-MDS sign-off, ECO 2 (five faults of release 1.2) on ECO 1
 
-include = "signoff/bogor_mds.limits.toml"
+include = ["signoff/bogor_mds.limits.toml", "signoff/bogor_mds_eco2_frozen.toml"]
 design = "eco/design_eco2.json"
 
 [files]
@@ -203,12 +203,8 @@ sources.VSS = [
     ["M9", 147.160, 36.840],
 ]
 
-# ECO 2 starts from ECO 1's final database as make builds it
-[frozen]
-start = "build/eco1/final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "ECO 2 removes the gates that no longer drive anything once the changed registers read their new cones, and adds its new flops as sinks of the clock trees"
+# ECO 2 starts from ECO 1's final database as make builds it. Its [frozen]
+# table is signoff/bogor_mds_eco2_frozen.toml, written by make eco2_frozen.
 
 # Goals of the ECO against ECO 1 (sign-off run s15)
 [[goal]]
@@ -220,6 +216,12 @@ max = 0
 [[goal]]
 figure = "cells_added"
 max = 5110
+
+# The patch's own removals: 985 swept gates, 14 registers and 12 scan chain
+# buffers (signoff/bogor_mds_eco2_frozen.toml)
+[[goal]]
+figure = "cells_removed"
+max = 1011
 
 # ECO 1 reads 242.1 ps of clk arrival at SS and 143.5 ps at FF, and 31.2 ps
 # of port register skew; the ECO may move each by 5 ps at most
