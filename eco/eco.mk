@@ -162,7 +162,7 @@ eco_route: $(ECO_ROUTE_AFTER)
 
 # Extract, time every mode at SS and FF, and repair new and touched cells
 eco_repair: eco_route
-	$(call flow_stage,eco_repair,$(ECO_RUN_DIR)/eco_route.sha $(FLOW_COMMON) $(FLOW_ECO_SCRIPTS) $(FLOW_MODE_SDC) eco/repair.sh eco/repair.tcl eco/common.tcl eco/hit_timing.tcl eco/hit_sizing.tcl eco/route.tcl eco/route.sh eco/route_pins.txt,$(ECO_RUN_DIR)/4_repaired.odb,\
+	$(call flow_stage,eco_repair,$(ECO_RUN_DIR)/eco_route.sha $(FLOW_COMMON) $(FLOW_ECO_SCRIPTS) $(FLOW_MODE_SDC) eco/repair.sh eco/repair.tcl eco/slew_check.tcl eco/common.tcl eco/hit_timing.tcl eco/hit_sizing.tcl eco/route.tcl eco/route.sh eco/route_pins.txt,$(ECO_RUN_DIR)/4_repaired.odb,\
 	  cd $(FLOW_PROJECT) && $(ECO_ENV) FLOW_THREADS=$(FLOW_THREADS) ECO_HIT_CHECK=$(if $(filter eco1,$(ECO)),1,0) \
 	    ECO_CELLS=$(ECO_CELLS) ECO_NETS=$(ECO_NETS) \
 	    bash eco/repair.sh, ROUTE_THREADS=$(ROUTE_THREADS),$(ECO_RUN_DIR))

@@ -7,7 +7,7 @@ eco_dir=$(cd "$(dirname "$0")" && pwd)
 run_dir=$FLOW_RUN_DIR
 logs=$run_dir/logs
 threads=$FLOW_THREADS
-rounds=3
+rounds=4
 
 # Extract a stage and time the four modes at SS and FF
 check_stage() {
@@ -31,6 +31,22 @@ check_stage() {
     mkdir -p "$logs/round$round"
     cp "$logs"/eco_check_*.log "$logs/round$round/"
     bash "$flow_dir/eco_verdict.sh" "$logs"
+    local verdict=$?
+
+    # Count the pins over the slew limit, which the timing checks pass
+    ECO_SLEW_SOURCE=$stage openroad -threads 1 -no_init -exit "$eco_dir/slew_check.tcl" \
+        > "$logs/slew_$stage.log" 2>&1 || { tail -n 20 "$logs/slew_$stage.log"; return 2; }
+    local over
+    over=$(sed -n 's/^flow: slew .* \([0-9][0-9]*\) pins over the limit.*/\1/p' "$logs/slew_$stage.log")
+    if [ -z "$over" ]; then
+        echo "eco: the slew check of $stage could not be read"
+        return 2
+    fi
+    grep '^flow: slew' "$logs/slew_$stage.log"
+    if [ "$verdict" -ne 0 ]; then
+        return $verdict
+    fi
+    [ "$over" -eq 0 ]
 }
 
 stage=3_routed
@@ -40,7 +56,7 @@ for round in $(seq 1 $rounds); do
     check_stage $stage $round
     status=$?
     if [ $status -eq 0 ]; then
-        echo "eco: $stage met setup and hold in every mode at SS and FF in round $round"
+        echo "eco: $stage met setup, hold and slew in every mode at SS and FF in round $round"
         cp "$run_dir/$stage.odb" "$run_dir/4_repaired.odb"
         cp "$run_dir/$stage.spef" "$run_dir/4_repaired.spef"
         cp "$run_dir/$cells" "$run_dir/repaired_cells.txt"

@@ -343,6 +343,65 @@ hold is -35.4 ps between two ``s4_payload`` flops of forward lane 0, on a
 path through copied gates, which the repair rounds after the route may
 buffer.
 
+Layout of ECO 2 (run 37)
+------------------------
+
+Run 37 is ``make eco2_layout`` in the main checkout with the scripts of run
+36. It first ran ECO 1's stages again, because their scripts had changed:
+ECO 1's edits, cell lists and final database came out byte for byte equal
+to run 31's, and its one timing round met every mode with the same slacks
+(+27.3 ps of setup at SS, +6.9 ps of hold at FF). ECO 2's patch then placed
+its 2,563 cells 17.4 um from the mean of their pins at the median (19.7 um
+on average, against 59.1 um in run 35), and ``eco_buffer`` gave the figures
+of run 36.
+
+.. image:: eco2.png
+   :alt: Block after ECO 2 by unit, with the 3,457 cells that ECO 2 added ringed in red, in two groups: around the training queue beside the predictor row, and around the BIST sequencer in the south-west.
+
+``make ECO=eco2 eco_image`` draws the final database with the added cells
+ringed in red. They stand in two groups, beside the predictor row where the
+training queue is, and in the south-west around the BIST sequencer, where
+the registers that they feed are.
+
+The route took the 4,461 nets of the new cells and the touched start nets,
+3,449 of them without a wire, in one attempt. Its first pass left 9,683
+violations (run 35: 51,462) and its 22nd none, after 46 minutes on 12
+threads::
+
+    flow: ECO global route overflow in 0 gcells
+    [INFO DRT-0199]   Number of violations = 9683.
+    flow: ECO route left 0 violations
+
+The repair stage then ran three rounds:
+
+=====  =====================  =====================  ===============================
+Round  Setup at SS, ``func``  Hold at FF             Repair, then route
+=====  =====================  =====================  ===============================
+1      -92.3 ps (13 failing)  -14.7 ps (3 failing)   64 cells (8 hold buffers), 166
+                                                     nets, 30 minutes
+2      -10.8 ps (1 failing)   +5.6 ps                16 cells sized, 49 nets,
+                                                     21 minutes
+3      +18.2 ps               +5.8 ps                met in every mode at SS and FF
+=====  =====================  =====================  ===============================
+
+Two faults of the repair showed on the way. Its first cell swap crashed
+OpenROAD in the global router's database callback
+(``grt::GRouteDbCbk::instItermsDirty``), as it had in run 35, because no
+incremental global route was open. The repair now opens one around its
+moves, as the release's own ECO stage does. The hold miss was a scan link
+that the patch had made: with ``s4_payload[36:35]`` taken out of forward
+lane 0's chain, ``s4_payload[12]`` reaches the scan input of
+``s4_payload[30]`` directly, whose clock arrives 34 ps later at FF. That
+start net was kept from repair, so the repair now lets hold cells go on the
+touched nets that end on a scan input (207 in round 1). The worst setup
+path left after round 1 runs from ``request_index[4]`` of the training
+queue, whose clock arrives 294.1 ps after the edge, to ``entry_value[76]``,
+at 214.4 ps, through 16 levels of logic, 15 of them added by the ECO.
+
+The ECO added 3,457 cells: 2,563 from the cone copy, 873 split buffers, 13
+from the repair before the route and 8 hold buffers. It removed 1,011: 985
+gates, 14 registers and 12 scan chain buffers.
+
 Mutants and coverage
 --------------------
 
