@@ -636,9 +636,9 @@ same database and figures.
 ECO 2, not yet released
 -----------------------
 
-ECO 2 mends five faults of release 1.2 and is not released: it has no
-routed database yet (runs/eco2.rst), so every view and figure on this page is
-still release 1.2's or release 1.1's. When it is released, these points of
+ECO 2 mends five faults of release 1.2 and is not released: its routed
+database is not signed off (runs/eco2.rst), so every view and figure on this
+page is still release 1.2's or release 1.1's. When it is released, these points of
 the interface specification change for the chip:
 
 * The TAP loads the instruction register in Update-IR and starts BIST in

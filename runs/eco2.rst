@@ -402,6 +402,79 @@ The ECO added 3,457 cells: 2,563 from the cone copy, 873 split buffers, 13
 from the repair before the route and 8 hold buffers. It removed 1,011: 985
 gates, 14 registers and 12 scan chain buffers.
 
+Sign-off of run 37 (s16)
+------------------------
+
+``make eco2_signoff RECORD=--record`` on run 37's database took 22 minutes
+and failed five checks::
+
+    SIGNOFF FAIL bogor_mds_eco2 (not signed off): 24 passed; failed: equiv, rtl, frozen, electrical, goals
+
+``slack`` passed in every mode (setup +18.2 ps, hold +5.8 ps), and so did
+``bench``, ``gatesim``, ``coverage``, ``mutants``, ``drc``, ``lvs``, ``ir``,
+``crossings`` and ``routing``.
+
+==============  =================================================================
+Check           What failed
+==============  =================================================================
+electrical      43 pins over the 320 ps slew limit at SS (worst 429.8 ps at
+                ``eco2_cell_1472/A``) and 11 at TT, all on nets of new cells.
+                The ECO's rounds timed setup and hold only
+frozen          start cell ``_44540_`` moved one site (71.28 to 71.226 um), after
+                the repair sized it to a wider cell
+goals           the same move (``cells_moved`` 1), mean ``clk`` arrival at SS
+                247.9 ps (at most 247.1), port register skew 49.3 ps (at most
+                36.2)
+equiv           189 of 7,212 registers differ from the patched synthesized
+                netlist, and 114 of the final netlist have no partner: the
+                ``slot_lq_index`` flops of queue bank 1, which the patched
+                synthesis names otherwise than release 1.1's, the lane grant
+                index that they feed, and ``entry_value[51]`` and ``[77]`` of
+                the training queue, which the names do not explain
+rtl             3,717 of 7,030 registers, 4 outputs (``dispatch_status_*``) and
+                110 macro inputs differ from the patched RTL, with 1,473 RTL
+                registers unpaired, most of them in the queue banks
+                (``slot_sq_tag``, ``slot_lq_index``, ``grant_slot``,
+                ``free_slot``)
+==============  =================================================================
+
+The queue banks are not changed by the patch, and ECO 1's database, whose
+queue-bank registers have the same names, passed ``rtl`` in s15, so the
+pairing of unchanged registers is the first thing to trace. The causes of the
+``rtl`` and ``equiv`` misses were not found in this pass.
+
+The arrival goal misses from the root of the ``clk`` tree. A scratch timing
+of ECO 1's and run 37's final databases in the flow's own SDC (not sign-off's)
+put 7,191 ``clk`` register pins later by 5.5 ps at the median (5.8 ps on
+average, up to 31.0 ps), and the first net of the tree already differs::
+
+    ECO 1:   1    7.6   64.0   30.9   30.9 ^ clk (in)
+    ECO 1:   4   17.8   31.4   45.7   76.5 ^ clkbuf_0_clk/Y (BUFx12_ASAP7_75t_L)
+    run 37:  1    8.6   71.7   34.6   34.6 ^ clk (in)
+    run 37:  4   17.6   31.6   47.3   81.8 ^ clkbuf_0_clk/Y (BUFx12_ASAP7_75t_L)
+
+The ``clk`` input net has the same single load in both databases and is not
+among the ECO's touched nets, so its wire was changed by the detailed route,
+whose repair passes rip up and route again any net in a window with a
+violation. With 9,683 violations after the first pass spread over the core,
+that reached the clock trees' wires too. The port register skew is likely
+the same cause, which was not checked. A route that can't change the clock
+wires is the next step. Every miss stands in signoff/pending with its
+figure.
+
+Repair with slew and widths (run 38)
+------------------------------------
+
+Run 38 is ``make eco2_layout`` after two changes to the repair rounds, which
+answer the ``electrical`` and ``frozen`` misses: the repair runs
+``repair_design`` (slew margin 20%) on nets that new cells drive before its
+setup repair, and gives every start cell that it sized to another width its
+own master back, so that only threshold swaps remain on start cells. A new
+check, eco/slew_check.tcl, makes a round with pins over the limit a miss,
+and the rounds go up to four. It counted 68 pins over the limit on run 37's
+routed database before repair, where the old rounds had seen nothing wrong.
+ECO 1's stages ran again first and gave the same final database.
+
 Mutants and coverage
 --------------------
 
@@ -459,11 +532,11 @@ read.
 Not run
 -------
 
-ECO 2's routed database (run 35) has not been through the stages after the
-route in this record, so none of these ran on it: the repair
-rounds, the final database and GDS, sign-off, ``signoff run --release``, the
-hand-off views, the scan shift and capture simulations, BIST on the routed
-netlist, and the targets. ``make signoff`` from a fresh clone, which builds
-release 1.1, ECO 1 and ECO 2 in one command, was not run. The patched RTL
-passes the four-state reset simulation (15 of 15 control outputs known) and
-the TAP skew bench, and CI runs both.
+On ECO 2's final database (run 37 and the repair of run 38) none of these
+ran: ``signoff run --release``, the hand-off views, the scan shift and
+capture simulations, BIST on the routed netlist, and the targets. Sign-off
+has not run on run 38's database. ``make signoff`` from a fresh clone, which
+builds release 1.1, ECO 1 and ECO 2 in one command, was not run. The patched
+RTL passes the four-state reset simulation (15 of 15 control outputs known,
+``make eco2_reset_sim`` after run 37) and the TAP skew bench, and CI runs
+both.

@@ -156,6 +156,12 @@ Run  Change                    Stage reached    GR setup / hold  Signed setup / 
      placement (trial)
 35   ECO 2 with new cells by   ECO route        not run          not run         0 (ECO)   0                 not       eco2.rst
      global placement          done                                                                          measured
+36   Run 35's patch, cut nets  placement        not run          not run         0 (GR)    not run           not       eco2.rst
+     split, compact placement  (trials, then                                                                 measured
+     (trials)                  eco_buffer)
+37   ECO 2 with split nets     GDS, sign-off    not run          +18.2 / +5.8    0 (ECO)   0                 not       eco2.rst
+     and compact placement,    s16                               (ECO rounds)                                measured
+     ``make eco2_layout``
 ===  ========================  ===============  ===============  ==============  ========  ========  ======  ========  ============
 
 Run 18 was the working build of this pass's scripts. Its ECO was stopped by
@@ -183,7 +189,13 @@ does not hold, and no sign-off ran on them.
 Run 32 is ECO 2's first layout, on run 31's ECO 1 database. Runs 33 and 34
 are trials by hand on its patched database, a whole-block route and a global
 placement of the new cells, and run 35 is ECO 2's layout with that placement
-(eco2.rst).
+(eco2.rst). Run 36 holds trials by hand on run 35's patched database and the
+first run of the buffer stage, and run 37 is ``make eco2_layout`` in the main
+checkout, which ran ECO 1's stages again with the new scripts (its final
+database byte for byte run 31's) and ECO 2 to its GDS, at four threads a
+stage and twelve for detailed routing. Its signed slacks are those of the
+ECO's own checks of the last round (setup at SS, hold at FF), and sign-off
+s16 on its database failed ``electrical`` and ``frozen`` (eco2.rst).
 
 Runs 19a to 19c are trials of the tree stage on run 19's placed database,
 through global route only, at four threads; closure.rst compares their clock

@@ -43,28 +43,31 @@ cause and mend and how release 1.2 differs.
   and `make eco2_skew` runs tb/tap_skew_tb.sv, which forces a late BIST reset
   inside the block. Both run in CI. Each new bench case fails on release
   1.2's sources and passes on the patched ones.
-* `make ECO=eco2 eco_layout` copies the changed cones into ECO 1's final
-  database with the ECO 1 scripts, which now serve both ECOs, and
+* `make eco2_layout` copies the changed cones into ECO 1's final database
+  with the ECO 1 scripts, which now serve both ECOs, places the new cells by
+  global placement with every start cell locked, gives the new loads of each
+  start net a buffer of their own and repairs the new logic before the route
+  (eco/buffer.tcl), routes only the new and touched nets and repairs new
+  cells in rounds that time every mode and count slew.
   signoff/bogor_mds_eco2.toml signs it off with the same locked limits, a
-  [frozen] table from ECO 1's final database and goals on added and moved
-  cells, `clk` arrival and port register skew.
+  [frozen] table from ECO 1's final database (signoff/bogor_mds_eco2_frozen.toml,
+  written by `make eco2_frozen`) and goals on added, removed and moved cells,
+  `clk` arrival and port register skew. `make signoff` now builds and signs
+  off ECO 2 after ECO 1.
 
-ECO 2 is not signed off. Its patch adds 2,563 cells, where ECO 1 added 44,
-and the incremental route of its 3,571 touched nets did not converge in run
-32 (25,235 violations after three passes, stopped after 54 minutes). A
-whole-block route of the same database, tried as run 33, left 69,645
-violations after its first pass: 1,065 of the copied gates crowd one band of
-the core, where the global route finds 429 of its 450 listed overflow gcells.
-Placed by global placement with every start cell locked, the new nets need a
-third of the global route and no gcell overflows (run 34), and the patch now
-places ECO 2 that way. Its incremental route then came down from 51,462 to
-8,208 violations in one optimization pass, stopped on a scan input without
-an access point (DRT-1231), started again with that pin's net and ended with
-0 violations (run 35). Its first timing check then missed setup by 3.1 ns at
-SS in the training queue, because the cone copy hangs up to 111 new loads on
-nets that small cells of the database drive, which sizing alone can't repair
-(runs/eco2.rst). Release 1.2 below stays the signed-off
-product, and `make signoff` does not build ECO 2 yet.
+ECO 2 is not signed off. Its layout in run 37 added 3,457 cells and removed
+1,011, routed in one attempt and met setup (+18.2 ps at SS) and hold
+(+5.8 ps at FF) in every mode in its own checks and in sign-off s16's
+`slack`. Sign-off s16 then failed five checks, each listed in
+signoff/pending: `electrical` (43 pins over the slew limit, on new nets),
+`frozen` and `goals` (one start cell moved one site, `clk` arrival 0.8 ps and
+port register skew 13.1 ps over their goals), and `equiv` and `rtl`, whose
+register pairing fails on the queue banks' `slot_lq_index`, which the patched
+synthesis names otherwise, with two training queue registers not yet
+explained. The repair now holds slew and start cells' widths (run 38, not
+signed off). runs/eco2.rst records every run. The hand-off views, the scan
+and BIST simulations on its netlist and `signoff run --release` have not run
+on ECO 2. Release 1.2 below stays the signed-off product.
 
 ## Release 1.2
 
@@ -309,13 +312,17 @@ Open:
 * ECO 1's cone copy matches nets by their values on random vectors, which is
   not a proof. Sign-off's `equiv` proves the result against the patched
   synthesized netlist.
-* ECO 2 is routed (run 35, runs/eco2_routed.png) but misses setup by 3.1 ns
-  at SS, because its copied cones overload nets of the database and global
-  placement spread them over the core. The cone copy must give such a cut
-  net its own driver, and the placement must keep new cells near their
-  loads, before the next attempt. ECO 2 has no sign-off, hand-off views or
-  netlist checks, and no release (runs/eco2.rst). signoff/pending lists its
-  misses under the project's own keys.
+* ECO 2 is routed and meets setup and hold (run 37), but sign-off s16
+  fails `equiv`, `rtl`, `frozen`, `electrical` and three goals, and the
+  causes of the register pairing misses in `equiv` and `rtl` and of the
+  `clk` arrival and port skew goals are not traced. ECO 2 has no hand-off
+  views, netlist checks or release (runs/eco2.rst). signoff/pending lists
+  each miss with its figure.
+* ECO 2's cone copy, like ECO 1's, matches nets by their values on random
+  vectors. `equiv` has not yet proved ECO 2's result, and it reports
+  `entry_value[51]` and `[77]` of the training queue as different from the
+  patched synthesized netlist, which the naming of other registers does not
+  explain. The gate-level bench on the final netlist passes (s16).
 * The ECO's route stopped with DRT-1231 on two untouched pins of release
   1.1's database. eco/route_pins.txt lists them, and the route destroys
   their nets' wires from its first attempt. A new pin without access would
