@@ -440,8 +440,13 @@ rtl             3,717 of 7,030 registers, 4 outputs (``dispatch_status_*``) and
 
 The queue banks are not changed by the patch, and ECO 1's database, whose
 queue-bank registers have the same names, passed ``rtl`` in s15, so the
-pairing of unchanged registers is the first thing to trace. The causes of the
-``rtl`` and ``equiv`` misses were not found in this pass.
+pairing of unchanged registers is the first thing to trace. The two
+training queue registers that ``equiv`` finds different are another matter:
+the cone copy cuts each copied cone at a database net that matches on 6,144
+random vectors, which is not a proof, so a cut on a net that differs only in
+rare states would give exactly such a miss. Proving each cut before it is
+used is the next step. The causes of the ``rtl`` and ``equiv`` misses were
+not found in this pass.
 
 The arrival goal misses from the root of the ``clk`` tree. A scratch timing
 of ECO 1's and run 37's final databases in the flow's own SDC (not sign-off's)
@@ -473,7 +478,34 @@ own master back, so that only threshold swaps remain on start cells. A new
 check, eco/slew_check.tcl, makes a round with pins over the limit a miss,
 and the rounds go up to four. It counted 68 pins over the limit on run 37's
 routed database before repair, where the old rounds had seen nothing wrong.
-ECO 1's stages ran again first and gave the same final database.
+ECO 1's stages ran again first and gave the same final database, with 0
+pins over the slew limit. Run 38 started from run 37's routed database,
+since no stage before the repair had changed:
+
+=====  =====================  ===========  ==========  ==================================
+Round  Setup at SS, ``func``  Hold at FF   Slew over   Repair, then route
+=====  =====================  ===========  ==========  ==================================
+1      -92.3 ps (13 failing)  -14.7 ps     68 pins     31 buffers, 9 hold buffers, 49
+                                                       cells sized, 2 start cells back to
+                                                       their width; 186 nets, 32 minutes
+2      -40.5 ps (3 failing)   +7.4 ps      0           30 cells sized, 2 start cells back
+                                                       to their width; 79 nets, 31 minutes
+3      +5.0 ps                +7.5 ps      0           met in every mode at SS and FF
+=====  =====================  ===========  ==========  ==================================
+
+The slew repair cleared every pin, but setup came out 13.2 ps worse than
+run 37's last round. The worst path again runs from ``request_index[5]``
+(clock at 293.7 ps) to ``entry_value[76]`` (214.2 ps), now through a start
+``INVx1`` that drives 17 loads, which the repair sized up in each round and
+then had to give back its width. The ECO added 3,489 cells.
+
+Sign-off s17 (``make eco2_signoff RECORD=--record`` on run 38's database,
+22 minutes) passed 26 checks, ``electrical`` and ``frozen`` among them,
+and failed ``goals`` (mean ``clk`` arrival at SS 247.7 ps against at most
+247.1 ps, port register skew 49.6 ps against at most 36.2 ps), with
+``equiv`` and ``rtl`` open as in s16::
+
+    SIGNOFF FAIL bogor_mds_eco2 (not signed off): 26 passed; failed: goals; open: equiv, rtl
 
 Mutants and coverage
 --------------------
@@ -532,10 +564,10 @@ read.
 Not run
 -------
 
-On ECO 2's final database (run 37 and the repair of run 38) none of these
-ran: ``signoff run --release``, the hand-off views, the scan shift and
-capture simulations, BIST on the routed netlist, and the targets. Sign-off
-has not run on run 38's database. ``make signoff`` from a fresh clone, which
+On ECO 2's final database (run 38) none of these ran: ``signoff run
+--release``, the hand-off views, the scan shift and capture simulations,
+BIST on the routed netlist, and the targets. ``make signoff`` from a fresh
+clone, which
 builds release 1.1, ECO 1 and ECO 2 in one command, was not run. The patched
 RTL passes the four-state reset simulation (15 of 15 control outputs known,
 ``make eco2_reset_sim`` after run 37) and the TAP skew bench, and CI runs

@@ -162,6 +162,9 @@ Run  Change                    Stage reached    GR setup / hold  Signed setup / 
 37   ECO 2 with split nets     GDS, sign-off    not run          +18.2 / +5.8    0 (ECO)   0                 not       eco2.rst
      and compact placement,    s16                               (ECO rounds)                                measured
      ``make eco2_layout``
+38   Run 37's route, repair    GDS, sign-off    not run          +5.0 / +7.5     0 (ECO)   0                 not       eco2.rst
+     with slew and start       s17                               (ECO rounds)                                measured
+     cells' widths
 ===  ========================  ===============  ===============  ==============  ========  ========  ======  ========  ============
 
 Run 18 was the working build of this pass's scripts. Its ECO was stopped by
@@ -195,7 +198,10 @@ checkout, which ran ECO 1's stages again with the new scripts (its final
 database byte for byte run 31's) and ECO 2 to its GDS, at four threads a
 stage and twelve for detailed routing. Its signed slacks are those of the
 ECO's own checks of the last round (setup at SS, hold at FF), and sign-off
-s16 on its database failed ``electrical`` and ``frozen`` (eco2.rst).
+s16 on its database failed ``electrical`` and ``frozen`` (eco2.rst). Run 38
+is ``make eco2_layout`` again after the repair rounds changed, which reran
+ECO 1's repair (same final database) and ECO 2's repair from run 37's routed
+database.
 
 Runs 19a to 19c are trials of the tree stage on run 19's placed database,
 through global route only, at four threads; closure.rst compares their clock

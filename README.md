@@ -55,19 +55,18 @@ cause and mend and how release 1.2 differs.
   `clk` arrival and port register skew. `make signoff` now builds and signs
   off ECO 2 after ECO 1.
 
-ECO 2 is not signed off. Its layout in run 37 added 3,457 cells and removed
-1,011, routed in one attempt and met setup (+18.2 ps at SS) and hold
-(+5.8 ps at FF) in every mode in its own checks and in sign-off s16's
-`slack`. Sign-off s16 then failed five checks, each listed in
-signoff/pending: `electrical` (43 pins over the slew limit, on new nets),
-`frozen` and `goals` (one start cell moved one site, `clk` arrival 0.8 ps and
-port register skew 13.1 ps over their goals), and `equiv` and `rtl`, whose
-register pairing fails on the queue banks' `slot_lq_index`, which the patched
-synthesis names otherwise, with two training queue registers not yet
-explained. The repair now holds slew and start cells' widths (run 38, not
-signed off). runs/eco2.rst records every run. The hand-off views, the scan
-and BIST simulations on its netlist and `signoff run --release` have not run
-on ECO 2. Release 1.2 below stays the signed-off product.
+ECO 2 is not signed off. Its layout (runs 37 and 38) added 3,489 cells and
+removed 1,011, routed in one attempt, and meets setup (+5.0 ps at SS), hold
+(+7.5 ps at FF) and slew in every mode. Sign-off s17 on run 38's database
+passed 26 checks, among them `slack`, `electrical`, `frozen`, `bench`,
+`gatesim`, `mutants`, `coverage`, `drc`, `lvs` and `ir`, and failed `goals`
+(`clk` arrival 0.6 ps and port register skew 13.4 ps over their goals, since
+the route changed untouched clock wires) and `equiv` and `rtl`, whose
+register pairing fails on the queue banks' `slot_lq_index`, with two
+training queue registers not yet explained. signoff/pending lists each miss
+with its figure, and runs/eco2.rst records every run. The hand-off views,
+the scan and BIST simulations on its netlist and `signoff run --release`
+have not run on ECO 2. Release 1.2 below stays the signed-off product.
 
 ## Release 1.2
 
@@ -312,17 +311,17 @@ Open:
 * ECO 1's cone copy matches nets by their values on random vectors, which is
   not a proof. Sign-off's `equiv` proves the result against the patched
   synthesized netlist.
-* ECO 2 is routed and meets setup and hold (run 37), but sign-off s16
-  fails `equiv`, `rtl`, `frozen`, `electrical` and three goals, and the
-  causes of the register pairing misses in `equiv` and `rtl` and of the
-  `clk` arrival and port skew goals are not traced. ECO 2 has no hand-off
-  views, netlist checks or release (runs/eco2.rst). signoff/pending lists
-  each miss with its figure.
+* ECO 2 is routed and meets setup, hold and slew (run 38), but sign-off
+  s17 fails `equiv`, `rtl` and two goals. The causes of the register
+  pairing misses are not traced, and the route's repair passes change
+  untouched clock wires. ECO 2 has no hand-off views, netlist checks or
+  release (runs/eco2.rst). signoff/pending lists each miss with its figure.
 * ECO 2's cone copy, like ECO 1's, matches nets by their values on random
   vectors. `equiv` has not yet proved ECO 2's result, and it reports
   `entry_value[51]` and `[77]` of the training queue as different from the
   patched synthesized netlist, which the naming of other registers does not
-  explain. The gate-level bench on the final netlist passes (s16).
+  explain. A cut that differs from its copy only in rare states is the first
+  suspect. The gate-level bench on the final netlist passes (s16).
 * The ECO's route stopped with DRT-1231 on two untouched pins of release
   1.1's database. eco/route_pins.txt lists them, and the route destroys
   their nets' wires from its first attempt. A new pin without access would
