@@ -1,4 +1,4 @@
-# Bogor-MDS slew of an ECO round at SS
+# Bogor-MDS slew of an ECO round
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] .. flow corners.tcl]
@@ -13,7 +13,7 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
-# Count the pins over the libraries' slew limit
+# Count the pins over the libraries' slew limit at SS and FF
 # Sign-off holds every pin to the same limit, and the ECO rounds time setup
 # and hold only, so an over-long new net would pass them (run 37).
 set over [sta::max_slew_violation_count]

@@ -346,22 +346,15 @@ buffer.
 Layout of ECO 2 (run 37)
 ------------------------
 
-Run 37 is ``make eco2_layout`` in the main checkout with the scripts of run
-36. It first ran ECO 1's stages again, because their scripts had changed:
+Run 37 is ``make eco2_layout`` in the main checkout with the scripts of
+8f8c227, and for its repair stage also the router and scan-link fixes
+that af54a1f commits. It first ran ECO 1's stages again, because their scripts had changed:
 ECO 1's edits, cell lists and final database came out byte for byte equal
 to run 31's, and its one timing round met every mode with the same slacks
 (+27.3 ps of setup at SS, +6.9 ps of hold at FF). ECO 2's patch then placed
 its 2,563 cells 17.4 um from the mean of their pins at the median (19.7 um
 on average, against 59.1 um in run 35), and ``eco_buffer`` gave the figures
 of run 36.
-
-.. image:: eco2.png
-   :alt: Block after ECO 2 by unit, with the 3,457 cells that ECO 2 added ringed in red, in two groups: around the training queue beside the predictor row, and around the BIST sequencer in the south-west.
-
-``make ECO=eco2 eco_image`` draws the final database with the added cells
-ringed in red. They stand in two groups, beside the predictor row where the
-training queue is, and in the south-west around the BIST sequencer, where
-the registers that they feed are.
 
 The route took the 4,461 nets of the new cells and the touched start nets,
 3,449 of them without a wire, in one attempt. Its first pass left 9,683
@@ -470,7 +463,8 @@ figure.
 Repair with slew and widths (run 38)
 ------------------------------------
 
-Run 38 is ``make eco2_layout`` after two changes to the repair rounds, which
+Run 38 is ``make eco2_layout`` at af54a1f, after two changes to the repair
+rounds, which
 answer the ``electrical`` and ``frozen`` misses: the repair runs
 ``repair_design`` (slew margin 20%) on nets that new cells drive before its
 setup repair, and gives every start cell that it sized to another width its
@@ -498,6 +492,14 @@ run 37's last round. The worst path again runs from ``request_index[5]``
 (clock at 293.7 ps) to ``entry_value[76]`` (214.2 ps), now through a start
 ``INVx1`` that drives 17 loads, which the repair sized up in each round and
 then had to give back its width. The ECO added 3,489 cells.
+
+.. image:: eco2.png
+   :alt: Block after ECO 2 by unit, with the 3,489 cells that ECO 2 added ringed in red, in two groups: around the training queue beside the predictor row, and around the BIST sequencer in the south-west.
+
+``make ECO=eco2 eco_image`` draws run 38's final database with the added
+cells ringed in red. They stand in two groups, beside the predictor row where
+the training queue is, and in the south-west around the BIST sequencer, where
+the registers that they feed are.
 
 Sign-off s17 (``make eco2_signoff RECORD=--record`` on run 38's database,
 22 minutes) passed 26 checks, ``electrical`` and ``frozen`` among them,

@@ -194,12 +194,13 @@ are trials by hand on its patched database, a whole-block route and a global
 placement of the new cells, and run 35 is ECO 2's layout with that placement
 (eco2.rst). Run 36 holds trials by hand on run 35's patched database and the
 first run of the buffer stage, and run 37 is ``make eco2_layout`` in the main
-checkout, which ran ECO 1's stages again with the new scripts (its final
+checkout with the scripts of 8f8c227 (its repair with the two fixes of
+af54a1f), which ran ECO 1's stages again with the new scripts (its final
 database byte for byte run 31's) and ECO 2 to its GDS, at four threads a
 stage and twelve for detailed routing. Its signed slacks are those of the
 ECO's own checks of the last round (setup at SS, hold at FF), and sign-off
 s16 on its database failed ``electrical`` and ``frozen`` (eco2.rst). Run 38
-is ``make eco2_layout`` again after the repair rounds changed, which reran
+is ``make eco2_layout`` again at af54a1f, after the repair rounds changed, which reran
 ECO 1's repair (same final database) and ECO 2's repair from run 37's routed
 database.
 

@@ -55,7 +55,7 @@ cause and mend and how release 1.2 differs.
   `clk` arrival and port register skew. `make signoff` now builds and signs
   off ECO 2 after ECO 1.
 
-ECO 2 is not signed off. Its layout (runs 37 and 38) added 3,489 cells and
+ECO 2 is not signed off. Its layout (run 37, then run 38's repair at af54a1f) added 3,489 cells and
 removed 1,011, routed in one attempt, and meets setup (+5.0 ps at SS), hold
 (+7.5 ps at FF) and slew in every mode. Sign-off s17 on run 38's database
 passed 26 checks, among them `slack`, `electrical`, `frozen`, `bench`,
