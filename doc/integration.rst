@@ -644,13 +644,15 @@ the interface specification change for the chip:
 * The TAP loads the instruction register in Update-IR and starts BIST in
   Update-DR on the falling edge of ``tck``, as IEEE 1149.1 asks. Every ready
   output is low at most 6 rising ``clk`` edges after that edge.
-* ``trst_n`` never starts BIST, so the TAP reset can be asserted alone at any
-  time without closing the functional ports.
+* Outside one ``tck`` period after an Update-DR that starts a run,
+  ``trst_n`` never starts BIST, so the TAP reset can be asserted alone
+  without closing the functional ports.
 * A core reset during a ring capture never makes the capture read counts
   taken after the reset if the request had been answered before it.
-* Every queued training is written within ``train_wait`` + 4 cycles of its
-  arrival, plus 2 cycles for each forced write of an older training, and a
-  retraining lowers an entry only while it still makes the failed prediction.
+* Each queued training counts its wait from its own arrival, so the wait
+  bound that the interface specification gives under Training holds for
+  every training. A retraining lowers an entry only while it still makes the
+  failed prediction.
 
 Changes from release 1.0
 ------------------------

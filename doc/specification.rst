@@ -289,8 +289,9 @@ ring_rst_n    Clears the ring nodes and the configuration register. The ring's
               handshake with ``clk`` then runs once by itself and brings the
               default configuration into ``clk``. ``ring_busy`` is high meanwhile.
 trst_n        Resets the TAP at once (asynchronously), and BIST with its result
-              through a synchronizer into ``clk``. A run in progress stops. It
-              never starts a run, so the functional ports keep running.
+              through a synchronizer into ``clk``. A run in progress stops.
+              Outside one ``tck`` period after an Update-DR that starts a run,
+              it never starts one, so the functional ports keep running.
 ============  ======================================================================
 
 A reset that cuts a crossing short acts as follows:
