@@ -438,3 +438,67 @@ fixed or documented.
        ``start_pending``) and adds ``start_request``.
      - The run record gives the counts from the register comparison.
      - runs/eco2.rst
+
+Review of the two later ECO 2 mends
+-----------------------------------
+
+The mend of the training queue's merge rule (a retraining of another tag or
+distance takes a queue entry of its own) and of the ring configuration
+crossing (the ring keeps its configuration through a ring reset) were read
+against the requirements, the patched RTL and the interface specification,
+and simulated at module level: the training queue with the predictor's
+banks against a model that applies every request in arrival order (more
+than 400 random runs), and the ring with a synchronizer model of random
+delay and outcome (200 runs from unknown start values, with ``test_mode``
+0 and 1 and with shift clocks). Neither found a wrong table value or an
+unsafe sample on the mended RTL, and both fail on the RTL before the mends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - V5
+     - Minor
+     - Three port trainings fill entries 0 to 2, and entry 3 is kept for the
+       port. Both lanes retrain one entry with one tag and distance in the
+       same cycle. Lane 0 finds no entry and is dropped, lane 1 joins it and
+       is lost with it, and node 6 counts 1 where the interface counts 2.
+     - A retraining that joins a dropped one counts as dropped.
+     - The training run, whose full-queue case sends both lanes'
+       retrainings of one entry (node 6 must equal the retrainings sent)
+   * - V6
+     - Minor
+     - The interface still said that every request merges with a queued
+       one and that an entry's requests are applied in order, while a later
+       retraining may join an older entry of its key ahead of another key.
+       The specification did not say that several queue entries may hold one
+       predictor entry.
+     - The Training section says when a request merges and that the result
+       equals arrival order, which holds because retrainings of different
+       keys commute. The specification's queue paragraph names the several
+       entries.
+     - The interface specification, Training
+   * - V7
+     - Minor
+     - The texts on a ring reset still said that it clears both copies of
+       the configuration, and the crossing's safety rested on a clock ratio
+       that no document stated.
+     - The specification's Resets section states the ratio (two ``ring_clk``
+       periods, 20 ns, against three ``clk`` periods and the crossing bound,
+       4.4 ns), and the crossing table and the sign-off crossing entry name
+       the ring reset.
+     - tb/ring_crossing.sh
+   * - V8
+     - Minor
+     - The key compares and the three selects of the youngest entry lengthen
+       the training queue's worst path (29 gate levels against 26 in a
+       generic synthesis), which already had the least setup slack of the
+       routed ECO, and add about 250 cells.
+     - None in the RTL. The ECO's repair rounds time every mode, and its
+       goals hold the added cells.
+     - Run 40's repair rounds and sign-off s18 (runs/eco2.rst)

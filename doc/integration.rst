@@ -652,7 +652,9 @@ the interface specification change for the chip:
 * Each queued training counts its wait from its own arrival, so the wait
   bound that the interface specification gives under Training holds for
   every training. A retraining lowers an entry only while it still makes the
-  failed prediction.
+  failed prediction. One that meets only queued retrainings of another tag
+  or distance for its entry takes a queue entry of its own, and is dropped
+  and counted when it finds none.
 
 Changes from release 1.0
 ------------------------

@@ -272,14 +272,18 @@ is applied, is valid and still holds the retraining's tag and distance.
 Otherwise it changes nothing.
 
 Trainings wait in a four-entry queue. A request for an entry that is already
-queued merges with the queued request. The requests of one cycle merge in this
-order: the port's training of the cycle before, then the retraining of lane 0,
-then that of lane 1. A port training replaces the queued request. A retraining
-that meets a queued value lowers it by the rule above. A retraining that meets
-queued retrainings of the same tag and distance is added to them, and one of
-another tag or distance replaces them, so the latest failed prediction is
-judged. A request that arrives as the queued training of its entry is written
-may take an entry of its own.
+queued may merge with a queued request of that entry, as follows. The requests of one cycle
+merge in this order: the port's training of the cycle before, then the
+retraining of lane 0, then that of lane 1. A port training replaces the
+latest queued request of its entry. A retraining lowers a queued value by the
+rule above, or is added to queued retrainings of the same tag and distance,
+whichever of the two is later in the queue. A retraining that meets only
+retrainings of another tag or distance takes a queue entry of its own behind
+them, and is dropped when it finds none, as a new retraining is. The result
+is that of applying every request of an entry in the order of arrival, so
+every retraining is judged against the entry as it stands when it is
+applied. A request that arrives as
+the queued training of its entry is written may take an entry of its own.
 
 A copy's bank is written in a cycle when that copy's lookup uses the other
 bank or none. Queued retrainings first read the entry, from a copy whose
@@ -508,8 +512,9 @@ Reset           Minimum low time              Clears
 ==============  ============================  =========================================
 ``rst_n``       4 ``clk`` cycles              Every ``clk`` flop but BIST; then the
                                               256-cycle predictor sweep runs
-``ring_rst_n``  4 ``ring_clk`` cycles         The ring, the configuration register
-                                              (defaults reach ``clk`` by a handshake)
+``ring_rst_n``  4 ``ring_clk`` cycles         The ring. The configuration register
+                                              takes its defaults when they are sent
+                                              to ``clk`` by a handshake
 ``trst_n``      5 ``clk`` cycles (5.6 ns)     The TAP at once; BIST and its result
                                               through a synchronizer into ``clk``
 ==============  ============================  =========================================
@@ -528,9 +533,8 @@ reset of one domain alone leaves the others running. A core reset never
 repeats a ring capture or update, as Register ring describes. A ring reset
 ends one at once. The nodes clear, and ``ring_busy`` stays high until the ring
 has sent its default configuration to ``clk``, which waits for the core to
-leave reset. If the ring reset cuts an update or capture short, the ``clk``
-copy of the configuration can hold a mix of its old value and the defaults for
-one ``clk`` cycle, from the first ``clk`` edge after ``ring_busy`` rises.
+leave reset. If the ring reset cuts an update short, the ``clk`` copy of the
+configuration may still take that update's value before the defaults arrive.
 Neither reset leaves ``ring_busy`` high for good.
 
 Where requests meet

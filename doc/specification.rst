@@ -126,7 +126,8 @@ queue bank until it is granted, whatever the new threshold.
 A core reset returns the ``clk`` copy to 0, and with it the threshold to 2,
 while the ring copy keeps the value last written. A capture loads node 0 bits
 7:6 from the ring copy, so after a core reset it reads a value that ``clk``
-no longer uses until the next update. A ring reset clears both copies.
+no longer uses until the next update. After a ring reset both copies hold
+the defaults, once the ring's own update has reached ``clk``.
 
 Memories
 --------
@@ -154,7 +155,9 @@ whole word, so ``wmask_in`` is tied high in the wrapper.
 The training queue holds four entries in arrival order. An entry holds
 either a whole value (a port training, with any retraining merged into it) or
 retrainings still to apply, marked by valid 0, with their count in the
-confidence bits and their tag and distance in the value bits. The oldest entry
+confidence bits and their tag and distance in the value bits. Several entries
+may hold one predictor entry, one for each tag and distance of its queued
+retrainings. The oldest entry
 of the second kind reads its predictor entry from a copy whose lookup uses the
 other bank. In the next cycle it becomes that value with the confidence
 lowered by the count, or leaves when the value does not match. Only the oldest
@@ -247,8 +250,10 @@ Ring capture and       ``ring_clk``    A four-phase handshake on two levels, ``r
 update                 to ``clk`` and  and ``acknowledge``. The ring holds its
                        back            configuration and the operation steady from the
                                        rise of ``request`` until it sees ``acknowledge``
-                                       low, and ``clk`` holds the counter snapshot
-                                       steady while ``acknowledge`` is high
+                                       low, and through a ring reset until it raises
+                                       the request of its own update. ``clk`` holds the
+                                       counter snapshot steady while ``acknowledge`` is
+                                       high
 =====================  ==============  ==================================================
 
 In a ring capture or update the ring raises ``request`` and keeps it high
@@ -285,9 +290,9 @@ rst_n         Clears every ``clk`` register except BIST: the SQ head and tail, t
               512 entries of both copies in 256 cycles, with ``dispatch_ready``
               and ``train_ready`` low. Store data in the macros is left as it
               is, since every ready bit is clear.
-ring_rst_n    Clears the ring nodes and the configuration register. The ring's
-              handshake with ``clk`` then runs once by itself and brings the
-              default configuration into ``clk``. ``ring_busy`` is high meanwhile.
+ring_rst_n    Clears the ring nodes. The ring's handshake with ``clk`` then runs
+              once by itself, loads the default configuration and brings it
+              into ``clk``. ``ring_busy`` is high meanwhile.
 trst_n        Resets the TAP at once (asynchronously), and BIST with its result
               through a synchronizer into ``clk``. A run in progress stops.
               Outside one ``tck`` period after an Update-DR that starts a run,
@@ -311,14 +316,17 @@ A reset that cuts a crossing short acts as follows:
   edge after the core leaves reset, with the values then present. ``clk``
   copies an update again if it still sees the request after the reset, which
   is harmless because the ring holds its configuration steady.
-* A ring reset lowers ``request`` and clears the nodes and the ring's
-  configuration on one ``ring_clk`` edge. The ring then waits until it sees
-  ``acknowledge`` low and sends the default configuration to ``clk`` as an
-  update, with ``ring_busy`` high throughout. While the old request is still
-  in the synchronizer, ``clk`` can copy the configuration on the first two
-  edges after that ``ring_clk`` edge. The first copy may mix old and default
-  bits, and the second holds the defaults, because the path is bounded to one
-  ``clk`` period.
+* A ring reset lowers ``request`` and clears the nodes on one ``ring_clk``
+  edge, and leaves the ring's configuration and operation as they are,
+  because ``clk`` may still see the old request and copy them. ``clk`` sees
+  the request low within three of its edges. The ring then waits at least
+  until the reset ends, two ``ring_clk`` edges or more, and until it sees
+  ``acknowledge`` low. It loads the default configuration as it raises the
+  request of its own update, with ``ring_busy`` high throughout. Two
+  ``ring_clk`` periods (20 ns) are longer than three ``clk`` periods and the
+  crossing bound (4.4 ns), so ``clk`` never copies the configuration or reads
+  the operation while they change. In ``shift`` the two clocks are timed
+  together.
 
 ================  ==================================================================
 Reset             Minimum low time, and why
@@ -667,9 +675,11 @@ where it applies in the interface specification.
   another PC has taken over, no longer makes the failed prediction, and
   lowering it would punish a correct entry. The lanes carry the tag and
   distance in any case, so their registers stay in use.
-* Queued retrainings of one entry keep one tag and distance. A retraining of
-  another tag or distance replaces the earlier ones, because the latest failed
-  prediction is the one to judge.
+* A retraining joins queued retrainings of its entry only when they carry
+  its tag and distance, and otherwise takes a queue entry of its own. Loads
+  replay in the order in which they forward, not in the order of their
+  predictions, so replacing the queued retrainings would lose one whose
+  prediction the entry still makes.
 * When the entry read for queued retrainings no longer makes their
   prediction, the training leaves without a write, which saves the write and
   keeps the wait bound.

@@ -78,7 +78,7 @@
       "+test=review +head_guard +last_slot +cancel_regrant",
       "+test=wrap +rewritten_store",
       "+test=flush",
-      "+test=training +forced_hold +training_wait +stale_retraining"
+      "+test=training +forced_hold +training_wait +stale_retraining +mixed_retraining"
     ]
   },
   "spec": "doc/specification.rst",

@@ -75,11 +75,13 @@ eco_function: views eco_source
 	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --seed $(ECO_MUTANT_SEED) \
 	    $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES)) --out $(OUT)/$(ECO)_function
 
-# Run the TAP reset skew bench of the patched RTL, which forces a late BIST
-# reset inside the block and so stands outside the sign-off bench
+# Run the TAP reset skew bench and the ring configuration crossing bench of
+# the patched RTL, which force or watch flops inside the block and so stand
+# outside the sign-off bench
 .PHONY: eco_skew
 eco_skew: eco_source
 	SKEW_BUILD=$(ECO_BUILD)/tap_skew bash $(ECO_SRC)/tb/tap_skew.sh
+	RING_BUILD=$(ECO_BUILD)/ring_crossing bash $(ECO_SRC)/tb/ring_crossing.sh
 
 # Run the four-state reset simulation on the patched RTL
 eco_reset_sim: eco_source

@@ -47,7 +47,46 @@ Faults and mends
        prediction, by a read before the write. ``+stale_retraining``
 
 Each new case fails on release 1.2's sources and passes on the patched
-ones. On release 1.2 the bench and tb/tap_skew.sh printed, for example::
+ones.
+
+Two more causes were found in the patch itself, after run 38, and are mended
+in the same patch and layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Fault of the patch
+     - Cause
+     - Mend and its test
+   * - A retraining of another tag or distance discarded the queued
+       retrainings of its entry
+     - A queue entry of retrainings kept one tag and distance, and a
+       retraining with another replaced them, but loads replay in the order
+       in which they forward, not in the order of their predictions
+     - A retraining joins only queued retrainings of its own tag and
+       distance, or a queued value, and otherwise takes an entry of its own.
+       ``+mixed_retraining`` (eleven orders and timings of two replays)
+   * - ``clk`` could copy the ring's configuration while a ring reset
+       cleared it
+     - ``clk`` copies the configuration on every edge on which it sees the
+       request, and the ring reset cleared it on one ``ring_clk`` edge while
+       the old request was still in the synchronizer
+     - The ring reset leaves the configuration and the operation as they
+       are, and the defaults are loaded as the ring raises its own update.
+       tb/ring_crossing.sh watches every ``clk`` edge that sees the request
+       in 352 reset phases
+
+The design review of these two mends (doc/design_review.rst, rows V5 to V8)
+found that a retraining that joins a dropped one in the same cycle was lost
+without being counted, and the same patch counts it now (the training run
+sends both lanes' retrainings of one entry into a full queue, and node 6
+must count each). On the sources before these mends the
+new cases printed::
+
+    ERROR cycle 31910: mixed retraining: A and B in one cycle, A on lane 0: A replayed on lane 0 in cycle 30918 and B on lane 1 in cycle 30918, and a load under min_confidence 3 is held, so A's retraining was lost
+    [1088090.0 ns] 352 cases, clk saw a request cut by the ring reset in 240 of them, 232 violation(s), 0 other error(s)
+    ERROR cycle 12141: ring node 6 (retrainings dropped) 64, bench sent 127 retrainings into a full training queue On release 1.2 the bench and tb/tap_skew.sh printed, for example::
 
     ERROR cycle 40599: the readies fell 21 rising clk edges after the falling tck edge in Update-DR, expected at most 6
     ERROR cycle 101404: capture_reset: core in reset from clk edge 4 after the request, which clk took on edge 3, counters 0 0 0 0, expected 68 3 6 13

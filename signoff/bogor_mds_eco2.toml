@@ -73,7 +73,7 @@ reason = "four-phase request and acknowledge levels, each through a two-flop syn
 [[crossing]]
 scheme = "qualified"
 from = ["u_register_ring.ring_config", "u_register_ring.capture_operation", "u_register_ring.snapshot"]
-reason = "the ring holds its configuration and operation steady from the rise of request until it sees acknowledge low, and clk holds the counter copy steady while acknowledge is high, also in a core reset"
+reason = "the ring holds its configuration and operation steady from the rise of request until it sees acknowledge low, and through a ring reset until it raises the request of its own update, and clk holds the counter copy steady while acknowledge is high, also in a core reset"
 
 # BIST start and result
 [[crossing]]

@@ -31,7 +31,10 @@ could start a run and close every functional port, Update-DR and Update-IR
 acted on the wrong edge of `tck`, a core reset during a ring capture let
 `clk` take the counter snapshot again while the ring loaded it, a queued
 training counted its wait only once it became the oldest, and a retraining
-wrote back the value that its load had read. The interface and the
+wrote back the value that its load had read. The same patch also judges
+every queued retraining of an entry on its own tag and distance, and keeps
+the ring's configuration steady through a ring reset while `clk` may still
+copy it. The interface and the
 specification in doc/ describe the patched design. runs/eco2.rst gives each
 cause and mend and how release 1.2 differs.
 
@@ -41,8 +44,10 @@ cause and mend and how release 1.2 differs.
 * `make eco2_function` checks the patched design's bench, coverage (100% of
   lines and branches) and mutants (seed 1: 29 of 30, 17 of 20 in control),
   and `make eco2_skew` runs tb/tap_skew_tb.sv, which forces a late BIST reset
-  inside the block. Both run in CI. Each new bench case fails on release
-  1.2's sources and passes on the patched ones.
+  inside the block, and tb/ring_crossing_tb.sv, which watches the ring's
+  configuration on every `clk` edge that can copy it. Both run in CI. Each
+  new case fails on the sources without its mend and passes on the patched
+  ones (runs/eco2.rst, Faults and mends).
 * `make eco2_layout` copies the changed cones into ECO 1's final database
   with the ECO 1 scripts, which now serve both ECOs, places the new cells by
   global placement with every start cell locked, gives the new loads of each
