@@ -97,6 +97,7 @@ class Netlist:
                        if model.get("attributes", {}).get("blackbox")}
         self.ports = module["ports"]
         self.cells = module["cells"]
+        self.netnames = module.get("netnames", {})
         self.cut = {name: cell for name, cell in self.cells.items() if cell["type"] in black_boxes}
         self.macro_types = macro_types
         for name, port in self.ports.items():
@@ -122,6 +123,22 @@ class Netlist:
                         self.driver[bit] = ("cell", name, pin)
                     else:
                         self.readers.setdefault(bit, []).append(("cell", name, pin))
+
+    # Find the bit of a net by its name, or by a bus name and index
+    def net_bit(self, name):
+        entry = self.netnames.get(name)
+        if entry is not None and len(entry["bits"]) == 1:
+            return entry["bits"][0]
+        match = re.match(r"^(.*)\[(\d+)\]$", name)
+        if match and match.group(1) in self.netnames:
+            entry = self.netnames[match.group(1)]
+            offset = int(entry.get("offset", 0))
+            index = int(match.group(2)) - offset
+            if entry.get("upto"):
+                index = len(entry["bits"]) - 1 - index
+            if 0 <= index < len(entry["bits"]):
+                return entry["bits"][index]
+        return None
 
     def pins(self, name, direction):
         cell = self.cut[name]
@@ -316,7 +333,7 @@ def pair_named(netlists, keys):
 # The module holds both netlists cut at their black boxes.
 # Both sides read the same block inputs and the same cut output for each name.
 # Each compare point is the XOR of its two sides.
-def write_miter(netlists, inputs, points, path):
+def write_miter(netlists, inputs, points, path, inverted=frozenset()):
     next_bit = 2
     renumbered = [{}, {}]
     ports, cells = {}, {}
@@ -360,12 +377,12 @@ def write_miter(netlists, inputs, points, path):
                 "port_directions": cell["port_directions"],
                 "connections": {pin: [mapped(side, bit) for bit in bits] for pin, bits in cell["connections"].items()}}
 
-    # Compare each point
+    # Compare each point, an inverted one by XNOR
     for point, port_name in points.items():
         bit = fresh()
         ports[port_name] = {"direction": "output", "bits": [bit]}
         cells[f"$compare{port_name}"] = {
-            "hide_name": 1, "type": "$_XOR_", "parameters": {}, "attributes": {},
+            "hide_name": 1, "type": "$_XNOR_" if point in inverted else "$_XOR_", "parameters": {}, "attributes": {},
             "port_directions": {"A": "input", "B": "input", "Y": "output"},
             "connections": {"A": [mapped(0, netlists[0].compare_bits[point])],
                             "B": [mapped(1, netlists[1].compare_bits[point])], "Y": [bit]}}
@@ -401,6 +418,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--conflicts", type=int, default=1000000)
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--nets", help="compare these nets, one 'RELEASE_NET PATCHED_NET [inverted]' line each, "
+                        "instead of the registers")
     args = parser.parse_args()
     args.work = os.path.abspath(args.work)
     start = time.time()
@@ -485,6 +504,30 @@ def main():
                 labels[points[point]] = (point[0], name if len(port["bits"]) == 1 else f"{name}[{index}]")
                 for netlist in netlists:
                     netlist.compare_bits[point] = netlist.ports[name]["bits"][index]
+    inverted = set()
+    if args.nets:
+        points, labels, odd_pins = {}, {}, {}
+        for netlist in netlists:
+            netlist.compare_bits = {}
+        with open(args.nets) as handle:
+            for line in handle:
+                words = line.split()
+                if not words or words[0].startswith("#"):
+                    continue
+                if len(words) not in (2, 3) or (len(words) == 3 and words[2] != "inverted"):
+                    fail(f"unreadable net pair in {args.nets}: {line.strip()}")
+                point = (f"net {words[0]}", words[1], len(points))
+                bits = [netlist.net_bit(name) for netlist, name in zip(netlists, words[:2])]
+                if None in bits:
+                    fail(f"net {words[0] if bits[0] is None else words[1]} is not in its netlist")
+                points[point] = f"point{len(points)}"
+                labels[points[point]] = (words[0], words[1])
+                for netlist, bit in zip(netlists, bits):
+                    netlist.compare_bits[point] = bit
+                if len(words) == 3:
+                    inverted.add(point)
+        if not points:
+            fail(f"{args.nets} lists no nets")
     inputs = {}
     for netlist in netlists:
         for point in netlist.cut_outputs:
@@ -498,7 +541,7 @@ def main():
     say(f"{len(points)} compare points over {len(inputs)} cut outputs and the block inputs")
 
     # Build the miter AIG
-    write_miter(netlists, inputs, points, f"{miter_folder}/miter.json")
+    write_miter(netlists, inputs, points, f"{miter_folder}/miter.json", inverted)
     os.symlink(f"{args.work}/liberty.ys", f"{miter_folder}/liberty.ys")
     say("writing the miter")
     build = runs.start(miter_folder, ["yosys", "-q", "-l", "yosys.log", "-s", f"{SCRIPT_DIR}/registers_miter.ys"],
@@ -560,6 +603,14 @@ def main():
         names = [" ".join(labels[name]) for name in undecided[:5]]
         fail(f"{len(points) - len(proven) - len(different)} points are undecided: {names}", 2)
     say(f"{len(proven)} points proven equal and {len(different)} shown different")
+
+    # Write the net results
+    if args.nets:
+        with open(args.out, "w") as out:
+            for name in sorted(points.values(), key=lambda label: int(label[5:])):
+                out.write(f"{'different' if name in different else 'equal'} {labels[name][0]} {labels[name][1]}\n")
+        say(f"{len(points)} nets compared in {time.time() - start:.0f} s, wrote {args.out}")
+        return
 
     # Collect changed cells and ports
     changed = {}

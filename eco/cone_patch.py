@@ -298,6 +298,8 @@ def main():
     parser.add_argument("--edits", help="Tcl edit script to write")
     parser.add_argument("--report", required=True)
     parser.add_argument("--prefix", default="eco1", help="start of the new cell and net names")
+    parser.add_argument("--cuts", help="list of the cuts to write, database net and patched net, for their proof")
+    parser.add_argument("--forbid", help="patched nets that a proof found different from their cut")
     arguments = parser.parse_args()
 
     paths = []
@@ -343,7 +345,12 @@ def main():
     for new, old in sorted(paired.items()):
         if new not in patched_registers or old not in start_registers:
             fail(f"paired registers {old} and {new} are not both in the netlists")
-        patched_registers[old] = patched_registers.pop(new)
+    # Rename all pairs at once, since two names may trade places
+    kept = {name: cell for name, cell in patched_registers.items() if name not in paired}
+    taken = sorted(set(kept) & set(paired.values()))
+    if taken:
+        fail(f"paired names {taken[:5]} already name other registers of the patched netlist")
+    patched_registers = kept | {old: patched_registers[new] for new, old in paired.items()}
     patched_sim.alias = dict(paired)
     if paired:
         progress(f"{len(paired)} registers paired by another name")
@@ -362,6 +369,7 @@ def main():
 
     new_numbers = numbered(added)
     old_numbers = numbered(removed)
+    numbered_pairs = {}
     if new_numbers or old_numbers:
         if len(new_numbers) != len(old_numbers) or len(new_numbers) > 6:
             fail(f"numbered registers {new_numbers} added and {old_numbers} removed can't be paired")
@@ -378,6 +386,7 @@ def main():
         for new, old in pairing.items():
             progress(f"register {new} is {old} of the database")
             patched_registers[old] = patched_registers.pop(new)
+        numbered_pairs = dict(pairing)
         added = sorted(set(patched_registers) - set(start_registers))
         removed = sorted(set(start_registers) - set(patched_registers))
     simulated = []
@@ -511,6 +520,17 @@ def main():
         outputs = [pin_net for direction, pin_net in start.cells[buffers[0]]["pins"].values() if direction == "OUTPUT"]
         return outputs[0]
 
+    # Name a net as Yosys does, for the proof of the cuts
+    def plain(net):
+        return net.replace("\\[", "[").replace("\\]", "]")
+
+    forbidden = set()
+    if arguments.forbid:
+        with open(arguments.forbid) as handle:
+            forbidden = {line.strip() for line in handle if line.strip()}
+        progress(f"{len(forbidden)} nets may not be cut")
+    cuts = []
+
     def copy(net):
         if net in new_nets:
             return new_nets[net]
@@ -531,11 +551,14 @@ def main():
                 return new_nets.get(net) or new_net(net)
             fail(f"source {cell}/{pin} is not in the database")
         value = patched_sim.net(net)
-        if nontrivial(value) and value in index:
+        cut_here = plain(net) not in forbidden
+        if cut_here and nontrivial(value) and value in index:
             counts["cut"] += 1
+            cuts.append(f"{plain(index[value][1])} {plain(net)}")
             return index[value][1]
-        if nontrivial(value) and (MASK ^ value) in index:
+        if cut_here and nontrivial(value) and (MASK ^ value) in index:
             counts["inverted"] += 1
+            cuts.append(f"{plain(index[MASK ^ value][1])} {plain(net)} inverted")
             inverter = new_cell("INVx1_ASAP7_75t_R", f"inverter:{net}")
             output = new_net(net)
             edits.append(f"eco_connect {tcl(inverter)} A {tcl(index[MASK ^ value][1])}")
@@ -670,6 +693,8 @@ def main():
             handle.write(f"removed {start_registers[name]}\n")
         for name in reclocked:
             handle.write(f"reclocked {start_registers[name]}\n")
+        for new, old in sorted(numbered_pairs.items()):
+            handle.write(f"numbered {new} {old}\n")
         for name, pin in macro_pins:
             handle.write(f"macro_pin {name}/{pin}\n")
         handle.write(f"cells_added {added_cells}\n")
@@ -677,6 +702,9 @@ def main():
         handle.write(f"cuts {counts['cut']}\ncells_swept {len(swept)}\n")
         for cell in swept:
             handle.write(f"swept {cell}\n")
+    if arguments.cuts:
+        with open(arguments.cuts, "w") as handle:
+            handle.write("\n".join(sorted(set(cuts))) + "\n")
     if arguments.edits:
         with open(arguments.edits, "w") as handle:
             handle.write("# Written by eco/cone_patch.py\n")

@@ -104,12 +104,15 @@ eco_synth: eco_source views
 	  cp $(ECO_RUN_DIR)/orfs/results/asap7/bogor_mds/base/1_2_yosys.v $(ECO_RUN_DIR)/1_synth.v,,$(ECO_RUN_DIR))
 
 # List the registers that the patch changes, by a proof on each register
-# between the release's and the patched synthesized netlists
+# between the release's and the patched synthesized netlists, and give the
+# registers that it pairs by another name their release names for sign-off
 ECO_REGISTERS_ARGS := --views $(VIEWS_DIR) --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --jobs $(FLOW_THREADS)
 
 eco_registers: views $(ECO_BASE_BUILT) eco_synth
 	python3 eco/changed_registers.py --release $(ECO_BASE_DIR)/1_synth.v --patched $(ECO_RUN_DIR)/1_synth.v \
 	    --work $(ECO_RUN_DIR)/registers --out $(ECO_RUN_DIR)/changed_registers.txt $(ECO_REGISTERS_ARGS)
+	python3 eco/synth_names.py --synth $(ECO_RUN_DIR)/1_synth.v --registers $(ECO_RUN_DIR)/changed_registers.txt \
+	    --out $(ECO_RUN_DIR)/1_synth_named.v
 
 # Show the comparison finding nothing, finding one changed gate, and failing
 # on an unreadable netlist and on a time-out
@@ -123,7 +126,7 @@ ECO_ENV := $(FLOW_ENV) FLOW_RUN_DIR=$(ECO_RUN_DIR) ECO_START=$(ECO_START)
 eco_dump = cd $(FLOW_PROJECT) && ECO_DUMP_SOURCE=$(1) ECO_DUMP_OUT=$(2) VIEWS_DIR=$(VIEWS_DIR) FLOW_HOME=$(FLOW_HOME) \
            openroad -no_init -exit eco/dump_netlist.tcl
 
-.PHONY: eco_estimate eco_patch eco_buffer eco_route eco_repair eco_final eco_gds eco1 eco_hit_timing eco_signoff eco_checks eco_image eco_patch_cases
+.PHONY: eco_estimate eco_patch eco_verify eco_buffer eco_route eco_repair eco_final eco_gds eco1 eco_hit_timing eco_signoff eco_checks eco_image eco_patch_cases
 
 eco_estimate: eco_registers $(ECO_BASE_BUILT)
 	$(call flow_stage,eco_estimate,$(ECO_RUN_DIR)/eco_synth.sha $(ECO_BASE_SYNTH_STAMP) eco/dump_netlist.tcl eco/cone_patch.py $(ECO_RUN_DIR)/changed_registers.txt,$(ECO_RUN_DIR)/estimate.txt,\
@@ -133,19 +136,23 @@ eco_estimate: eco_registers $(ECO_BASE_BUILT)
 	    --liberty $(ECO_LIBERTY) --registers $(ECO_RUN_DIR)/changed_registers.txt --prefix $(ECO) \
 	    --report $(ECO_RUN_DIR)/estimate.txt,,$(ECO_RUN_DIR))
 
-# Copy the changed cones into the start database, stitch the new flops into
-# the chains and place them
+# Copy the changed cones into the start database with every cut proven,
+# stitch the new flops into the chains and place them
 eco_patch: eco_estimate
-	$(call flow_stage,eco_patch,$(ECO_RUN_DIR)/eco_estimate.sha $(ECO_BASE_FINAL_STAMP) $(FLOW_COMMON) eco/patch.tcl,$(ECO_RUN_DIR)/2_patched.odb,\
+	$(call flow_stage,eco_patch,$(ECO_RUN_DIR)/eco_estimate.sha $(ECO_BASE_FINAL_STAMP) $(FLOW_COMMON) eco/patch.tcl eco/prove_cuts.sh eco/verify_patch.tcl eco/synth_names.py eco/changed_registers.py,$(ECO_RUN_DIR)/2_patched.odb,\
 	  $(call eco_dump,$(ECO_START),$(ECO_RUN_DIR)/start.dump) && \
-	  python3 eco/cone_patch.py --start $(ECO_RUN_DIR)/start.dump --patched $(ECO_RUN_DIR)/patched_synth.dump \
-	    --liberty $(ECO_LIBERTY) --registers $(ECO_RUN_DIR)/changed_registers.txt --prefix $(ECO) \
-	    --report $(ECO_RUN_DIR)/patch.txt --edits $(ECO_RUN_DIR)/edits.tcl && \
-	  cd $(FLOW_PROJECT) && $(ECO_ENV) ECO_EDITS=$(ECO_RUN_DIR)/edits.tcl $(ECO_PLACE) \
+	  cd $(FLOW_PROJECT) && $(ECO_ENV) FLOW_THREADS=$(FLOW_THREADS) bash eco/prove_cuts.sh $(ECO) $(ECO_LIBERTY) && \
+	  $(ECO_ENV) ECO_EDITS=$(ECO_RUN_DIR)/edits.tcl $(ECO_PLACE) \
 	    openroad -threads $(FLOW_THREADS) -no_init -exit eco/patch.tcl, $(ECO_PLACE),$(ECO_RUN_DIR))
 
+# Prove the patched database against the patched synthesis, register by
+# register, before anything is routed
+eco_verify: eco_patch
+	$(call flow_stage,eco_verify,$(ECO_RUN_DIR)/eco_patch.sha eco/verify_patch.sh eco/verify_patch.tcl eco/verify_patch.py eco/synth_names.py eco/changed_registers.py,$(ECO_RUN_DIR)/verify.txt,\
+	  cd $(FLOW_PROJECT) && $(ECO_ENV) FLOW_THREADS=$(FLOW_THREADS) bash eco/verify_patch.sh 2_patched,,$(ECO_RUN_DIR))
+
 # Split the new loads off start nets, and repair the new logic before routing
-eco_buffer: eco_patch
+eco_buffer: eco_patch eco_verify
 	$(call flow_stage,eco_buffer,$(ECO_RUN_DIR)/eco_patch.sha $(FLOW_COMMON) $(FLOW_SCRIPTS)/corners.tcl eco/common.tcl eco/buffer.tcl,$(ECO_RUN_DIR)/2_buffered.odb,\
 	  cd $(FLOW_PROJECT) && $(ECO_ENV) ECO_PREFIX=$(ECO) openroad -threads $(FLOW_THREADS) -no_init -exit eco/buffer.tcl,,$(ECO_RUN_DIR))
 
@@ -158,7 +165,7 @@ eco_frozen: eco_patch
 	    --out signoff/bogor_mds_$(ECO)_frozen.toml
 
 # Route the touched nets, never the whole block
-eco_route: $(ECO_ROUTE_AFTER)
+eco_route: $(ECO_ROUTE_AFTER) eco_verify
 	$(call flow_stage,eco_route,$(ECO_RUN_DIR)/$(ECO_ROUTE_AFTER).sha $(FLOW_COMMON) eco/route.tcl eco/route.sh eco/route_pins.txt,$(ECO_RUN_DIR)/3_routed.odb,\
 	  cd $(FLOW_PROJECT) && $(ECO_ENV) bash eco/route.sh $(ECO_ROUTE_SOURCE) 3_routed $(ECO_NETS), ROUTE_THREADS=$(ROUTE_THREADS),$(ECO_RUN_DIR))
 

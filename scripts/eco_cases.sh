@@ -8,10 +8,11 @@
 # gives each round its changed cells and check lines. The stage must pass on a
 # met round, after a whole-block route too, and fail on a miss in its last
 # round or in a round that changed nothing, on unreadable checks and on a
-# failed session.
+# failed session. The name cases give tests/cases/synth_names_netlist.v its
+# release names from a pair list and must fail on a missing or taken name.
 # Exits 1 when any case gives another result.
-# ECO_VERDICT and ECO_STAGE name another verdict or stage script, to see a
-# case fail.
+# ECO_VERDICT, ECO_STAGE and SYNTH_NAMES name another verdict, stage or name
+# script, to see a case fail.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -210,6 +211,36 @@ expect_stage unread_round_1 "6" "unread" 1 \
 
 expect_stage failed_session "fail" "met" 1 \
     '^\[ERROR ORD-0000\] a session that stopped$'
+
+# Give a patched netlist its release names: two registers that trade names,
+# a pair whose patched name is missing, and a release name that a kept
+# register already holds
+names=${SYNTH_NAMES:-eco/synth_names.py}
+echo "eco_cases: register name cases with $names"
+expect_names() {
+    local name=$1 pairs=$2 status=$3 message=$4
+    local output actual
+    output=$(python3 "$names" --synth tests/cases/synth_names_netlist.v --registers "$pairs" \
+        --out "$out/names_$name.v" 2>&1)
+    actual=$?
+    if [ "$actual" -ne "$status" ] || ! printf '%s\n' "$output" | grep -qE "$message"; then
+        echo "eco_cases: FAIL names $name gave status $actual, expected $status with '$message'"
+        printf '%s\n' "$output" | sed 's/^/    /'
+        failures=$((failures + 1))
+    elif [ "$status" -eq 0 ] && ! grep -A2 'slot\[0\]\[1\]\$_DFFE_PP_' "$out/names_$name.v" | grep -q 'd\[0\]'; then
+        echo "eco_cases: FAIL names $name did not trade the two names"
+        failures=$((failures + 1))
+    else
+        echo "eco_cases: names $name gives status $actual as expected"
+    fi
+}
+mkdir -p "$out"
+expect_names traded tests/cases/synth_names_pairs.txt 0 'gave 2 registers'
+printf 'paired register u_bank.other clk u_bank.absent\n' > "$out/names_missing.txt"
+expect_names missing "$out/names_missing.txt" 1 'names 0 cells of the patched netlist'
+sed 's/^paired      register    u_bank.slot\[0\]\[1\] /paired      register    u_bank.kept      /' \
+    tests/cases/synth_names_pairs.txt > "$out/names_taken.txt"
+expect_names taken "$out/names_taken.txt" 1 'already names a cell'
 
 if [ "$failures" -gt 0 ]; then
     echo "eco_cases: $failures cases failed"

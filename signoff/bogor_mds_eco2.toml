@@ -4,7 +4,8 @@ include = ["signoff/bogor_mds.limits.toml", "signoff/bogor_mds_eco2_frozen.toml"
 design = "eco/design_eco2.json"
 
 [files]
-synth = "build/eco2/1_synth.v"
+# The patched synthesis under the release's register names (eco/synth_names.py)
+synth = "build/eco2/1_synth_named.v"
 odb = "build/eco2/final.odb"
 gds = "build/eco2/final.gds"
 
