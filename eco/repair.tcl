@@ -1,4 +1,4 @@
-# Bogor-MDS ECO timing repair of new and touched cells
+# Bogor-MDS ECO timing repair of new cells
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] .. flow corners.tcl]
@@ -8,22 +8,10 @@ set target $::env(ECO_REPAIR_TARGET)
 load_stage_corners $source
 set block [ord::get_db_block]
 
-# Collect the new cells, the touched nets and the cells on them
+# Collect the new cells and the touched nets
 set new_cells [read_names $run_dir/$::env(ECO_CELLS)]
 set touched_nets [read_names $run_dir/$::env(ECO_NETS)]
-set open_cells $new_cells
-dict for {name value} $touched_nets {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![[$inst getMaster] isBlock] && ![string match DLL* [[$inst getMaster] getName]]} {
-                dict set open_cells [$inst getName] 1
-            }
-        }
-    }
-}
-puts "ECO: [dict size $new_cells] new cells, [dict size $open_cells] new and touched cells open to sizing"
+puts "ECO: [dict size $new_cells] new cells open to sizing"
 
 # Time the routed patch on its extracted parasitics
 estimate_parasitics -placement
@@ -36,16 +24,18 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 report_corner_slack "ECO round $target, routed,"
 
-# Keep every other cell and every net that a new cell does not drive
-# Only new and touched cells may change size, and a buffer or hold cell may
-# go only on a net that a new cell drives, so every start path keeps its
-# cells.
+# Keep every start cell and every net that a new cell does not drive
+# Only new cells may change size, and a buffer or hold cell may go only on a
+# net that a new cell drives, so every start path keeps its cells. A start
+# cell sized up would have to move, so the repair gave its width back and
+# lost the gain (run 40: +25.2 ps with scan_enable low before, -23.3 ps in
+# func after).
 set kept [kept_objects]
 set before {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     dict set before $name [[$inst getMaster] getName]
-    if {![dict exists $open_cells $name]} {
+    if {![dict exists $new_cells $name]} {
         set_dont_touch [get_cells $name]
     }
 }
@@ -65,13 +55,47 @@ repair_design -slew_margin 20 -verbose
 set_case_analysis 0 [get_ports scan_enable]
 repair_timing -setup -setup_margin 25 -max_passes 10 -verbose \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+
+# Swap thresholds of start cells on the paths still short
+# A threshold swap keeps the cell's width and place. Clock cells keep theirs,
+# so that the clock trees keep their latency.
+set swappable {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![$inst isDoNotTouch] || [dict exists $kept cell:$name] || [dict exists $new_cells $name]} {
+        continue
+    }
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
+        continue
+    }
+    set clock 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            set clock 1
+        }
+    }
+    if {!$clock} {
+        lappend swappable $name
+    }
+}
+foreach name $swappable {
+    unset_dont_touch [get_cells $name]
+}
+repair_timing -setup -setup_margin 25 -max_passes 10 -verbose -sequence vt_swap
+foreach name $swappable {
+    set_dont_touch [get_cells $name]
+}
 unset_case_analysis [get_ports scan_enable]
 
 # Let hold cells go on the scan links that the patch touched
 # A register taken out of its chain leaves its neighbours joined directly,
 # which can miss hold (run 37: s4_payload[12] to s4_payload[30] of forward
-# lane 0, -14.7 ps at FF). A hold cell there delays only the scan input.
+# lane 0, -14.7 ps at FF). A hold cell there delays only the scan input. The
+# cells on the link are opened too, since a buffer goes only before loads
+# that may change (RSZ-3009 in run 41), and scan flops can't be resized.
 set links 0
+set link_cells {}
 dict for {name value} $touched_nets {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
@@ -80,15 +104,25 @@ dict for {name value} $touched_nets {
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
             unset_dont_touch [get_nets $name]
+            foreach link_iterm [$net getITerms] {
+                set inst [$link_iterm getInst]
+                if {[$inst isDoNotTouch] && ![dict exists $kept cell:[$inst getName]]} {
+                    $inst setDoNotTouch 0
+                    dict set link_cells [$inst getName] 1
+                }
+            }
             incr links
             break
         }
     }
 }
-puts "ECO: $links touched scan links may take hold cells"
+puts "ECO: $links touched scan links and [dict size $link_cells] of their cells may take hold cells"
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 10 -setup_margin 25 -verbose
 set_dont_use $dont_use_cells
+dict for {name value} $link_cells {
+    [$block findInst $name] setDoNotTouch 1
+}
 
 # Give each start cell its own width back
 # A start cell sized to another width moves at legalization, which the
