@@ -29,118 +29,6 @@ proc legalize_new_cells {} {
     }
 }
 
-# Decode a wire into a list of steps
-proc wire_steps {wire} {
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set steps {}
-    while {1} {
-        set op [$decoder next]
-        switch $op {
-            0 { lappend steps [list path [$decoder getLayer] {}] }
-            1 { lappend steps [list junction [$decoder getJunctionValue] {}] }
-            2 { lappend steps [list short [$decoder getJunctionValue] [$decoder getLayer] {}] }
-            4 { lappend steps [list point {*}[$decoder getPoint]] }
-            5 { lappend steps [list point_ext {*}[$decoder getPoint_ext]] }
-            6 { lappend steps [list via [$decoder getVia]] }
-            7 { lappend steps [list tech_via [$decoder getTechVia]] }
-            8 {
-                # The swig wrapper gives no rectangle, so read its four
-                # offsets from the raw data at the step's index
-                set index [$decoder getJunctionId]
-                set offsets {}
-                for {set item 0} {$item < 4} {incr item} {
-                    lappend offsets [$wire getData [expr {$index + $item}]]
-                }
-                lappend steps [list rect {*}$offsets]
-            }
-            9 { lappend steps [list iterm [$decoder getITerm]] }
-            10 { lappend steps [list bterm [$decoder getBTerm]] }
-            11 {
-                set last [lindex $steps end]
-                lset steps end [lreplace $last end end [$decoder getRule]]
-            }
-            12 { break }
-            default { error "wire of [[$wire getNet] getName]: opcode $op is not handled" }
-        }
-        if {$op <= 8 && [$decoder getColor] ne "NULL"} {
-            error "wire of [[$wire getNet] getName] has a mask color"
-        }
-    }
-    return $steps
-}
-
-# Encode the steps again, every path of one wire type
-proc encode_wire {wire steps type} {
-    set encoder [odb::dbWireEncoder]
-    $encoder begin $wire
-    foreach step $steps {
-        set rule [lindex $step end]
-        switch [lindex $step 0] {
-            path {
-                if {$rule eq ""} {
-                    $encoder newPath [lindex $step 1] $type
-                } else {
-                    $encoder newPath [lindex $step 1] $type $rule
-                }
-            }
-            junction {
-                if {$rule eq ""} {
-                    $encoder newPath [lindex $step 1] $type
-                } else {
-                    $encoder newPath [lindex $step 1] $type $rule
-                }
-            }
-            short {
-                if {$rule eq ""} {
-                    $encoder newPathShort [lindex $step 1] [lindex $step 2] $type
-                } else {
-                    $encoder newPathShort [lindex $step 1] [lindex $step 2] $type $rule
-                }
-            }
-            point { $encoder addPoint [lindex $step 1] [lindex $step 2] }
-            point_ext { $encoder addPoint [lindex $step 1] [lindex $step 2] [lindex $step 3] }
-            via { $encoder addVia [lindex $step 1] }
-            tech_via { $encoder addTechVia [lindex $step 1] }
-            rect { $encoder addRect {*}[lrange $step 1 4] }
-            iterm { $encoder addITerm [lindex $step 1] }
-            bterm { $encoder addBTerm [lindex $step 1] }
-        }
-    }
-    $encoder end
-}
-
-# Read a wire's raw codes
-proc wire_codes {wire} {
-    set codes {}
-    for {set index 0} {$index < [$wire length]} {incr index} {
-        lappend codes [$wire getOpcode $index] [$wire getData $index]
-    }
-    return $codes
-}
-
-# Fix the wires of every clock net that the ECO does not route again
-# Each wire is first encoded again as it was and compared code by code, so a
-# wire that the encoder can't rebuild exactly stops the stage.
-proc fix_clock_wires {block touched} {
-    set fixed 0
-    foreach net [$block getNets] {
-        set wire [$net getWire]
-        if {[$net getSigType] ne "CLOCK" || $wire eq "NULL" || [dict exists $touched [$net getName]]} {
-            continue
-        }
-        set codes [wire_codes $wire]
-        set steps [wire_steps $wire]
-        encode_wire $wire $steps ROUTED
-        if {[wire_codes $wire] ne $codes} {
-            error "the wire of [$net getName] does not encode again to its own codes"
-        }
-        encode_wire $wire $steps FIXED
-        incr fixed
-    }
-    return $fixed
-}
-
 # Give the new loads of each start net a buffer of their own
 # The copied cones hang up to 111 new loads on small start cells (run 35), and
 # the ECO may only size them. With a buffer beside the driver, the start
@@ -256,9 +144,4 @@ foreach name [dict keys $new_cells] {
 }
 close $channel
 puts "flow: ECO [dict size $new_cells] new cells"
-
-# Fix the clock wires that the route must keep
-# Run 37's route wrote 119 clock nets again that the ECO never touched, the clk
-# input net among them, which moved clk arrival and port register skew.
-puts "flow: ECO fixed the wires of [fix_clock_wires $block $touched] clock nets"
 save_stage 2_buffered
