@@ -272,18 +272,18 @@ is applied, is valid and still holds the retraining's tag and distance.
 Otherwise it changes nothing.
 
 Trainings wait in a four-entry queue. A request for an entry that is already
-queued may merge with a queued request of that entry, as follows. The requests of one cycle
-merge in this order: the port's training of the cycle before, then the
-retraining of lane 0, then that of lane 1. A port training replaces the
-latest queued request of its entry. A retraining lowers a queued value by the
-rule above, or is added to queued retrainings of the same tag and distance,
-whichever of the two is later in the queue. A retraining that meets only
-retrainings of another tag or distance takes a queue entry of its own behind
-them, and is dropped when it finds none, as a new retraining is. The result
-is that of applying every request of an entry in the order of arrival, so
-every retraining is judged against the entry as it stands when it is
-applied. A request that arrives as
-the queued training of its entry is written may take an entry of its own.
+queued may merge with a queued request of that entry, as follows. The requests
+of one cycle merge in this order: the port's training of the cycle before,
+then the retraining of lane 0, then that of lane 1. A port training replaces
+the latest queued request of its entry. A retraining lowers a queued value by
+the rule above, or is added to queued retrainings of the same tag and
+distance, whichever of the two is later in the queue. A retraining that meets
+only retrainings of another tag or distance takes a queue entry of its own
+behind them, and is dropped when it finds none, as a new retraining is. The
+result is that of applying every request of an entry in the order of arrival,
+so every retraining is judged against the entry as it stands when it is
+applied. A request that arrives as the queued training of its entry is written
+may take an entry of its own.
 
 A copy's bank is written in a cycle when that copy's lookup uses the other
 bank or none. Queued retrainings first read the entry, from a copy whose

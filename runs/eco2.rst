@@ -532,14 +532,6 @@ run 37's last round. The worst path again runs from ``request_index[5]``
 ``INVx1`` that drives 17 loads, which the repair sized up in each round and
 then had to give back its width. The ECO added 3,489 cells.
 
-.. image:: eco2.png
-   :alt: Block after ECO 2 by unit, with the 3,489 cells that ECO 2 added ringed in red, in two groups: around the training queue beside the predictor row, and around the BIST sequencer in the south-west.
-
-``make ECO=eco2 eco_image`` draws run 38's final database with the added
-cells ringed in red. They stand in two groups, beside the predictor row where
-the training queue is, and in the south-west around the BIST sequencer, where
-the registers that they feed are.
-
 Sign-off s17 (``make eco2_signoff RECORD=--record`` on run 38's database,
 22 minutes) passed 26 checks, ``electrical`` and ``frozen`` among them,
 and failed ``goals`` (mean ``clk`` arrival at SS 247.7 ps against at most
@@ -548,16 +540,204 @@ and failed ``goals`` (mean ``clk`` arrival at SS 247.7 ps against at most
 
     SIGNOFF FAIL bogor_mds_eco2 (not signed off): 26 passed; failed: goals; open: equiv, rtl
 
+Proof of the cuts and of the patched database
+---------------------------------------------
+
+The ``equiv`` miss of s16 and s17 on ``entry_value[51]`` and ``[77]`` was a
+wrong cut. Two project scripts show it. eco/synth_names.py gives the patched
+synthesis the release's names of the 311 registers that the register
+comparison pairs by flat bit index, and with that netlist as ``files.synth``
+a scratch ``signoff run --only equiv`` on run 38's database (76 s) left only
+those two::
+
+    FAIL  equiv        5 of 6 items passed, 76 s
+            fail registers: 2 of 7212 registers' next states differ from the synthesised netlist: u_predictor.u_training_queue.entry_value[51], u_predictor.u_training_queue.entry_value[77]
+
+The register comparison itself, run between the patched synthesis and run
+38's final netlist, found the same two registers with a changed data input,
+beside scan and clock pins that differ by design. The patch stage now proves
+its work in two steps, both with the comparison's miter (ABC ``&fraig``, then
+``dsat`` on each point left):
+
+* eco/prove_cuts.sh proves every cut of the cone copy against the patched
+  synthesis, forbids the nets whose cut differs and copies again, for up to
+  six rounds.
+* A new stage, ``eco_verify``, compares the patched database's netlist with
+  the patched synthesis register by register before anything is routed, and
+  fails on any difference beyond scan and the clock tree.
+
+On the final patch the first round found 14 of 850 cuts wrong, the second 1
+of 838 and the third none, with 15 nets forbidden and 3,167 cells added
+(3,133 in the first round). Without the proof, the same patch copied into ECO
+1's database differed from the patched synthesis in 79 training queue
+registers (a scratch run of the patch stage), because the new key compares
+are rarely true on random vectors. ECO 1's 64 cuts all prove in the first
+round, so its edits are the same as before, and both ECOs pass
+``eco_verify``::
+
+    cut proof: every cut proven in round 3, 15 nets forbidden
+    verify: 7098 rows read, 0 differences beyond scan and the clock tree
+    VERIFY PASS
+
+The new synthesis reshaped ``u_queue_bank_1.slot_sq_tag`` as well, and the
+cone copy, which renamed paired registers one at a time, lost registers
+whose names traded places and stopped. It renames all pairs at once now.
+
+Clock wires kept in the route (run 39)
+--------------------------------------
+
+A comparison of the wires of every clock net in ECO 1's and run 38's final
+databases found 136 changed, of which 119 were not among the nets that the
+ECO routed, the ``clk`` input net among them. The detailed router keeps a
+net whose wire is FIXED, so eco/buffer.tcl now writes the wire of every
+clock net that ECO 2 does not route again as FIXED, after checking that the
+wire encodes back to its own codes. Run 39 was a trial route of run 38's
+buffered database with the fixed wires (a scratch run of eco/route.sh at 10
+threads)::
+
+    flow: ECO global route overflow in 0 gcells
+    [INFO DRT-0199]   Number of violations = 9565.
+    flow: ECO route left 0 violations
+
+It needed 11 passes and 52 minutes (run 37: 22 passes, 46 minutes at 12
+threads). All 629 fixed wires came out unchanged, and the 18 clock nets whose
+wires changed were the 17 that the patch touches and one that the router
+named. Runs 40 and 41 routed with the fixed wires, and sign-off s18 then
+found that the router had laid four new wires over fixed ones without
+counting a violation, and that ``clk`` arrival and port register skew had
+moved as much as before (below). The fixed wires were taken out of the flow
+again after s18.
+
+Layout with the later mends (run 40)
+------------------------------------
+
+Run 40 is ``make eco2_layout`` at b30e5db. ECO 1's stages ran again with the
+new scripts, proved their 64 cuts in one round, passed ``eco_verify`` and
+left ECO 1's database as it was. ECO 2's patch proved its cuts in three
+rounds and added 3,167 cells, 15 of them registers, with chains of 440 to
+442 flops. ``eco_buffer`` split 3,133 new loads off 928 start nets, repaired
+the new logic to -49.2 ps at SS in the flow's SDC (every failing endpoint
+behind ``scan_enable``, as in run 36) and fixed the wires of 628 clock nets.
+The route took 5,198 nets, 4,136 of them without a wire, and ended clean
+after 7 passes in 29 minutes on 12 threads::
+
+    flow: ECO global route overflow in 0 gcells
+    [INFO DRT-0199]   Number of violations = 8982.
+    flow: ECO route left 0 violations
+
+The repair rounds then stalled:
+
+=====  ======================  ===========  ==========  ==================================
+Round  Setup at SS, ``func``   Hold at FF   Slew over   Repair, then route
+=====  ======================  ===========  ==========  ==================================
+1      -106.7 ps (73 failing)  -17.9 ps     18 pins     sized, buffered and hold cells
+2      -22.7 ps (4 failing)    +8.4 ps      0           sized, then the start cells' widths
+                                                        given back
+3      -23.3 ps (4 failing)    +8.5 ps      0           nothing left to change: the stage
+                                                        failed
+=====  ======================  ===========  ==========  ==================================
+
+Round 1's worst paths ran from the verify lanes' retraining key to
+``force_hold`` and the queue entries, through the new key compares and the
+selects of the youngest entry, as the design review expected (V8). From round
+2 the worst path was run 38's again, ``request_index[4]`` (clock at 294.9 ps)
+to ``entry_value[76]`` (214.9 ps), through six start cells of the index
+compare, a split buffer, two slew buffers and 12 copied gates. The repair
+sized the start cells on that path up, as cells on touched nets, and then
+gave them their own width back so that they would not move. A scratch run of
+the repair on round 3's database showed the cost: +25.2 ps with
+``scan_enable`` low after sizing, -51.1 ps in the flow's SDC after the widths
+were given back. The same run without ``-skip_pin_swap``,
+``-skip_gate_cloning`` and ``-skip_buffer_removal`` and with 30 passes made
+the same moves.
+
+The repair now sizes only new cells and then swaps the thresholds of start
+cells on the paths still short, leaving clock cells alone. A second scratch
+run with that order reached +25.2 ps before the threshold pass and gave no
+start cell its width back.
+
+Repair of run 40's route (run 41)
+---------------------------------
+
+Run 41 is ``make eco2_layout`` at e30ed77, which starts again from run 40's
+routed database. The first attempt stopped in round 1's hold repair with
+RSZ-3009 on ``u_forward_lane_0.s4_payload[12]``, whose scan link the patch
+touches: with only new cells open, the hold repair had no load that it might
+change. The cells of the touched scan links are now opened for the hold
+repair alone (scan flops can't be resized), and the second attempt ran
+through:
+
+=====  ======================  ===========  ==========  ==================================
+Round  Setup at SS, ``func``   Hold at FF   Slew over   Repair, then route
+=====  ======================  ===========  ==========  ==================================
+1      -106.7 ps (73 failing)  -17.9 ps     18 pins     93 cells sized (77 threshold
+                                                        swaps), 31 slew buffers, 21 start
+                                                        cells' thresholds, 6 hold
+                                                        buffers; no width given back
+2      +0.8 ps                 +8.9 ps      0           met in every mode at SS and FF
+=====  ======================  ===========  ==========  ==================================
+
+The ECO added 4,173 cells: 3,167 from the cone copy, 928 split buffers, 41
+from the repair before the route, 31 slew buffers and 6 hold buffers. ECO 1's
+stages ran again before it for the changed repair script and met in their
+first check, and ECO 1's final database is byte for byte run 31's (checked
+with ``cmp``).
+
+.. image:: eco2.png
+   :alt: Block after ECO 2 by unit, with the 4,173 cells that ECO 2 added ringed in red: around the training queue beside the predictor row and PL0, around the BIST sequencer in the south-west, and split buffers beside their drivers.
+
+``make ECO=eco2 eco_image`` draws run 41's final database with the added
+cells ringed in red. The copied cones stand beside the training queue, east
+of the predictor row, and around the BIST sequencer in the south-west, and
+the split buffers stand beside the drivers of the nets that they split.
+
+Sign-off of run 41 (s18)
+------------------------
+
+``make eco2_signoff RECORD=--record`` on run 41's database took 21 minutes::
+
+    SIGNOFF FAIL bogor_mds_eco2 (not signed off): 26 passed; failed: routing, lvs; open: goals
+
+``equiv`` and ``rtl`` passed for the first time on ECO 2, with the proven
+cuts and the patched synthesis under the release's register names, and so
+did ``slack`` (setup +0.8 ps at SS, hold +8.9 ps at FF), ``electrical``,
+``frozen``, ``crossings``, ``bench``, ``gatesim``, ``coverage``,
+``mutants``, ``drc`` and ``ir``.
+
+==============  =================================================================
+Check           What failed
+==============  =================================================================
+routing         4 shorts on M2 and V2 between four clock nets whose wires were
+                fixed (``clknet_leaf_5_ring_clk``, ``clknet_leaf_32_clk``,
+                ``clknet_leaf_34_clk``, ``clknet_leaf_90_clk``) and new nets,
+                for example ``clknet_leaf_5_ring_clk`` to ``eco2_split_39_net``
+                on M2 at (43.767, 26.235) um
+lvs             the same shorts as 3 shorted net groups
+goals           mean ``clk`` arrival at SS 248.3 ps (at most 247.1 ps, s17
+                247.7 ps), port register skew 49.3 ps (at most 36.2 ps, s17
+                49.6 ps)
+==============  =================================================================
+
+The detailed router takes a FIXED wire as part of the design, but it does
+not keep new wires off it, and its own count stayed at 0. With every
+untouched clock wire kept, the two clock goals missed by as much as with the
+wires rerouted, so the route's changes to clock wires are not their cause.
+The load that the new flops and hold cells add to their leaves and the
+coupling of new wires laid beside clock wires are the next things to trace.
+eco/buffer.tcl no longer fixes clock wires, and a new ECO 2 route from the
+same patch was started after s18. Each miss stands in signoff/pending.
+
 Mutants and coverage
 --------------------
 
 ``make eco2_function`` runs the bench, coverage and mutants of the patched
-design with seed 1, which draws 23 of its 50 mutants in the files that the
-patch changes (10 in the training queue, 3 in the verify lanes, 3 in the
-forward lanes, 3 in the ring, 2 in
-mbist, 1 in the TAP and 1 in the predictor).
+design with seed 1, which draws 22 of its 50 mutants in the files that the
+patch changes (9 in the training queue, 3 in the verify lanes, 3 in the
+forward lanes, 3 in the ring, 2 in mbist, 1 in the TAP and 1 in the
+predictor).
 After the new cases below it gives 29 of 30 caught (96.7%) and 17 of 20 in
-control (85%), and coverage of 100% of lines and branches. The first draw
+control (85%), and coverage of 100% of lines and branches (806 and 378 on
+the patch of 2c6cda7, which gives the same mutant figures). The first draw
 left four survivors that had no test, and each got one: the guard of a
 retraining that meets a queued port training, in every queue entry
 (``+stale_retraining`` cases F and G), a TAP state decoded as Update-DR
@@ -568,7 +748,7 @@ cancelled grant's slot in queue bank 1 (``+cancel_regrant``).
 ==========  =========================================================  ==============================================
 Survivor    Change                                                     Why no test catches it
 ==========  =========================================================  ==============================================
-29          one ``row_older`` bit of bank 0's age matrix (rows 37      The two slots must hold ready loads of one
+28          one ``row_older`` bit of bank 0's age matrix (rows 37      The two slots must hold ready loads of one
             and 41) stuck at 1                                         age order at once, which no run builds
 90          ``bist_read`` stuck at 1 in a payload macro's read         An extra read during BIST that no output uses
             enable
@@ -598,18 +778,19 @@ differ from release 1.2 in these points: the BIST start is a request level
 started on the falling edge of ``tck`` in Update-DR (release 1.2: a toggle on
 the rising edge that leaves it), the instruction register loads on the
 falling edge in Update-IR, a core reset holds ``acknowledge`` while the ring
-request is high, every queued training counts its own wait, and a retraining
+request is high, every queued training counts its own wait, a retraining
 lowers the entry as it stands instead of writing back the value that the load
-read.
+read, queued retrainings of one entry keep a queue entry for each tag and
+distance, and a ring reset leaves the ring's configuration until the ring's
+own update loads the defaults.
 
 Not run
 -------
 
-On ECO 2's final database (run 38) none of these ran: ``signoff run
+On ECO 2's final database (run 41) none of these ran: ``signoff run
 --release``, the hand-off views, the scan shift and capture simulations,
 BIST on the routed netlist, and the targets. ``make signoff`` from a fresh
-clone, which
-builds release 1.1, ECO 1 and ECO 2 in one command, was not run. The patched
-RTL passes the four-state reset simulation (15 of 15 control outputs known,
-``make eco2_reset_sim`` after run 37) and the TAP skew bench, and CI runs
-both.
+clone, which builds release 1.1, ECO 1 and ECO 2 in one command, was not
+run. The patched RTL of 2c6cda7 passes the four-state reset simulation (15
+of 15 control outputs known, ``make eco2_reset_sim``), the TAP skew bench and
+the ring crossing bench, and CI runs the two benches.

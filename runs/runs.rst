@@ -165,6 +165,16 @@ Run  Change                    Stage reached    GR setup / hold  Signed setup / 
 38   Run 37's route, repair    GDS, sign-off    not run          +5.0 / +7.5     0 (ECO)   0                 not       eco2.rst
      with slew and start       s17                               (ECO rounds)                                measured
      cells' widths
+39   Run 38's buffered         ECO route        not run          not run         0 (ECO)   0                 not       eco2.rst
+     database, untouched       (trial)                                                                       measured
+     clock wires fixed
+40   ECO 2 with the later      ECO repair,      not run          -23.3 / +8.5    0 (ECO)   0                 not       eco2.rst
+     mends, proven cuts,       round 3                           (ECO rounds)                                measured
+     fixed clock wires         (stalled)
+41   Run 40's route, repair    GDS, sign-off    not run          +0.8 / +8.9     0 (ECO)   0                 not       eco2.rst
+     of new cells only and     s18                               (ECO rounds)                                measured
+     start-cell threshold
+     swaps
 ===  ========================  ===============  ===============  ==============  ========  ========  ======  ========  ============
 
 Run 18 was the working build of this pass's scripts. Its ECO was stopped by

@@ -212,17 +212,17 @@ sources.VSS = [
 figure = "cells_moved"
 max = 0
 
-# Twice the patch's synthesized estimate: eco/cone_patch.py copies 2,555
+# Twice the patch's synthesized estimate: eco/cone_patch.py copies 3,134
 # cells into ECO 1's synthesized netlist (build/eco2/estimate.txt)
 [[goal]]
 figure = "cells_added"
-max = 5110
+max = 6268
 
-# The patch's own removals: 985 swept gates, 14 registers and 12 scan chain
-# buffers (signoff/bogor_mds_eco2_frozen.toml)
+# The patch's own removals: 1,363 swept gates, 14 registers and 12 scan
+# chain buffers (signoff/bogor_mds_eco2_frozen.toml)
 [[goal]]
 figure = "cells_removed"
-max = 1011
+max = 1389
 
 # ECO 1 reads 242.1 ps of clk arrival at SS and 143.5 ps at FF, and 31.2 ps
 # of port register skew; the ECO may move each by 5 ps at most

@@ -49,29 +49,37 @@ cause and mend and how release 1.2 differs.
   new case fails on the sources without its mend and passes on the patched
   ones (runs/eco2.rst, Faults and mends).
 * `make eco2_layout` copies the changed cones into ECO 1's final database
-  with the ECO 1 scripts, which now serve both ECOs, places the new cells by
-  global placement with every start cell locked, gives the new loads of each
-  start net a buffer of their own and repairs the new logic before the route
-  (eco/buffer.tcl), routes only the new and touched nets and repairs new
-  cells in rounds that time every mode and count slew.
-  signoff/bogor_mds_eco2.toml signs it off with the same locked limits, a
-  [frozen] table from ECO 1's final database (signoff/bogor_mds_eco2_frozen.toml,
-  written by `make eco2_frozen`) and goals on added, removed and moved cells,
-  `clk` arrival and port register skew. `make signoff` now builds and signs
-  off ECO 2 after ECO 1.
+  with the ECO 1 scripts, which now serve both ECOs. Every cut of a copied
+  cone is proven against the patched synthesis before it is used
+  (eco/prove_cuts.sh), and the patched database is proven against it
+  register by register before the route (`eco_verify`). The stage places the
+  new cells by global placement with every start cell locked, gives the new
+  loads of each start net a buffer of their own and repairs the new logic
+  (eco/buffer.tcl), routes only the new and touched nets, and repairs in
+  rounds that time every mode and count slew. The rounds size only new
+  cells and swap the thresholds of start cells, so that no start cell moves.
+  signoff/bogor_mds_eco2.toml signs it off with the same locked limits, the
+  patched synthesis under the release's register names (eco/synth_names.py),
+  a [frozen] table from ECO 1's final database
+  (signoff/bogor_mds_eco2_frozen.toml, written by `make eco2_frozen`) and
+  goals on added, removed and moved cells, `clk` arrival and port register
+  skew. `make signoff` now builds and signs off ECO 2 after ECO 1.
 
-ECO 2 is not signed off. Its layout (run 37, then run 38's repair at af54a1f) added 3,489 cells and
-removed 1,011, routed in one attempt, and meets setup (+5.0 ps at SS), hold
-(+7.5 ps at FF) and slew in every mode. Sign-off s17 on run 38's database
-passed 26 checks, among them `slack`, `electrical`, `frozen`, `bench`,
-`gatesim`, `mutants`, `coverage`, `drc`, `lvs` and `ir`, and failed `goals`
-(`clk` arrival 0.6 ps and port register skew 13.4 ps over their goals, since
-the route changed untouched clock wires) and `equiv` and `rtl`, whose
-register pairing fails on the queue banks' `slot_lq_index`, with two
-training queue registers not yet explained. signoff/pending lists each miss
-with its figure, and runs/eco2.rst records every run. The hand-off views,
-the scan and BIST simulations on its netlist and `signoff run --release`
-have not run on ECO 2. Release 1.2 below stays the signed-off product.
+ECO 2 is not signed off. Its last layout (run 40's route with run 41's
+repair, at e30ed77) added 4,173 cells, proved every cut and the patched
+database against the patched synthesis, and meets setup (+0.8 ps at SS),
+hold (+8.9 ps at FF) and slew in every mode. Sign-off s18 on it passed 26
+checks, `equiv` and `rtl` among them for the first time on ECO 2, with
+`slack`, `electrical`, `frozen`, `bench`, `gatesim`, `mutants`, `coverage`,
+`drc` and `ir`. It failed `routing` and `lvs` on four shorts between clock
+wires that the route had been told to keep and new wires (the flow no longer
+fixes those wires, and the route of ECO 2 must run again), and the `goals`
+on `clk` arrival (1.2 ps over) and port register skew (13.1 ps over), whose
+cause is not the route's changes to clock wires and is not yet traced.
+signoff/pending lists each miss with its figure, and runs/eco2.rst records
+every run. The hand-off views, the scan and BIST simulations on its netlist
+and `signoff run --release` have not run on ECO 2. Release 1.2 below stays
+the signed-off product.
 
 ## Release 1.2
 
@@ -313,20 +321,18 @@ Open:
   inverted first stage of the BIST start synchronizer and an extra read of
   predictor bank 0. Neither reaches a port after the specified resets, so
   neither has a test (runs/eco1.rst).
-* ECO 1's cone copy matches nets by their values on random vectors, which is
-  not a proof. Sign-off's `equiv` proves the result against the patched
-  synthesized netlist.
-* ECO 2 is routed and meets setup, hold and slew (run 38), but sign-off
-  s17 fails `equiv`, `rtl` and two goals. The causes of the register
-  pairing misses are not traced, and the route's repair passes change
-  untouched clock wires. ECO 2 has no hand-off views, netlist checks or
-  release (runs/eco2.rst). signoff/pending lists each miss with its figure.
-* ECO 2's cone copy, like ECO 1's, matches nets by their values on random
-  vectors. `equiv` has not yet proved ECO 2's result, and it reports
-  `entry_value[51]` and `[77]` of the training queue as different from the
-  patched synthesized netlist, which the naming of other registers does not
-  explain. A cut that differs from its copy only in rare states is the first
-  suspect. The gate-level bench on the final netlist passes (s16).
+* The cone copy now proves every cut and the patched database against the
+  patched synthesis (eco/prove_cuts.sh, `eco_verify`). ECO 1's 64 cuts all
+  prove, so release 1.2's database is the one that `make` rebuilds.
+* ECO 2 is routed and meets setup, hold and slew (run 41), and sign-off s18
+  passes `equiv` and `rtl`, but fails `routing` and `lvs` on four shorts
+  left by the clock wires that its route was told to keep, and misses the
+  two clock goals for a reason not yet traced. Its route runs again without
+  fixed wires. ECO 2 has no hand-off views, netlist checks or release
+  (runs/eco2.rst). signoff/pending lists each miss with its figure.
+* ECO 2's worst setup path, `request_index[4]` to `entry_value[76]` of the
+  training queue, crosses six start cells of the index compare, whose width
+  the ECO may not change, and meets timing by +0.8 ps at SS.
 * The ECO's route stopped with DRT-1231 on two untouched pins of release
   1.1's database. eco/route_pins.txt lists them, and the route destroys
   their nets' wires from its first attempt. A new pin without access would
