@@ -722,8 +722,14 @@ The detailed router takes a FIXED wire as part of the design, but it does
 not keep new wires off it, and its own count stayed at 0. With every
 untouched clock wire kept, the two clock goals missed by as much as with the
 wires rerouted, so the route's changes to clock wires are not their cause.
-The load that the new flops and hold cells add to their leaves and the
-coupling of new wires laid beside clock wires are the next things to trace.
+A scratch timing of ECO 1's and run 41's final databases in the flow's SDC
+puts all 5,748 ``clk`` register pins on ``clk`` leaves later, by 5.7 ps at
+least and 6.1 ps at the median, so the shift starts at the root. The ``clk``
+input net, whose wire run 41 kept, extracts at 7.46 fF where ECO 1's reads
+6.44 fF: new wires laid beside it add coupling. A few leaves gained more, up
+to 13.5 ps on average on ``clknet_leaf_258_clk``, which the patch touches.
+Keeping new wires off the root net and the port registers' leaves is the
+next step.
 eco/buffer.tcl no longer fixes clock wires, and a new ECO 2 route from the
 same patch was started after s18. Each miss stands in signoff/pending.
 
