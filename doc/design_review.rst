@@ -501,4 +501,5 @@ unsafe sample on the mended RTL, and both fail on the RTL before the mends.
        routed ECO, and add about 250 cells.
      - None in the RTL. The ECO's repair rounds time every mode, and its
        goals hold the added cells.
-     - Run 40's repair rounds and sign-off s18 (runs/eco2.rst)
+     - Run 41's repair rounds (+0.8 ps of setup at SS) and sign-off s18's
+       ``slack`` (runs/eco2.rst)
