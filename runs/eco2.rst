@@ -730,8 +730,26 @@ input net, whose wire run 41 kept, extracts at 7.46 fF where ECO 1's reads
 to 13.5 ps on average on ``clknet_leaf_258_clk``, which the patch touches.
 Keeping new wires off the root net and the port registers' leaves is the
 next step.
-eco/buffer.tcl no longer fixes clock wires, and a new ECO 2 route from the
-same patch was started after s18. Each miss stands in signoff/pending.
+eco/buffer.tcl no longer fixes clock wires. Each miss stands in
+signoff/pending.
+
+Route without fixed wires (run 42)
+----------------------------------
+
+Run 42 is ``make eco2_layout`` at 248b539, from run 40's patch, with the
+clock wires left as they are. Its route ended clean after 6 passes in 27
+minutes (9,158 violations after the first), and its repair met every mode in
+round 2:
+
+=====  ======================  ===========  ==========
+Round  Setup at SS, ``func``   Hold at FF   Slew over
+=====  ======================  ===========  ==========
+1      -105.9 ps (73 failing)  -18.2 ps     12 pins
+2      +1.9 ps                 +8.4 ps      0
+=====  ======================  ===========  ==========
+
+It added 4,173 cells, as run 41 did. Its database was built after this
+session's records and has not been signed off.
 
 Mutants and coverage
 --------------------

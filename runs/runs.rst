@@ -175,6 +175,9 @@ Run  Change                    Stage reached    GR setup / hold  Signed setup / 
      of new cells only and     s18                               (ECO rounds)                                measured
      start-cell threshold
      swaps
+42   Run 40's patch routed     GDS              not run          +1.9 / +8.4     0 (ECO)   0                 not       eco2.rst
+     without fixed clock                                         (ECO rounds)                                measured
+     wires
 ===  ========================  ===============  ===============  ==============  ========  ========  ======  ========  ============
 
 Run 18 was the working build of this pass's scripts. Its ECO was stopped by

@@ -73,14 +73,14 @@ checks, `equiv` and `rtl` among them for the first time on ECO 2, with
 `slack`, `electrical`, `frozen`, `bench`, `gatesim`, `mutants`, `coverage`,
 `drc` and `ir`. It failed `routing` and `lvs` on four shorts between clock
 wires that the route had been told to keep and new wires (the flow no longer
-fixes those wires, and the route of ECO 2 must run again), and the `goals`
-on `clk` arrival (1.2 ps over) and port register skew (13.1 ps over). Their
-cause is not the route's changes to clock wires: new wires beside the `clk`
-input net add 1 fF of coupling, which delays the whole tree by 5.7 ps.
-signoff/pending lists each miss with its figure, and runs/eco2.rst records
-every run. The hand-off views, the scan and BIST simulations on its netlist
-and `signoff run --release` have not run on ECO 2. Release 1.2 below stays
-the signed-off product.
+fixes those wires, and run 42's route without them is not yet signed off),
+and the `goals` on `clk` arrival (1.2 ps over) and port register skew (13.1
+ps over). Their cause is not the route's changes to clock wires: new wires
+beside the `clk` input net add 1 fF of coupling, which delays the whole tree
+by 5.7 ps. signoff/pending lists each miss with its figure, and
+runs/eco2.rst records every run. The hand-off views, the scan and BIST
+simulations on its netlist and `signoff run --release` have not run on ECO
+2. Release 1.2 below stays the signed-off product.
 
 ## Release 1.2
 
@@ -329,9 +329,10 @@ Open:
   passes `equiv` and `rtl`, but fails `routing` and `lvs` on four shorts
   left by the clock wires that its route was told to keep, and misses the
   two clock goals, because new wires beside the `clk` input net add
-  coupling. Its route runs again without fixed wires. ECO 2 has no hand-off
-  views, netlist checks or release (runs/eco2.rst). signoff/pending lists
-  each miss with its figure.
+  coupling. Run 42 routed it again without fixed wires (0 violations,
+  +1.9 ps setup at SS, +8.4 ps hold at FF) and is not yet signed off. ECO 2
+  has no hand-off views, netlist checks or release (runs/eco2.rst).
+  signoff/pending lists each miss with its figure.
 * ECO 2's worst setup path, `request_index[4]` to `entry_value[76]` of the
   training queue, crosses six start cells of the index compare, whose width
   the ECO may not change, and meets timing by +0.8 ps at SS.
