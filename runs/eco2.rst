@@ -748,8 +748,45 @@ Round  Setup at SS, ``func``   Hold at FF   Slew over
 2      +1.9 ps                 +8.4 ps      0
 =====  ======================  ===========  ==========
 
-It added 4,173 cells, as run 41 did. Its database was built after this
-session's records and has not been signed off.
+It added 4,173 cells, as run 41 did.
+
+Sign-off of run 42 (s19)
+------------------------
+
+``make eco2_signoff RECORD=--record`` on run 42 gave ``SIGNOFF OPEN``: 28
+checks passed, ``routing`` and ``lvs`` among them, and only the two clock
+goals stayed open, both on signoff/pending.
+
+==========================================  ==========  ===========  =========
+Goal                                        ECO 1       s19          Limit
+==========================================  ==========  ===========  =========
+Mean ``clk`` arrival at SS, ``func``        242.1 ps    248.3 ps     247.1 ps
+Port register skew (worst clock)            31.2 ps     49.3 ps      36.2 ps
+==========================================  ==========  ===========  =========
+
+The clocks check names the register behind the skew figure, and it is not a
+``clk`` register. The worst port register skew is on ``tck``::
+
+    port_skew/func/SS/tck pass 0.049312 ns (at most 2), u_tap.tdo$_DFF_NN0_/CLK at 0.2018, mean 0.1525
+    port_skew/func/SS/clk pass 0.028902 ns (at most 0.05555), u_forward_lane_1.forward_data[47]$_DFF_P_/CLK at 0.2772, mean 0.2483
+
+``tdo`` is launched on the falling edge of ``tck`` through an inverter,
+``_60225_`` (INVx1), which drove ``tdo`` alone in ECO 1. The patch moves
+the instruction register and the BIST start registers to the falling edge
+and, cutting the copied cones at the equivalent net that the database
+already holds, hangs all six on that inverter. A scratch timing in the flow's
+SDC shows its load rise from 0.4 fF to 3.7 fF, its output slew from 10.6 ps to
+58.1 ps and ``tdo``'s clock from 161.1 ps to 186.0 ps after the falling edge.
+
+The ``clk`` arrival is a coupling effect. The flow's extraction of run 42
+against ECO 1 gives the 577 clock nets 60.6 fF more in all, 1.0 fF of it on the
+``clk`` input net, from new nets two and three tracks beside its M5 wire
+(``eco2_split_233_net`` 0.38 fF, ``eco2_net_2425`` 0.23 fF and
+``eco2_net_2810`` 0.16 fF). The trunk has the clock tree's non-default rule,
+which keeps the next track free, and the router kept it; the coupling comes
+from the tracks beyond. All 5,748 ``clk`` register pins arrive 5.6 ps
+later or more, 6.5 ps on average, and the ``tck`` tree moves by 6.2 ps as
+well.
 
 Mutants and coverage
 --------------------
