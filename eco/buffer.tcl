@@ -29,6 +29,65 @@ proc legalize_new_cells {} {
     }
 }
 
+# Give the moved clock sinks of a start inverter a copy of it
+# The patch clocks the TAP flops that it moves to the falling edge of tck
+# from the inverter that clocks tdo, a port register, whose clock then came
+# 25 ps later (runs/eco2.rst, run 42). The copy stands beside the inverter,
+# on the same tree net, and tdo keeps its own clock.
+set moved {}
+set channel [open $run_dir/patch.txt]
+while {[gets $channel line] >= 0} {
+    if {[regexp {^reclocked (\S+)$} $line -> name]} {
+        dict set moved $name 1
+    }
+}
+close $channel
+set copies 0
+foreach net [$block getNets] {
+    set driver ""
+    set sinks {}
+    set kept_sinks 0
+    foreach iterm [$net getITerms] {
+        set inst_name [[$iterm getInst] getName]
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            if {[dict exists $new_cells $inst_name] || [dict exists $moved $inst_name]} {
+                lappend sinks $iterm
+            } else {
+                incr kept_sinks
+            }
+        }
+    }
+    if {$driver eq "" || $sinks eq {} || $kept_sinks == 0} {
+        continue
+    }
+    set inverter [$driver getInst]
+    if {[dict exists $new_cells [$inverter getName]] || ![string match INV* [[$inverter getMaster] getName]]} {
+        continue
+    }
+    set name ${prefix}_clock_copy_$copies
+    set copy [odb::dbInst_create $block [$inverter getMaster] $name]
+    set copy_net [odb::dbNet_create $block ${name}_net]
+    $copy_net setSigType [$net getSigType]
+    lassign [$inverter getLocation] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    set input_net [[$inverter findITerm A] getNet]
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    [$copy findITerm A] connect $input_net
+    [$copy findITerm Y] connect $copy_net
+    dict set new_cells $name 1
+    foreach changed [list $net $copy_net $input_net] {
+        dict set touched [$changed getName] 1
+    }
+    puts "ECO: clock copy $name of [$inverter getName] for [llength $sinks] sinks"
+    incr copies
+}
+
 # Give the new loads of each start net a buffer of their own
 # The copied cones hang up to 111 new loads on small start cells (run 35), and
 # the ECO may only size them. With a buffer beside the driver, the start

@@ -19,6 +19,8 @@ ECO_ROUTE_AFTER := eco_patch
 ECO_ROUTE_SOURCE := 2_patched
 ECO_CELLS := new_cells.txt
 ECO_NETS := touched_nets.txt
+ECO_KEEPOUT :=
+ECO_KEEPOUT_SCRIPT :=
 # Seed 5 draws mutants in the new hold compare and in the configuration path,
 # which the default draw misses.
 ECO_MUTANT_SEED := 5
@@ -40,6 +42,11 @@ ECO_ROUTE_AFTER := eco_buffer
 ECO_ROUTE_SOURCE := 2_buffered
 ECO_CELLS := buffered_cells.txt
 ECO_NETS := buffered_nets.txt
+# New wires two and three tracks beside the clk input net's M5 wire added
+# 1 fF to it and 5.6 ps to every clk pin (runs/eco2.rst, run 42), so the
+# route keeps the free tracks within three of a clock wire on M4 to M7.
+ECO_KEEPOUT := ECO_KEEPOUT_TRACKS=3
+ECO_KEEPOUT_SCRIPT := eco/clock_keepout.py
 ECO_MUTANT_SEED := 1
 else
 $(error ECO must be eco1 or eco2, not $(ECO))
@@ -159,22 +166,23 @@ eco_buffer: eco_patch eco_verify
 # Write the ECO's [frozen] table from its patch, a generated file that is
 # committed as signoff/bogor_mds_$(ECO)_frozen.toml
 .PHONY: eco_frozen
-eco_frozen: eco_patch
+eco_frozen: $(ECO_ROUTE_AFTER)
 	python3 eco/frozen_except.py --patch $(ECO_RUN_DIR)/patch.txt --log $(ECO_RUN_DIR)/logs/eco_patch.log \
 	    --new-cells $(ECO_RUN_DIR)/new_cells.txt --prefix $(ECO) --start $(patsubst $(FLOW_PROJECT)/%,%,$(ECO_START)) \
+	    $(if $(filter eco_buffer,$(ECO_ROUTE_AFTER)),--buffer-log $(ECO_RUN_DIR)/logs/eco_buffer.log) \
 	    --out signoff/bogor_mds_$(ECO)_frozen.toml
 
 # Route the touched nets, never the whole block
 eco_route: $(ECO_ROUTE_AFTER) eco_verify
-	$(call flow_stage,eco_route,$(ECO_RUN_DIR)/$(ECO_ROUTE_AFTER).sha $(FLOW_COMMON) eco/route.tcl eco/route.sh eco/route_pins.txt,$(ECO_RUN_DIR)/3_routed.odb,\
-	  cd $(FLOW_PROJECT) && $(ECO_ENV) bash eco/route.sh $(ECO_ROUTE_SOURCE) 3_routed $(ECO_NETS), ROUTE_THREADS=$(ROUTE_THREADS),$(ECO_RUN_DIR))
+	$(call flow_stage,eco_route,$(ECO_RUN_DIR)/$(ECO_ROUTE_AFTER).sha $(FLOW_COMMON) eco/route.tcl eco/route.sh eco/route_pins.txt $(ECO_KEEPOUT_SCRIPT),$(ECO_RUN_DIR)/3_routed.odb,\
+	  cd $(FLOW_PROJECT) && $(ECO_ENV) $(ECO_KEEPOUT) bash eco/route.sh $(ECO_ROUTE_SOURCE) 3_routed $(ECO_NETS), ROUTE_THREADS=$(ROUTE_THREADS) $(ECO_KEEPOUT),$(ECO_RUN_DIR))
 
 # Extract, time every mode at SS and FF, and repair new and touched cells
 eco_repair: eco_route
-	$(call flow_stage,eco_repair,$(ECO_RUN_DIR)/eco_route.sha $(FLOW_COMMON) $(FLOW_ECO_SCRIPTS) $(FLOW_MODE_SDC) eco/repair.sh eco/repair.tcl eco/slew_check.tcl eco/common.tcl eco/hit_timing.tcl eco/hit_sizing.tcl eco/route.tcl eco/route.sh eco/route_pins.txt,$(ECO_RUN_DIR)/4_repaired.odb,\
+	$(call flow_stage,eco_repair,$(ECO_RUN_DIR)/eco_route.sha $(FLOW_COMMON) $(FLOW_ECO_SCRIPTS) $(FLOW_MODE_SDC) eco/repair.sh eco/repair.tcl eco/slew_check.tcl eco/common.tcl eco/hit_timing.tcl eco/hit_sizing.tcl eco/route.tcl eco/route.sh eco/route_pins.txt $(ECO_KEEPOUT_SCRIPT),$(ECO_RUN_DIR)/4_repaired.odb,\
 	  cd $(FLOW_PROJECT) && $(ECO_ENV) FLOW_THREADS=$(FLOW_THREADS) ECO_HIT_CHECK=$(if $(filter eco1,$(ECO)),1,0) \
-	    ECO_CELLS=$(ECO_CELLS) ECO_NETS=$(ECO_NETS) \
-	    bash eco/repair.sh, ROUTE_THREADS=$(ROUTE_THREADS),$(ECO_RUN_DIR))
+	    ECO_CELLS=$(ECO_CELLS) ECO_NETS=$(ECO_NETS) $(ECO_KEEPOUT) \
+	    bash eco/repair.sh, ROUTE_THREADS=$(ROUTE_THREADS) $(ECO_KEEPOUT),$(ECO_RUN_DIR))
 
 # Fill and write the final database and its GDS
 eco_final: eco_repair

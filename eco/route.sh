@@ -12,7 +12,18 @@ pins=$(grep -v '^#' "$(dirname "$0")/route_pins.txt" | sed '/^$/d')
 for attempt in 1 2 3 4 5 6 7 8; do
     log=$run_dir/logs/${target}_$attempt.log
     echo "eco: route attempt $attempt, log in $log"
-    ECO_ROUTE_SOURCE=$source ECO_ROUTE_TARGET=$target ECO_ROUTE_PINS="$pins" ECO_TOUCHED=$touched \
+
+    # List the free tracks beside clock wires that stay (ECO_KEEPOUT_TRACKS)
+    keepout=
+    if [ -n "${ECO_KEEPOUT_TRACKS:-}" ]; then
+        keepout=$run_dir/${target}_keepout.txt
+        openroad -python "$(dirname "$0")/clock_keepout.py" --odb "$run_dir/$source.odb" \
+            --reroute "$run_dir/$touched" --pins "$pins" --tracks "$ECO_KEEPOUT_TRACKS" --out "$keepout" \
+            > "$run_dir/logs/${target}_keepout_$attempt.log" 2>&1 || {
+            tail -n 20 "$run_dir/logs/${target}_keepout_$attempt.log"; exit 1; }
+        grep '^keepout:' "$run_dir/logs/${target}_keepout_$attempt.log"
+    fi
+    ECO_KEEPOUT=$keepout ECO_ROUTE_SOURCE=$source ECO_ROUTE_TARGET=$target ECO_ROUTE_PINS="$pins" ECO_TOUCHED=$touched \
         openroad -threads "$ROUTE_THREADS" -no_init -exit "$(dirname "$0")/route.tcl" > "$log" 2>&1
     status=$?
     grep -E '^flow:|^ECO:' "$log"

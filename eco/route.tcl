@@ -77,6 +77,20 @@ puts "flow: ECO global route overflow in [count_overflow $congestion_report] gce
 set route_report $run_dir/reports/${target}_drc.rpt
 file delete $route_report
 set_thread_count $::env(ROUTE_THREADS)
+
+# Block the free tracks beside the clock wires that stay, if listed
+set keepout {}
+if {[info exists ::env(ECO_KEEPOUT)] && $::env(ECO_KEEPOUT) ne ""} {
+    set tech [[ord::get_db] getTech]
+    set obstructions_before [llength [$block getObstructions]]
+    set channel [open $::env(ECO_KEEPOUT)]
+    while {[gets $channel line] >= 0} {
+        lassign $line layer x1 y1 x2 y2
+        lappend keepout [odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2]
+    }
+    close $channel
+    puts "ECO: [llength $keepout] obstructions beside clock wires"
+}
 if {[catch {detailed_route \
         -output_drc $route_report \
         -droute_end_iter 64 \
@@ -84,6 +98,12 @@ if {[catch {detailed_route \
         -verbose 1} message]} {
     puts "flow: ECO route stopped: $message"
     exit 3
+}
+foreach obstruction $keepout {
+    odb::dbObstruction_destroy $obstruction
+}
+if {$keepout ne {} && [llength [$block getObstructions]] != $obstructions_before} {
+    error "the clock keep-out left [llength [$block getObstructions]] obstructions, not $obstructions_before"
 }
 set violations [route_violations $route_report]
 puts "flow: ECO route left $violations violations"

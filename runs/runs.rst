@@ -175,9 +175,16 @@ Run  Change                    Stage reached    GR setup / hold  Signed setup / 
      of new cells only and     s18                               (ECO rounds)                                measured
      start-cell threshold
      swaps
-42   Run 40's patch routed     GDS              not run          +1.9 / +8.4     0 (ECO)   0                 not       eco2.rst
-     without fixed clock                                         (ECO rounds)                                measured
+42   Run 40's patch routed     GDS, sign-off    not run          +1.9 / +8.4     0 (ECO)   0                 not       eco2.rst
+     without fixed clock       s19                               (ECO rounds)                                measured
      wires
+43   Run 40's patch, clock     ECO repair,      not run          not run         0 (ECO)   0                 not       eco2.rst
+     keep-out at the layer's   round 1                                                                       measured
+     spacing, tdo inverter     (stopped)
+     copy
+44   Run 43 with the keep-out  GDS, sign-off    not run          +13.2 / +7.3    0 (ECO)   0                 not       eco2.rst
+     at each wire's own        s20                               (ECO rounds)                                measured
+     spacing
 ===  ========================  ===============  ===============  ==============  ========  ========  ======  ========  ============
 
 Run 18 was the working build of this pass's scripts. Its ECO was stopped by

@@ -34,16 +34,16 @@ bogor_mds_eco1,wire_length_um,402098
 bogor_mds_eco2,bench_bist_cycles,13533
 bogor_mds_eco2,bench_cycles,3174
 bogor_mds_eco2,bench_forwarded_loads_per_cycle,2
-bogor_mds_eco2,cell_area_um2,6282.83
+bogor_mds_eco2,cell_area_um2,6282.51
 bogor_mds_eco2,core_area_um2,16053.4
 bogor_mds_eco2,die_area_um2,17199.3
 bogor_mds_eco2,excepted_endpoints,8612
 bogor_mds_eco2,exceptions,18
-bogor_mds_eco2,hold_slack_ns,0.008423
+bogor_mds_eco2,hold_slack_ns,0.007274
 bogor_mds_eco2,max_delays_ns,1.111
 bogor_mds_eco2,period_ns,1.111
-bogor_mds_eco2,power_mw,40.0371
-bogor_mds_eco2,setup_slack_ns,0.0019
+bogor_mds_eco2,power_mw,40.0364
+bogor_mds_eco2,setup_slack_ns,0.013237
 bogor_mds_eco2,synth_cells,37140
 bogor_mds_eco2,timed_endpoints,69723
-bogor_mds_eco2,wire_length_um,432429
+bogor_mds_eco2,wire_length_um,432797

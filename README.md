@@ -54,9 +54,13 @@ cause and mend and how release 1.2 differs.
   (eco/prove_cuts.sh), and the patched database is proven against it
   register by register before the route (`eco_verify`). The stage places the
   new cells by global placement with every start cell locked, gives the new
-  loads of each start net a buffer of their own and repairs the new logic
-  (eco/buffer.tcl), routes only the new and touched nets, and repairs in
-  rounds that time every mode and count slew. The rounds size only new
+  loads of each start net a buffer of their own, gives the TAP flops that
+  move to the falling edge of `tck` a copy of the inverter that clocks
+  `tdo`, and repairs the new logic (eco/buffer.tcl). It routes only the new
+  and touched nets, with the free tracks within three of every clock wire
+  that stays on M4 to M7 blocked while the router runs
+  (eco/clock_keepout.py), and repairs in rounds that time every mode and
+  count slew. The rounds size only new
   cells and swap the thresholds of start cells, so that no start cell moves.
   signoff/bogor_mds_eco2.toml signs it off with the same locked limits, the
   patched synthesis under the release's register names (eco/synth_names.py),
@@ -65,22 +69,17 @@ cause and mend and how release 1.2 differs.
   goals on added, removed and moved cells, `clk` arrival and port register
   skew. `make signoff` now builds and signs off ECO 2 after ECO 1.
 
-ECO 2 is not signed off. Its last layout (run 40's route with run 41's
-repair, at e30ed77) added 4,173 cells, proved every cut and the patched
-database against the patched synthesis, and meets setup (+0.8 ps at SS),
-hold (+8.9 ps at FF) and slew in every mode. Sign-off s18 on it passed 26
-checks, `equiv` and `rtl` among them for the first time on ECO 2, with
-`slack`, `electrical`, `frozen`, `bench`, `gatesim`, `mutants`, `coverage`,
-`drc` and `ir`. It failed `routing` and `lvs` on four shorts between clock
-wires that the route had been told to keep and new wires (the flow no longer
-fixes those wires, and run 42's route without them is not yet signed off),
-and the `goals` on `clk` arrival (1.2 ps over) and port register skew (13.1
-ps over). Their cause is not the route's changes to clock wires: new wires
-beside the `clk` input net add 1 fF of coupling, which delays the whole tree
-by 5.7 ps. signoff/pending lists each miss with its figure, and
-runs/eco2.rst records every run. The hand-off views, the scan and BIST
-simulations on its netlist and `signoff run --release` have not run on ECO
-2. Release 1.2 below stays the signed-off product.
+ECO 2's layout (run 44) adds 4,173 cells, proves every cut and the patched
+database against the patched synthesis, and meets setup (+13.2 ps at SS),
+hold (+7.3 ps at FF) and slew in every mode. Sign-off s20 on it gives
+`SIGNOFF PASS` with 29 checks passed and every goal met: mean `clk`
+arrival 246.3 ps at SS (at most 247.1 ps) and port register skew 31.3 ps (at
+most 36.2 ps), and `signoff run --release` passes with 30. ECO 2 is not
+released: its own checks on the routed netlist are listed under
+signoff/pending until they pass, and `make signoff` from a fresh clone,
+which builds release 1.1, ECO 1 and ECO 2 in one command, has not run on it.
+runs/eco2.rst records every run. Release 1.2 below stays the released
+product.
 
 ## Release 1.2
 
@@ -325,22 +324,22 @@ Open:
 * The cone copy now proves every cut and the patched database against the
   patched synthesis (eco/prove_cuts.sh, `eco_verify`). ECO 1's 64 cuts all
   prove, so release 1.2's database is the one that `make` rebuilds.
-* ECO 2 is routed and meets setup, hold and slew (run 41), and sign-off s18
-  passes `equiv` and `rtl`, but fails `routing` and `lvs` on four shorts
-  left by the clock wires that its route was told to keep, and misses the
-  two clock goals, because new wires beside the `clk` input net add
-  coupling. Run 42 routed it again without fixed wires (0 violations,
-  +1.9 ps setup at SS, +8.4 ps hold at FF) and is not yet signed off. ECO 2
-  has no hand-off views, netlist checks or release (runs/eco2.rst).
-  signoff/pending lists each miss with its figure.
-* ECO 2's worst setup path, `request_index[4]` to `entry_value[76]` of the
+* ECO 2's route keeps new wires off the tracks beside clock wires on M4 to
+  M7, but not off the layers above and below. The `clk` input net still
+  reads 0.6 fF more than in ECO 1 from new wires that cross it, and `clk`
+  arrives 4.2 ps later on average at SS (s20, within the 5 ps goal). The
+  router also changed the wires of 94 untouched clock nets (50 in run 42).
+  Only the `clk` input net's change was read, a new access to the root
+  buffer's pin (runs/eco2.rst, run 44).
+* ECO 2's worst setup path, `request_index[5]` to `entry_value[76]` of the
   training queue, crosses six start cells of the index compare, whose width
-  the ECO may not change, and meets timing by +0.8 ps at SS.
+  the ECO may not change, and meets timing by +13.2 ps at SS (s20).
 * The ECO's route stopped with DRT-1231 on two untouched pins of release
   1.1's database. eco/route_pins.txt lists them, and the route destroys
   their nets' wires from its first attempt. A new pin without access would
   stop it again, and the route then adds that pin's net and tries again, up
-  to eight attempts.
+  to eight attempts. ECO 2's route stops so once, in its first attempt, on
+  `u_queue_bank_1.slot_lq_index[0][42]` (runs/eco2.rst, run 44).
 
 ## Tools
 
