@@ -414,8 +414,8 @@ fixed or documented.
        chains that lost flops take as many of the new ones as they need.
        Only ``ring_clk`` flops keep the limit of one share per chain.
      - Chain lengths of 440 to 442 flops in run 32's patch log
-       (runs/eco2.rst). The scan shift simulation waits for ECO 2's routed
-       database
+       (runs/eco2.rst), and the scan shift simulation of run 44's routed
+       netlist (``make eco2_checks``)
    * - V2
      - Minor
      - Node 5 counts a queued retraining that leaves unwritten after its read

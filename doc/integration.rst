@@ -636,10 +636,11 @@ same database and figures.
 ECO 2, not yet released
 -----------------------
 
-ECO 2 mends five faults of release 1.2 and is not released: its routed
-database is not signed off (runs/eco2.rst), so every view and figure on this
-page is still release 1.2's or release 1.1's. When it is released, these points of
-the interface specification change for the chip:
+ECO 2 mends five faults of release 1.2. Its routed database passes
+sign-off (s20, run 44 in runs/eco2.rst), but it is not released, so every
+view and figure on this page is still release 1.2's or release 1.1's. When
+it is released, these points of the interface specification change for the
+chip:
 
 * The TAP loads the instruction register in Update-IR and starts BIST in
   Update-DR on the falling edge of ``tck``, as IEEE 1149.1 asks. Every ready
@@ -655,6 +656,8 @@ the interface specification change for the chip:
   failed prediction. One that meets only queued retrainings of another tag
   or distance for its entry takes a queue entry of its own, and is dropped
   and counted when it finds none.
+* The ``clk`` tree's mean arrival for the port budgets is 246.3 ps at SS and
+  145.4 ps at FF, 4.2 ps and 1.9 ps later than release 1.2's (s20).
 
 Changes from release 1.0
 ------------------------

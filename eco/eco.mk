@@ -220,7 +220,7 @@ eco_checks: views eco_layout $(ECO_OWN_CHECKS)
 	$(MAKE) -k handoff HANDOFF_ODB=$(ECO_BUILD)/final.odb HANDOFF_GDS=$(ECO_BUILD)/final.gds \
 	    HANDOFF_DIR=$(ECO_HANDOFF) HANDOFF_SIGNOFF_REPORT=$(ECO_OUT)/report.json || status=1; \
 	SIM_BUILD=$(ECO_BUILD)/sim $(MAKE) -k scan_shift_sim capture_sim bist_netlist_sim NETLIST_ODB=$(ECO_BUILD)/final.odb \
-	    BENCH_DIR=$(ECO_BIST_BENCH) \
+	    BENCH_DIR=$(ECO_BIST_BENCH) CAPTURE_REFERENCE=$(ECO_BUILD)/1_synth_named.v \
 	    SCANDEF=$(ECO_HANDOFF)/bogor_mds.scandef SCAN_LISTING=$(ECO_HANDOFF)/bogor_mds_scan_chains.txt || status=1; \
 	$(MAKE) targets TARGETS_ODB=$(ECO_BUILD)/final.odb TARGETS_REPORT=$(ECO_OUT)/report.json \
 	    TARGETS_DIR=$(ECO_BUILD)/targets || status=1; \

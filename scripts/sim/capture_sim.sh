@@ -54,6 +54,19 @@ if [ "$unnamed" -gt 0 ] && [ "$unnamed" -eq "$(wc -l < "$folder/unnamed_referenc
     pairs=$(awk '{ printf "%s%s as %s", (NR > 1 ? ", " : ""), $1, $2 }' "$folder/name_pairs.txt")
     progress "paired $unnamed unnamed flops with the reference's in numeric order: $pairs"
 fi
+
+# Pair the names that differ only in the cell type that Yosys appends
+# An ECO keeps the database's flop, named for the cell type of the release's
+# synthesis ($_DFFE_PP_), where the patched synthesis may choose another
+# ($_DFF_P_) once the patch folds the enable into the data.
+base_name() { sed -E 's/\$_[A-Z0-9_]+_$//' "$1" | paste -d' ' - "$1" | sort -k1,1; }
+join <(base_name "$folder/unmatched_test.txt" | awk '{ count[$1]++; row[$1] = $0 } END { for (b in count) if (count[b] == 1) print row[b] }' | sort -k1,1) \
+     <(base_name "$folder/unmatched_reference.txt" | awk '{ count[$1]++; row[$1] = $0 } END { for (b in count) if (count[b] == 1) print row[b] }' | sort -k1,1) \
+    | awk '{ print $2, $3 }' > "$folder/type_pairs.txt"
+if [ -s "$folder/type_pairs.txt" ]; then
+    cat "$folder/type_pairs.txt" >> "$folder/name_pairs.txt"
+    progress "paired $(wc -l < "$folder/type_pairs.txt") flops whose names differ only in the cell type, such as $(head -n 1 "$folder/type_pairs.txt" | sed 's/ / as /')"
+fi
 missing=$(grep -v -x -F -f <(cut -d' ' -f1 "$folder/name_pairs.txt") "$folder/unmatched_test.txt")
 unscanned=$(grep -v -x -F -f <(cut -d' ' -f2 "$folder/name_pairs.txt") "$folder/unmatched_reference.txt")
 if [ -n "$missing" ] || [ -n "$unscanned" ]; then

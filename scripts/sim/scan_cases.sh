@@ -74,6 +74,13 @@ fi
 if [ "$group" != shift ]; then
     run_case capture_tied_d capture netlist tests/cases/capture_tied_d.sed
     run_case capture_ring_tied_d capture netlist tests/cases/capture_ring_tied_d.sed
+
+    # Check a flop that the capture pairs by cell type, where the netlist has one
+    if grep -q 'u_training_queue\.head_value\[0\]\$_DFFE_PP_ ' "$netlist"; then
+        run_case capture_type_pair_tied_d capture netlist tests/cases/capture_type_pair_tied_d.sed
+    else
+        progress "case capture_type_pair_tied_d: not run, the netlist has no flop that ECO 2 pairs by cell type"
+    fi
 fi
 
 # Judge

@@ -74,12 +74,36 @@ database against the patched synthesis, and meets setup (+13.2 ps at SS),
 hold (+7.3 ps at FF) and slew in every mode. Sign-off s20 on it gives
 `SIGNOFF PASS` with 29 checks passed and every goal met: mean `clk`
 arrival 246.3 ps at SS (at most 247.1 ps) and port register skew 31.3 ps (at
-most 36.2 ps), and `signoff run --release` passes with 30. ECO 2 is not
-released: its own checks on the routed netlist are listed under
-signoff/pending until they pass, and `make signoff` from a fresh clone,
-which builds release 1.1, ECO 1 and ECO 2 in one command, has not run on it.
-runs/eco2.rst records every run. Release 1.2 below stays the released
+most 36.2 ps), and `signoff run --release` passes with 30. Its own checks
+pass on the routed netlist: the hand-off views, the scan shift simulation,
+both capture procedures (7,055 flops, 0 mismatches, run alone after the
+capture learned the ECO's register names), BIST of all 14 macros in 13,533
+`clk` cycles, and the targets. ECO 2 is not released, because `make
+signoff` from a fresh clone, which builds release 1.1, ECO 1 and ECO 2 in
+one command, has not run on it. signoff/pending is empty. runs/eco2.rst
+records every run. Release 1.2 below stays the released
 product.
+
+| Figure | Release 1.2 (s15, run 30) | ECO 2 (s20, run 44) |
+|---|---|---|
+| Setup at SS, `func`, `capture`, `mbist` | +27.3 ps | +13.2 ps |
+| Setup at SS, `shift` | +513.1 ps | +469.0 ps |
+| Hold at FF, every mode | +6.9 ps | +7.3 ps |
+| Mean `clk` arrival at the port registers' budgets, SS and FF | 242.1 ps, 143.5 ps | 246.3 ps, 145.4 ps (goal at most 5 ps later) |
+| `clk` insertion at SS (mean, range) | 260.2 ps, 228.9 to 297.2 ps | 264.5 ps, 233.1 to 302.1 ps |
+| Port register skew, worst clock | 31.2 ps | 31.3 ps (goal at most 36.2 ps) |
+| Clock slew at TT | 40.3 ps | 42.2 ps |
+| Standard cells as placed | 40,023 | 42,807 |
+| Cells added, removed and moved against the start | 44, 14, 0 | 4,173 (estimate 3,134), 1,389, 0 |
+| SLVT share | 8.0% | 8.3% (3536 of 42807) |
+| Hold buffers | 3.50% | 3.34% (2080, 212.2 um2) |
+| Static IR drop at 1.25 times the workload (estimate) | 2.08% | 2.34% |
+| Scan chains | 5 of 440 flops, 9 of 441, 2 of 442 | 2 of 440 flops, 13 of 441, 1 of 442 |
+| Mutants caught | 29 of 30, 19 of 20 in control (seed 5) | 29 of 30, 17 of 20 in control (seed 1) |
+| Sign-off | `SIGNOFF PASS`, 29 passed, `--release` 30 | `SIGNOFF PASS`, 29 passed, `--release` 30 |
+
+ECO 2's insertion delays, SLVT share, hold buffers and IR at 1.25 times the
+workload come from `make eco2_checks` on run 44, the rest from s20.
 
 ## Release 1.2
 
