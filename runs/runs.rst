@@ -182,8 +182,8 @@ Run  Change                    Stage reached    GR setup / hold  Signed setup / 
      keep-out at the layer's   round 1                                                                       measured
      spacing, tdo inverter     (stopped)
      copy
-44   Run 43 with the keep-out  GDS, sign-off    not run          +13.2 / +7.3    0 (ECO)   0                 not       eco2.rst
-     at each wire's own        s20                               (ECO rounds)                                measured
+44   Run 43 with the keep-out  GDS, sign-off    not run          +13.2 / +7.3    0 (ECO)   0         42,807  62.9%     eco2.rst
+     at each wire's own        s20                               (ECO rounds)
      spacing
 ===  ========================  ===============  ===============  ==============  ========  ========  ======  ========  ============
 
