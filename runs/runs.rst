@@ -185,6 +185,9 @@ Run  Change                    Stage reached    GR setup / hold  Signed setup / 
 44   Run 43 with the keep-out  GDS, sign-off    not run          +13.2 / +7.3    0 (ECO)   0         42,807  62.9%     eco2.rst
      at each wire's own        s20                               (ECO rounds)
      spacing
+45   Run 44 from a fresh       GDS, sign-off    not run          +13.2 / +7.3    0 (ECO)   0         42,807  62.9%     eco2.rst
+     clone of 671e870, ECO 2                                     (ECO rounds)
+     folder empty
 ===  ========================  ===============  ===============  ==============  ========  ========  ======  ========  ============
 
 Run 18 was the working build of this pass's scripts. Its ECO was stopped by
