@@ -77,7 +77,7 @@ arrival 246.3 ps at SS (at most 247.1 ps) and port register skew 31.3 ps (at
 most 36.2 ps), and `signoff run --release` passes with 30. Its own checks
 pass on the routed netlist: the hand-off views, the scan shift simulation,
 both capture procedures (7,055 flops, 0 mismatches, run alone after the
-capture learned the ECO's register names), BIST of all 14 macros in 13,533
+capture learned the ECO's register names, and again in run 45), BIST of all 14 macros in 13,533
 `clk` cycles, and the targets. A clone of 671e870 with copies of release
 1.1's and ECO 1's build folders rebuilt ECO 2's final database byte for byte
 and signed it off again (run 45). ECO 2 is not released, because `make
