@@ -31,9 +31,9 @@ expect_failure missing_register "which $out/registers_missing.txt lacks" \
     --liberty "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*" "$VIEWS_DIR/*.lib" \
     --registers "$out/registers_missing.txt" --report "$out/missing_register.txt"
 
-# Cone copy with a change that is not a register
+# Cone copy with a change that is neither a register nor a macro
 { cat "$run_dir/changed_registers.txt"; echo "changed     cell        u_mbist.u_start_gate  clk  ENA"; } > "$out/registers_cell.txt"
-expect_failure changed_cell "lists a change that is not a register" \
+expect_failure changed_cell "lists a change that is neither a register nor a macro" \
     python3 eco/cone_patch.py --start "$run_dir/start.dump" --patched "$run_dir/patched_synth.dump" \
     --liberty "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*" "$VIEWS_DIR/*.lib" \
     --registers "$out/registers_cell.txt" --report "$out/changed_cell.txt"
