@@ -8,13 +8,16 @@ as placed in run 27, has full scan in 16 chains, and runs memory BIST behind
 an IEEE 1149.1 TAP. The cycle-level behaviour of the ports is in the
 interface specification (Bogor-MDS interface).
 
-Release 1.2 (tag ``v1.2``, commit 44829a6) is release 1.1 with ECO 1, a
-new configuration field made as a change on release 1.1's routed database.
-It is built by run 30, one ``make signoff`` from a fresh clone of that
-commit, which rebuilt release 1.1's database byte for byte and then applied
-the ECO. The section ECO 1 below gives what the ECO changes for the chip, with
-figures from sign-off s15 on run 30. Every other figure on this page is
-release 1.1's.
+Release 1.3 (tag ``v1.3``, commit 2ed17ef) is release 1.2 with ECO 2,
+which mends five faults of release 1.2 as a change on its routed database.
+It is built by run 46, one ``make signoff`` from a fresh clone, which
+rebuilt release 1.1's and release 1.2's databases byte for byte and then
+applied ECO 2. Release 1.2 (tag ``v1.2``, commit 44829a6) is
+release 1.1 with ECO 1, a new configuration field made as a change on
+release 1.1's routed database. The sections ECO 1 and ECO 2 below give what
+each ECO changes for the chip, with figures from sign-off s15 on run 30 and
+from sign-off s23 on run 46. Every other figure on this page is release
+1.1's.
 
 Release 1.1 (tag ``v1.1``, commit 6e6907a) is the database of run 27, one
 ``make signoff`` from a fresh clone of that commit, and every figure on this
@@ -633,14 +636,12 @@ SS, TT and FF, with its [frozen] check against release 1.1's database, and
 before, as run 29 and sign-off s13 on a copy of run 27's database, with the
 same database and figures.
 
-ECO 2, not yet released
------------------------
+ECO 2
+-----
 
-ECO 2 mends five faults of release 1.2. Its routed database passes
-sign-off (s20, run 44 in runs/eco2.rst), but it is not released, so every
-view and figure on this page is still release 1.2's or release 1.1's. When
-it is released, these points of the interface specification change for the
-chip:
+ECO 2 mends five faults of release 1.2 as a change on its routed database,
+and is released as release 1.3. For the chip, it changes these points of the
+interface specification:
 
 * The TAP loads the instruction register in Update-IR and starts BIST in
   Update-DR on the falling edge of ``tck``, as IEEE 1149.1 asks. Every ready
@@ -656,8 +657,55 @@ chip:
   failed prediction. One that meets only queued retrainings of another tag
   or distance for its entry takes a queue entry of its own, and is dropped
   and counted when it finds none.
-* The ``clk`` tree's mean arrival for the port budgets is 246.3 ps at SS and
-  145.4 ps at FF, 4.2 ps and 1.9 ps later than release 1.2's (s20).
+
+In the layout it changes this:
+
+* No port, pin, pin shape or outline changes, and no release 1.2 cell that
+  stays moves. Sign-off's [frozen] check compares the ECO's database with
+  release 1.2's (signoff/bogor_mds_eco2.toml).
+* The block gains 4,173 cells and loses 1,389 gates, so it holds 42,807
+  standard cells as placed. It has 7,055 scan flops in chains of 440 to 442
+  flops (2 of 440, 13 of 441 and 1 of 442) with the same 4 lockup latches.
+  Read the chains from the ECO's SCANDEF.
+* The views are the same set as release 1.1's, written from the ECO's
+  database by ``make eco2_checks`` into build/eco2/handoff, and every check
+  of the hand-off passes on them.
+* Setup at SS has 13.2 ps to spare in ``func``, ``capture`` and ``mbist``
+  (469.0 ps in ``shift``) and hold at FF 7.3 ps in every mode.
+
+The clock trees keep their cells and gain one, a copy of the inverter that
+clocks ``tdo``, for the six TAP flops that move to the falling edge of
+``tck``. The ECO's route keeps new wires off the tracks beside clock wires
+on M4 to M7, but the ``clk`` input net gains capacitance from new wires that
+cross it, and the router rerouted 94 untouched clock nets, so the figures
+that you balance against move by a few picoseconds:
+
+==========================================  ======================  ======================
+Figure                                      Release 1.2             Release 1.3
+==========================================  ======================  ======================
+``clk`` arrival for the port budgets, SS    242.1 ps                246.3 ps
+``clk`` arrival for the port budgets, TT    178.9 ps                181.5 ps
+``clk`` arrival for the port budgets, FF    143.5 ps                145.4 ps
+``ring_clk`` arrival for its budgets, SS    255.7 ps                255.6 ps
+``tck`` arrival for its budgets, SS         145.2 ps                150.5 ps
+``clk`` insertion at SS, mean and range     260.2, 228.9 to 297.2   264.5, 233.1 to 302.1
+Port register skew, ``clk`` at SS           31.2 ps                 31.3 ps
+==========================================  ======================  ======================
+
+The Liberty views change by at most 8.1 ps at SS, 6.1 ps at TT and 5.2 ps
+at FF in the clock-to-output of 11 of the 12 valid and ready outputs, which
+the hand-off's corner check compares (``dispatch_status_0_valid`` 309.0 to
+317.1 ps at SS). ``train_ready`` comes from a register that the ECO
+replaces, and leaves 40.5 ps later at SS (578.8 to 619.3 ps), 27.5 ps at TT
+and 19.9 ps at FF. It stays within its output budget, since the worst output
+setup slack of the block is 53.2 ps at SS, on ``grant_1_lq_index[5]``
+(views of ``make eco_checks`` and ``make eco2_checks`` in run 46).
+
+Sign-off s23 gave ``SIGNOFF PASS`` on the ECO's database in every mode at
+SS, TT and FF, with its [frozen] check against release 1.2's database, and
+``signoff run --release`` passed on it. A BIST run through the TAP, with its
+status read back, takes the same 13,533 ``clk`` cycles in the simulation of
+the ECO's routed netlist.
 
 Changes from release 1.0
 ------------------------

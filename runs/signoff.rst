@@ -637,3 +637,30 @@ comparison cases. ``signoff run --release`` on each database read::
 
     SIGNOFF PASS bogor_mds: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS bogor_mds_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Runs s21 to s23, on the fresh-clone build of run 46
+---------------------------------------------------
+
+Run 46 is ``make signoff RECORD=--record`` from a fresh clone of ec421a7
+with an empty build folder, the build of release 1.3 (runs.rst). Sign-off
+s21 judged release 1.1's final database with signoff/bogor_mds.toml, s22
+ECO 1's with signoff/bogor_mds_eco1.toml and the mutants of seed 5, and s23
+ECO 2's with signoff/bogor_mds_eco2.toml and the mutants of seed 1::
+
+    SIGNOFF PASS bogor_mds: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS bogor_mds_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS bogor_mds_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``make signoff RECORD=--record`` left runs/signoff.csv as it was, so every
+recorded figure of s21, s22 and s23 equals the committed one, and every
+figure of s23 but the time of the RTL simulation equals s20's (eco2.rst).
+The project's own checks of the same ``make signoff`` passed on all three
+databases but one bad-input case of ECO 1's cone copy, whose expected
+message was out of date and which passed at 2ed17ef (eco2.rst).
+``signoff run --release`` on each database, run
+in the same clone beside ``make signoff`` once that database's sign-off had
+passed, read::
+
+    SIGNOFF PASS bogor_mds: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bogor_mds_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bogor_mds_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults

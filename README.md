@@ -24,19 +24,21 @@ report, a review or a failing test, given in its commit message. ECO 1 and
 ECO 2 change it only through their patches in eco/, which make applies to a
 copy.
 
-## ECO 2, not yet released
+## Release 1.3
 
-ECO 2 mends five faults of release 1.2: a TAP reset alone after a BIST run
-could start a run and close every functional port, Update-DR and Update-IR
-acted on the wrong edge of `tck`, a core reset during a ring capture let
-`clk` take the counter snapshot again while the ring loaded it, a queued
-training counted its wait only once it became the oldest, and a retraining
-wrote back the value that its load had read. The same patch also judges
-every queued retraining of an entry on its own tag and distance, and keeps
-the ring's configuration steady through a ring reset while `clk` may still
-copy it. The interface and the
-specification in doc/ describe the patched design. runs/eco2.rst gives each
-cause and mend and how release 1.2 differs.
+Release 1.3 is release 1.2 with ECO 2, which mends five faults of release
+1.2: a TAP reset alone after a BIST run could start a run and close every
+functional port, Update-DR and Update-IR acted on the wrong edge of `tck`, a
+core reset during a ring capture let `clk` take the counter snapshot again
+while the ring loaded it, a queued training counted its wait only once it
+became the oldest, and a retraining wrote back the value that its load had
+read. The same patch also judges every queued retraining of an entry on its
+own tag and distance, and keeps the ring's configuration steady through a
+ring reset while `clk` may still copy it. The interface and the
+specification in doc/ describe release 1.3, and doc/integration.rst gives
+what changes for the chip. runs/eco2.rst gives each cause and mend and how
+release 1.2 differs. The change is made as an ECO on ECO 1's routed
+database, in the same way as ECO 1:
 
 * eco/fault_fixes.patch holds the RTL, testbench and reference-model
   change, and `make ECO=eco2 eco_source` applies it after ECO 1's patch to a
@@ -69,24 +71,28 @@ cause and mend and how release 1.2 differs.
   goals on added, removed and moved cells, `clk` arrival and port register
   skew. `make signoff` now builds and signs off ECO 2 after ECO 1.
 
-ECO 2's layout (run 44) adds 4,173 cells, proves every cut and the patched
-database against the patched synthesis, and meets setup (+13.2 ps at SS),
-hold (+7.3 ps at FF) and slew in every mode. Sign-off s20 on it gives
-`SIGNOFF PASS` with 29 checks passed and every goal met: mean `clk`
-arrival 246.3 ps at SS (at most 247.1 ps) and port register skew 31.3 ps (at
-most 36.2 ps), and `signoff run --release` passes with 30. Its own checks
-pass on the routed netlist: the hand-off views, the scan shift simulation,
-both capture procedures (7,055 flops, 0 mismatches, run alone after the
-capture learned the ECO's register names, and again in run 45), BIST of all 14 macros in 13,533
-`clk` cycles, and the targets. A clone of 671e870 with copies of release
-1.1's and ECO 1's build folders rebuilt ECO 2's final database byte for byte
-and signed it off again (run 45). ECO 2 is not released, because `make
-signoff` from a fresh clone, which builds release 1.1, ECO 1 and ECO 2 in
-one command, has not run on it. signoff/pending is empty. runs/eco2.rst
-records every run. Release 1.2 below stays the released
-product.
+Release 1.3 is commit 2ed17ef, tagged `v1.3`. Its figures come from run 46,
+one `make signoff RECORD=--record` from a fresh clone of ec421a7 with an
+empty build folder and an empty HOME, at four threads a stage and twelve for
+the routes, which took 5 h 7 min. It built release 1.1 (sign-off s21),
+ECO 1 (s22) and ECO 2 (s23) in turn, and each sign-off gave `SIGNOFF PASS`
+(28, 29 and 29 checks passed). Every check of the project's own passed on
+all three databases except one bad-input case of ECO 1's cone copy, which
+still expected the message that the copy gave before ECO 2. Commit 2ed17ef
+corrects that case and changes nothing else. In the clone moved to it, every
+stage was up to date and `make eco_patch_cases` passed. `signoff run
+--release`, run on each database in the same clone, passed. Release 1.1's
+final database is byte for byte run 31's, ECO 1's is the one from which runs
+44 and 45 started, and ECO 2's is theirs.
 
-| Figure | Release 1.2 (s15, run 30) | ECO 2 (s20, run 44) |
+ECO 2 adds 4,173 cells, removes 1,389 and moves no start cell. It meets
+setup (+13.2 ps at SS), hold (+7.3 ps at FF) and slew in every mode, and its
+goals: mean `clk` arrival 246.3 ps at SS (at most 247.1 ps) and port register
+skew 31.3 ps (at most 36.2 ps). runs/eco2.rst records every run of the ECO.
+The commits after 2ed17ef add the release's records and documents and change
+no input of the flow, the ECOs or their checks.
+
+| Figure | Release 1.2 (s15, run 30) | Release 1.3 (s23, run 46) |
 |---|---|---|
 | Setup at SS, `func`, `capture`, `mbist` | +27.3 ps | +13.2 ps |
 | Setup at SS, `shift` | +513.1 ps | +469.0 ps |
@@ -104,8 +110,8 @@ product.
 | Mutants caught | 29 of 30, 19 of 20 in control (seed 5) | 29 of 30, 17 of 20 in control (seed 1) |
 | Sign-off | `SIGNOFF PASS`, 29 passed, `--release` 30 | `SIGNOFF PASS`, 29 passed, `--release` 30 |
 
-ECO 2's insertion delays, SLVT share, hold buffers and IR at 1.25 times the
-workload come from `make eco2_checks` on run 44, the rest from s20.
+Release 1.3's insertion delays, SLVT share, hold buffers and IR at 1.25 times
+the workload come from run 46's `make eco2_checks`, the rest from s23.
 
 ## Release 1.2
 
@@ -262,40 +268,41 @@ tag. It stays buildable at its tag.
 
 ## Targets and results
 
-Release 1.2's figures come from sign-off s15 and run 30 at 44829a6, and
-release 1.1's from sign-off s11 and run 27 at 6e6907a, each on its own final
-database. Figures through the SRAM macros, the power and the IR drop rest on
-the macros' typical-only views and are estimates.
+Release 1.3's figures come from sign-off s23 and run 46, its build, and
+release 1.2's from sign-off s15 and run 30 at 44829a6, each on its own final
+database. Release 1.1's are in its section above and at its tag. Figures
+through the SRAM macros, the power and the IR drop rest on the macros'
+typical-only views and are estimates.
 
-| Target | Specification | Release 1.2 | Release 1.1 |
+| Target | Specification | Release 1.3 | Release 1.2 |
 |---|---|---|---|
 | Forwarded loads per cycle, sustained workload | 2.0 | 2.000 | 2.000 |
-| Setup slack at SS, `func`, `capture`, `mbist` | 0 or more | +27.3 ps | +27.2 ps |
-| Setup slack at SS, `shift` (`scan_enable` free) | 0 or more | +513.1 ps | +513.0 ps |
-| Hold slack at FF, every mode | 0 or more | +6.9 ps (+31.6 ps at SS) | +6.8 ps (+31.5 ps at SS) |
-| Clock slew at TT | at most 60 ps | 40.3 ps, 0 of 7,214 clock pins over | 31.6 ps, 0 of 7,210 over |
-| Data slew at SS | at most 320 ps | 304.2 ps worst | 304.2 ps worst |
+| Setup slack at SS, `func`, `capture`, `mbist` | 0 or more | +13.2 ps | +27.3 ps |
+| Setup slack at SS, `shift` (`scan_enable` free) | 0 or more | +469.0 ps | +513.1 ps |
+| Hold slack at FF, every mode | 0 or more | +7.3 ps (+31.2 ps at SS) | +6.9 ps (+31.6 ps at SS) |
+| Clock slew at TT | at most 60 ps | 42.2 ps, 0 of 7,216 clock pins over | 40.3 ps, 0 of 7,214 over |
+| Data slew at SS | at most 320 ps | 312.8 ps worst | 304.2 ps worst |
 | Port buffers | every switching port | every port buffered at its pin | every port buffered at its pin |
-| Port register skew, `clk` at SS | at most 55.6 ps | 29.4 ps | 29.4 ps |
-| Standard cells as placed | about 48,000 | 40,023 | 39,993 at `QUEUE_ENTRIES` = 48, the largest legal value |
+| Port register skew, `clk` at SS | at most 55.6 ps | 29.7 ps | 29.4 ps |
+| Standard cells as placed | about 48,000 | 42,807 at `QUEUE_ENTRIES` = 48, the largest legal value | 40,023 |
 | Die area | at most 17,200 um2 | 17,199.3 um2 (165.888 x 103.680 um, 1.6 to 1) | the same |
 | Starting utilization | 54% | 54.3% (release 1.1's floorplan) | 54.3% |
-| Final utilization | | 61.2% | 61.2% |
-| SLVT share | at most 28% of cells | 8.0% (3,196 of 40,023) | 8.0% (3,186 of 39,993) |
-| Hold buffers | under 10% of cell area | 3.50% (2,089 cells, 213.1 um2) | 3.51% (2,089 cells, 213.1 um2) |
-| Static IR drop at the workload's power | at most 2.4% | 1.661% (11.6 mV on VSS, estimate) | 1.657% (11.6 mV on VSS, estimate) |
-| Static IR drop at 1.25 times the workload's power | under 3% | 2.08% (estimate) | 2.07% (estimate) |
-| Workload power | about 40 mW planned | 39.50 mW (estimate) | 39.49 mW (estimate) |
-| Clock insertion delay and skew, `clk` at SS | | mean 260.2 ps, 228.9 to 297.2 ps over 6,835 register pins | mean 260.1 ps, 228.8 to 297.3 ps over 6,833 |
-| `scan_enable` settling in `shift` at SS | within the 6 ns after its 4 ns budget | 457.8 ps, +5,292.7 ps of setup | 457.8 ps, +5,292.9 ps |
-| Global route overflow, router violations, DRC, LVS | none | 0, 0, 0 in judged rules, clean | 0, 0, 0 in judged rules, clean |
-| Scan chains | 16, within two flops, lockup latch at each clock change | 16 of 440 to 442 flops, 4 lockup latches, traced into a SCANDEF; shift simulation passes | 16 of 440 to 441 flops, the same otherwise |
-| Scan load, capture and unload, routed netlist with zero-delay cells against the synthesized netlist, in the tester's two capture procedures (the capture's timing is the `capture` mode's static timing) | | 8 patterns, 7,053 flops compared in each, 0 mismatches. 4 patterns pulse `clk` twice (6,807 `clk` flops captured, 246 `ring_clk` flops held), and 4 pulse `ring_clk` once (246 captured, 6,807 held) | 8 patterns, 7,049 flops (6,805 and 244), 0 mismatches (run 27's database, scripts of bb6bade) |
+| Final utilization | | 62.9% | 61.2% |
+| SLVT share | at most 28% of cells | 8.3% (3,536 of 42,807) | 8.0% (3,196 of 40,023) |
+| Hold buffers | under 10% of cell area | 3.34% (2,080 cells, 212.2 um2) | 3.50% (2,089 cells, 213.1 um2) |
+| Static IR drop at the workload's power | at most 2.4% | 1.870% (13.1 mV on VSS, estimate) | 1.661% (11.6 mV on VSS, estimate) |
+| Static IR drop at 1.25 times the workload's power | under 3% | 2.34% (estimate) | 2.08% (estimate) |
+| Workload power | about 40 mW planned | 40.04 mW (estimate) | 39.50 mW (estimate) |
+| Clock insertion delay and skew, `clk` at SS | | mean 264.5 ps, 233.1 to 302.1 ps over 6,837 register pins | mean 260.2 ps, 228.9 to 297.2 ps over 6,835 |
+| `scan_enable` settling in `shift` at SS | within the 6 ns after its 4 ns budget | 467.7 ps, +5,282.0 ps of setup | 457.8 ps, +5,292.7 ps |
+| Route overflow, router violations, DRC, LVS | none | 0 (the ECO's route), 0, 0 in judged rules, clean | 0, 0, 0 in judged rules, clean |
+| Scan chains | 16, within two flops, lockup latch at each clock change | 16 of 440 to 442 flops, 4 lockup latches, traced into a SCANDEF; shift simulation passes | the same |
+| Scan load, capture and unload, routed netlist with zero-delay cells against the synthesized netlist, in the tester's two capture procedures (the capture's timing is the `capture` mode's static timing) | | 8 patterns, 7,055 flops compared in each, 0 mismatches. 4 patterns pulse `clk` twice (6,809 `clk` flops captured, 246 `ring_clk` flops held), and 4 pulse `ring_clk` once | 8 patterns, 7,053 flops (6,807 `clk`, 246 `ring_clk`), 0 mismatches |
 | BIST through the TAP, routed netlist | under 40,000 `clk` cycles, every macro passing | 13,533 cycles, 14 of 14 pass, a stuck bit flagged with its macro and address | the same |
 | Control outputs after reset, four-state | none unknown | 15 of 15 known | 15 of 15 known |
 | Hand-off views | each checked against its source | every check passes, every port's Liberty arcs and the SDC check of every mode with the kit's own Liberty included | the same |
-| Mutants caught | 85% of all, 70% in control | 29 of 30 (96.7%), 19 of 20 in control (95%), seed 5 | 30 of 30 (100%), 20 of 20 in control (100%) |
-| Coverage | 90% of lines and branches | 100% lines (748), 100% branches (351) | 100% lines (747), 99.7% branches (348 of 349) |
+| Mutants caught | 85% of all, 70% in control | 29 of 30 (96.7%), 17 of 20 in control (85%), seed 1 | 29 of 30 (96.7%), 19 of 20 in control (95%), seed 5 |
+| Coverage | 90% of lines and branches | 100% lines (806), 100% branches (378) | 100% lines (748), 100% branches (351) |
 | Whole sign-off in four modes | SIGNOFF PASS | SIGNOFF PASS, signoff/pending empty | SIGNOFF PASS, signoff/pending empty |
 | Release bars | nothing open | `signoff run --release` passes | `signoff run --release` passes |
 
@@ -315,10 +322,11 @@ pulse, and compares every flop with the synthesized netlist.
 
 Open:
 
-* Hold at FF has 6.8 ps to spare in release 1.1 and 6.9 ps in release 1.2,
-  short of the 10 ps aimed at. The release 1.1 flow's ECO stage reads
-  10.0 ps at FF on its own estimate of the new cells' wires, and the route
-  gives 3 ps less. Setup at SS has 27.2 ps (27.3 ps in release 1.2).
+* Hold at FF has 6.8 ps to spare in release 1.1, 6.9 ps in release 1.2 and
+  7.3 ps in release 1.3, short of the 10 ps aimed at. The release 1.1 flow's
+  ECO stage reads 10.0 ps at FF on its own estimate of the new cells' wires,
+  and the route gives 3 ps less. Setup at SS has 27.2 ps (27.3 ps in release
+  1.2, 13.2 ps in release 1.3).
 * A region for each queue bank was tried three times and never got through
   global placement (GPL-0301, then GPL-0305 after negative region
   densities). Global placement stays stock (runs/release_1_1.rst).
@@ -331,6 +339,9 @@ Open:
 * Static IR drop rose from 1.395% to 1.657% at the workload (VSS, at the
   south edge of the predictor row, where release 1.0's worst point also
   stood). It is within the 2.4% limit, and its cause was not traced.
+  Release 1.3 reads 1.870%, also on VSS, with its worst point at one of ECO
+  2's new cells in the queue banks' part of the west band, at (31.9, 55.6) um
+  (s23).
 * The capture simulation replaces the macros with stand-ins that return one
   word for each pattern, so no read that the launch pulse starts is
   simulated through a macro. The TAP's own flops are not scanned and are not
@@ -353,13 +364,13 @@ Open:
 * ECO 2's route keeps new wires off the tracks beside clock wires on M4 to
   M7, but not off the layers above and below. The `clk` input net still
   reads 0.6 fF more than in ECO 1 from new wires that cross it, and `clk`
-  arrives 4.2 ps later on average at SS (s20, within the 5 ps goal). The
+  arrives 4.2 ps later on average at SS (s23, within the 5 ps goal). The
   router also changed the wires of 94 untouched clock nets (50 in run 42).
   Only the `clk` input net's change was read, a new access to the root
   buffer's pin (runs/eco2.rst, run 44).
 * ECO 2's worst setup path, `request_index[5]` to `entry_value[76]` of the
   training queue, crosses six start cells of the index compare, whose width
-  the ECO may not change, and meets timing by +13.2 ps at SS (s20).
+  the ECO may not change, and meets timing by +13.2 ps at SS (s23).
 * The ECO's route stopped with DRT-1231 on two untouched pins of release
   1.1's database. eco/route_pins.txt lists them, and the route destroys
   their nets' wires from its first attempt. A new pin without access would
@@ -380,11 +391,12 @@ it is missing.
 
 The test command is `make test`. It runs the sign-off groups that need only
 the sources (`signoff run signoff/bogor_mds.toml --only
-lock,design,bench,mutants,coverage`), the same groups on the patched copy of
-ECO 1 (`make eco_function`), the flow through placement, `signoff run
---early` on the placed database, the floorplan and scan check, and the cases
-of the ECO's verdict. CI runs it through `.ci/run`, in about 15 to 30 minutes,
-of which `make eco_function` took 6 min 21 s on four cores.
+lock,design,bench,mutants,coverage`), the same groups on the patched copies
+of ECO 1 and ECO 2 (`make eco_function eco2_function`), the TAP skew and ring
+crossing benches of ECO 2 (`make eco2_skew`), the flow through placement,
+`signoff run --early` on the placed database, the floorplan and scan check,
+and the cases of the ECO's verdict. CI runs it through `.ci/run`, in about
+15 to 30 minutes.
 
 | Command | What it does |
 |---|---|
@@ -398,16 +410,20 @@ of which `make eco_function` took 6 min 21 s on four cores.
 | `make eco_registers`, `make eco_registers_cases` | The registers that ECO 1 changes, proved by ABC between release 1.1's and the patched synthesized netlists, and the comparison on its bad inputs |
 | `make eco1` | ECO 1 on release 1.1's final database, through GDS, in build/eco1 |
 | `make eco_signoff`, `make eco_checks` | The sign-off of ECO 1 (signoff/bogor_mds_eco1.toml), and the hand-off views, scan, capture and BIST simulations and targets on its database |
-| `make eco_patch_cases` | The cone copy with a changed register missing from its list and with a change that is not a register, and the hit registers' sizing held to a setup out of its reach, each of which must fail |
+| `make eco_patch_cases` | The cone copy with a changed register missing from its list and with a change that is neither a register nor a macro, and the hit registers' sizing held to a setup out of its reach, each of which must fail |
 | `make eco_hit_timing`, `make eco_image` | Setup into the predictor's hit registers before and after ECO 1, and the picture in runs/eco1.rst |
 | `make eco_cases` | The ECO's verdict (flow/eco_verdict.sh) on a met round and on a missed, an unreadable, a missing and an unfinished check, and the ECO stage (flow/eco.sh) on stub sessions: it fails when its last round or a round that changes nothing still misses |
+| `make eco2_function`, `make eco2_skew`, `make eco2_reset_sim` | The lock, design, bench, mutant (seed 1) and coverage groups of signoff/bogor_mds_eco2.toml, the TAP skew and ring crossing benches, and the four-state reset simulation, on ECO 2's patched copy in build/eco2/src |
+| `make eco2_layout` | ECO 2 on ECO 1's final database, through GDS, in build/eco2 |
+| `make eco2_signoff`, `make eco2_checks` | The sign-off of ECO 2 (signoff/bogor_mds_eco2.toml), and its hand-off views, scan, capture and BIST simulations and targets |
+| `make eco2_frozen`, `make eco2_route_image` | The [frozen] table of ECO 2 (signoff/bogor_mds_eco2_frozen.toml), and the picture of its routed patch in runs/eco2_routed.png |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, an SDC for each mode, timing of every mode at every corner, and the scan chain definition, in build/handoff, each view checked against its source |
 | `make handoff_cases`, `make scan_shift_cases`, `make capture_cases` | Each check of the hand-off and scan scripts on a bad input, which must fail |
 | `make scan_definition` | The SCANDEF and chain listing traced from the final database |
 | `make scan_shift_sim`, `make capture_sim`, `make bist_netlist_sim`, `make reset_sim` | Scan shift, scan capture and BIST simulations on the routed netlist, and the four-state reset simulation. The capture simulation loads every chain, runs both capture procedures with zero-delay cells, unloads, and compares every flop with the synthesized netlist in the folder of `NETLIST_ODB` (`CAPTURE_REFERENCE` names another). The capture's timing is the `capture` mode's static timing |
 | `make targets` | SLVT share, hold buffers, utilization, clock insertion delay and skew, the settling time of `scan_enable` in `shift`, and IR drop at 1.25 times the workload's power |
 | `make block_image` | The picture above, from the final database |
-| `make signoff` | Rebuilds release 1.1 from a clean checkout through GDS, runs the whole `signoff run` and every simulation, view and target above, then does the same for ECO 1 on its database; outside CI. Release 1.1 alone took 1 h 40 min to 3 h 45 min on this machine. `RECORD=--record` writes runs/signoff.csv |
+| `make signoff` | Rebuilds release 1.1 from a clean checkout through GDS, runs the whole `signoff run` and every simulation, view and target above, then does the same for ECO 1 on its database and for ECO 2 on ECO 1's; outside CI. It took 5 h 7 min in run 46. `RECORD=--record` writes runs/signoff.csv |
 
 `build/` holds every generated file. Make it a link to a folder outside the
 checkout if you want results to outlive it.
