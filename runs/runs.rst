@@ -231,22 +231,22 @@ is ``make eco2_layout`` again at af54a1f, after the repair rounds changed, which
 ECO 1's repair (same final database) and ECO 2's repair from run 37's routed
 database.
 
-Runs 39 to 45 are ECO 2's later layouts and trials, each recorded in
-eco2.rst. Run 46 is ``make signoff RECORD=--record`` in a fresh clone of
-ec421a7 with an empty build folder and an empty HOME, at four threads a
-stage and twelve for the routes. It is the build of release 1.3. It built
-release 1.1, whose final database is byte for byte run 31's, signed it off
-(s21) and ran its own checks, then made ECO 1, whose final database is byte
-for byte the one that ECO 2 started from in runs 44 and 45, signed it off
-(s22) and ran its checks, then made ECO 2, whose patched synthesis, patched, buffered, routed,
-repaired and final databases are byte for byte runs 44 and 45's, signed it off (s23)
+Runs 39 to 45 are ECO 2's later layouts and trials, each recorded in eco2.rst.
+Run 46 is ``make signoff RECORD=--record`` in a fresh clone of ec421a7 with an
+empty build folder and an empty HOME, at four threads a stage and twelve for
+the routes. It is the build of release 1.3. It built release 1.1, whose final
+database is byte for byte run 31's, signed it off (s21) and ran its own
+checks, then made ECO 1, whose final database is byte for byte the one that
+ECO 2 started from in runs 44 and 45, signed it off (s22) and ran its checks,
+then made ECO 2, whose patched synthesis, patched, buffered, routed, repaired
+and final databases are byte for byte runs 44 and 45's, signed it off (s23)
 and ran its checks. Its global route gave run 30's figures, and its release
-1.1 ECO again stopped with DRT-1231 and routed the whole block. It took 5 h
-7 min (18,416 s). One bad-input case of ECO 1's checks failed on an expected
+1.1 ECO again stopped with DRT-1231 and routed the whole block. It took 5 h 7
+min (18,416 s). One bad-input case of ECO 1's checks failed on an expected
 message that was out of date. The clone was then moved to 2ed17ef, which
-corrects that case alone, and ``make eco_patch_cases`` passed there with
-every stage up to date (eco2.rst). ``signoff run --release``, run beside it
-in the same clone, passed on all three final databases.
+corrects that case alone, and ``make eco_patch_cases`` passed there with every
+stage up to date (eco2.rst). ``signoff run --release``, run beside it in the
+same clone, passed on all three final databases.
 
 Runs 19a to 19c are trials of the tree stage on run 19's placed database,
 through global route only, at four threads; closure.rst compares their clock
